@@ -1,0 +1,302 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. They worked concrete cases through
+it and reported only faults they could show (R1 to R10). A second review of the
+fixed plan and the port behaviour found five more (S1 to S5). Writing the
+specification turned up further gaps in the port behaviour and the plan (F1 to
+F13). Each row gives the failing case, the severity, the fix or the reason for
+none, and the test or run that covers it.
+
+Tests are named by the testbench's run names. A flow run or script that does
+not exist yet is marked open, and so is a finding whose outcome is not yet
+defined at the ports.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - The new right beat of column x arrives with ``stk_camera`` flipped. The
+       port drops it and waits for a new right beat, drops three more beats
+       and takes the next one as column x. All streams are one column early
+       for the rest of the frame, and the last pixel of the frame never comes
+       out.
+     - Severe
+     - A mistagged beat is taken as the expected beat and sets a sticky error.
+       The plan's sequencer clear and one-pixel mark were replaced (S1, S2).
+     - bad_tag
+   * - R2
+     - During a register read the ``clk`` side acknowledges, and ``rst_n``
+       asserts one ``cfg_clk`` cycle later and clears the read data. The
+       synchronizer still passes the acknowledge, and ``reg_ack`` rises 60 ns
+       into reset with cleared or mixed data.
+     - Severe
+     - ``rst_n`` enters the ``cfg_clk`` domain through a separate reset
+       synchronizer and holds the handshake idle. A pending request completes
+       after release with the values after reset.
+     - reset_race (``rst_n`` 1, 2 and 3 ``cfg_clk`` cycles into a read)
+   * - R3
+     - ``scan_en`` was held by case analysis in all four modes. Sign-off
+       forbids an inserted enable with one value in every mode, and the real
+       capture path (``scan_en`` falling 16 ns after the edge and reaching
+       some 5,600 scan flops and the clock gates) was never timed.
+     - Severe
+     - ``scan_en`` is free in capture, timed as a 16 ns input, with a buffer
+       tree.
+     - Timing in capture mode with ``scan_en`` free (open)
+   * - R4
+     - At about 900 cells a lane the sizing rule picks fewer than 16 lanes. At
+       15 lanes ceil(128/15) = 9 passes gives 9 cycles a pixel against the
+       limit of 8.08, and the last pass reaches disparity 134.
+     - High
+     - The requirements accept 12 to 16 lanes with the rate following. The
+       limit becomes 1.01 x ceil(128/LANES) in the change that sets LANES, and
+       disparities above 127 are masked. At 900 cells a lane alone, 14 lanes
+       (30,700 cells) come nearer 31,000 than 15.
+     - Elaboration assertion on the pass count, workload (``FIGURE
+       cycles_per_pixel``), first synthesis cell count per unit in runs/
+       (open)
+   * - R5
+     - Pass 7 writes one candidate a cycle, alternating the macros, while the
+       refinement reads pixel x at 8x plus a phase. About 64 reads a row land
+       on the macro being written, and holding pass 7 flips the parity so that
+       later reads collide too (about 128 cycles a row, 8.125 cycles a pixel).
+     - High
+     - The refinement reads a candidate into its prefetch queue only in a
+       cycle in which the last pass writes the other macro. The last pass
+       holds only for a stalled refinement.
+     - RTL assertion (candidate macro read and write exclusion), workload and
+       virus (``HOLD_COUNT`` = 0)
+   * - R6
+     - The north row held ``u_code_l0``, ``u_code_l1`` and ``u_cand0``, which
+       with corridor, halos and margins need 2,146 um. The core is 2,119 um
+       wide at 12 lanes.
+     - High
+     - The candidate pair moved to the east of the middle band, and the
+       north-east corner became the pin window. The floorplan script stops
+       when a macro row with its halos does not fit.
+     - Floorplan at the 12-lane outline with placement and macro overlap
+       checks (open)
+   * - R7
+     - Pixel 0 has no valid disparity, pixels 1 to 3 have at most three, a
+       winner at 0 or 127 has one neighbour and a runner-up next to the
+       winner repeats one. Random stacks give about 3.96 evaluations a pixel,
+       so the virus falls short of four.
+     - Medium
+     - With ``FORCE_FOUR`` each pixel issues four slots, and an absent slot
+       evaluates a clamped disparity whose score is discarded.
+     - virus (``SLOT_COUNT`` = 4 x 1,024 per row)
+   * - R8
+     - With H+3 periods per frame and no overlap, a stream of frames runs at
+       8(H+3)/H cycles a pixel, 8.03 at H = 768 and 8.10 at H = 240.
+     - Medium
+     - The drain of a frame overlaps the first three periods of the next, on
+       the same four code rows and with the beat order unchanged.
+     - workload (cycles per pixel across a frame boundary)
+   * - R9
+     - With only capture registers in the bank channel, corridor c1 carries
+       about 425 nets plus up to 100 north pins, against about 200 usable
+       tracks after the global-route adjustments.
+     - Medium
+     - Row rotation, code select and a BIST comparator with a local background
+       generator per macro sit in the channel, so about 150 nets pass the
+       corridor. The north pins moved to the north-east corner.
+     - Placed corridor net count and global-route overflow (open)
+   * - R10
+     - The sign-off cell value of 62,000 was read as the planned size and
+       judged too loose.
+     - Rejected
+     - The value is a ceiling of twice the estimate, because synthesis
+       settings alone move the count by half. The size is held by the
+       per-unit count of the first synthesis and the sizing rule, and the
+       outline from the real netlist joins the limits at RTL freeze.
+     - First synthesis cell count per unit in runs/ (open)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - S1
+     - A frame start written for back-to-back frames cleared the beat
+       sequencer under the running frame, which misaligned the beat stream,
+       and the running frame took the new ``FRAME_ROWS``.
+     - Severe
+     - A start is pending with a copy of ``FRAME_ROWS`` and is accepted
+       only at the boundary into period H of the running frame or when the
+       stream is idle. The beat sequencer follows the period schedule and is
+       never cleared in a frame. ``STATUS.START_PENDING`` is readable.
+     - frame_start
+   * - S2
+     - A wrongly tagged new-row beat corrupts up to about 390 results through
+       the windows of three rows, and the plan's one-pixel mark had nowhere to
+       be kept until the row was matched.
+     - High
+     - One flag per buffered code row and one per re-read row. Each result
+       that used a flagged row is marked.
+     - bad_tag
+   * - S3
+     - The BIST controller's clock gate had ``scan_en`` as its test enable. In
+       capture, where ``scan_en`` is low, the controller was not clocked and a
+       stuck fail-capture input escaped.
+     - Medium
+     - ``scan_mode`` is the test enable of that gate, and the gate is timed in
+       capture.
+     - Timing in capture mode (open), scan shift simulation (open until scan
+       insertion)
+   * - S4
+     - The sign of the fraction and the rule when the winner is not the
+       correlation peak were open, so the RTL and the model could differ.
+     - High
+     - V = 16*d + offset with borrow and saturation, offsets clamped to +-8
+       sixteenths. The runner-up is selected only when it scores strictly
+       higher, and then with fraction 0. Neighbours are never selected.
+     - workload and borders against the model, which implements the rule
+   * - S5
+     - ``cfg_rst_n`` alone could corrupt a configuration write in the middle
+       of its crossing to ``clk``.
+     - High
+     - The crossing registers have no reset and are loaded only for a new
+       request, after request and acknowledge have returned low.
+     - reset_cfg
+
+Further findings
+----------------
+
+F1 to F11 are gaps in the port behaviour, and F12 and F13 are faults of the
+plan. The Interface marks the open ones, and each needs one decision written
+into the Interface, the reference model and the testbench together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - F1
+     - The mark rule as first written named "the re-read flag of row r",
+       which reads as one flag for the whole row. A re-read right beat of
+       column 600 arrives mistagged. Most of pixels 0 to 599 have left the
+       block by then, pixel 0 some 4,800 cycles before, so a whole-row mark
+       cannot be made, and none of them uses column 600.
+     - Medium
+     - The units carry the flag sticky up to and including each beat, so the
+       mark covers pixels 600 to 1,023. The Interface and the model state
+       this rule. Open until the first wording is corrected.
+     - bad_tag (the model marks from column 600)
+   * - F2
+     - The start rule names "the running frame", but during an overlap two
+       frames are in flight. Frame F of one row is joined at its period 1 by
+       frame G of two rows, and a third start is written in that period. Read
+       as F, the start waits until idle and three periods are lost. Read as
+       G, it joins at G's period H.
+     - Medium
+     - The Interface takes the frame accepted last. Open until confirmed.
+     - borders (frames of 1, 2 and 3 rows back to back)
+   * - F3
+     - "A period exists while any of the three is present." A frame of one
+       row starts from idle. Period 1 has no fill, no row to match and none to
+       refine, yet row 0 is matched in period 2 and refined in period 3.
+     - Medium
+     - Read as a stream that goes on while any row is left to fill, match or
+       refine, where a period with nothing to do ends at once. Open until
+       confirmed.
+     - borders (one-row frames from idle and back to back)
+   * - F4
+     - ``CTRL`` is written with ``ENABLE`` at 0 while a frame runs or a start
+       is pending. ``ENABLE`` is defined only as the condition for ``START``,
+       so the RTL and the model may differ on whether anything is cancelled.
+     - Low
+     - Open. The proposal is no effect on the running frame or the pending
+       start, which is what the RTL does.
+     - None (open)
+   * - F5
+     - A write of 1 to ``ERROR.TAG`` lands in the cycle in which a new tag
+       error sets it. The same race is defined for counters but not for the
+       sticky flags.
+     - Low
+     - Open. The proposal is that the new error wins, so no error is lost,
+       which is what the RTL does. The cycle cannot be aligned from the
+       register port.
+     - None (open)
+   * - F6
+     - One stuck bit at the same address and bit in ``u_acc0`` and
+       ``u_acc1``. Both compares fail in the same cycle, and "the first
+       failing macro" has two values.
+     - Low
+     - Open. The proposal is the lower index, which is what the RTL does.
+     - bist_fault injects one fault only (open)
+   * - F7
+     - ``SLOT_COUNT`` and ``RESULT_COUNT`` have no rule at overflow. With
+       ``FORCE_FOUR`` at 16 lanes ``SLOT_COUNT`` overflows after about 72 s.
+     - Low
+     - Open. The proposal is to wrap, because only ``HOLD_COUNT`` is said to
+       saturate. The RTL wraps.
+     - None (open)
+   * - F8
+     - The register fields are given, but not the bits between them. After a
+       write of all ones, a read of ``CTRL`` is undefined.
+     - Low
+     - The Interface reads them as 0 with writes ignored.
+     - registers
+   * - F9
+     - ``START`` with ``ENABLE`` is written in BIST mode. ``stk_ready`` stays
+       0, so an accepted frame cannot progress and ``STATUS.BUSY`` may stay
+       high until reset.
+     - Low
+     - Open. Harmless, because only ``rst_n`` ends BIST mode. The testbench
+       does not check ``STATUS`` after such a write.
+     - None (open)
+   * - F10
+     - The host keeps ``reg_req`` high through ``cfg_rst_n`` and its release.
+       Whether the block takes it as a new request is not defined.
+     - Low
+     - Open. The Interface asks you to lower ``reg_req`` during the reset.
+     - reset_cfg covers the lowered request only (open)
+   * - F11
+     - A ``START`` arrives in the cycle in which the pending start is
+       accepted. "A start while one is pending is dropped" does not say which
+       side of that cycle counts.
+     - Low
+     - The Interface makes the order free. The RTL takes it as the next
+       pending start. The cycle cannot be aligned from the register port.
+     - None (open)
+   * - F12
+     - The plan gives an absent slot under ``FORCE_FOUR`` "a clamped valid
+       disparity", but pixel 0 has no valid disparity.
+     - Low
+     - No change. The slot evaluates d = 0, which reads the right stack of
+       column 0, and its score is discarded.
+     - virus
+   * - F13
+     - The plan's last pass writes column x at 7,168 + x and the refinement
+       reads it at 8x, 7 cycles apart at x = 1,023 before start-up and
+       pipeline. A refinement that starts 20 cycles into the period with a
+       10-cycle match pipeline and no prefetch holds the last pass every row,
+       so ``HOLD_COUNT`` is not 0 in the workload.
+     - Low
+     - The four-entry prefetch adds 32 cycles. The margin 39 + Lw - S is
+       derived in the Specification, section Sizes and margins, and the RTL
+       keeps S below it.
+     - workload and virus (``HOLD_COUNT`` = 0)

@@ -1,0 +1,640 @@
+=============
+Specification
+=============
+
+The depth matching unit ``dmu`` is the temporal stereo matcher of the
+speckle-projection 3D scanner. Each of the two rectified cameras delivers, for
+each pixel, a temporal stack of eight 8-bit samples of the projected speckle.
+The block returns one disparity per left pixel over 128 disparities, with a
+fraction in sixteenths and a correlation score.
+
+Matching has two steps. A 16-bit binary code of each stack is compared over
+3x3 windows at all 128 disparities, and the best two disparities of each pixel are
+kept. The raw stacks are then read a second time from the frame store, and a
+zero-mean normalized correlation (ZNCC) scores the winner, its neighbours and a
+close runner-up. The scores pick the result, and a parabola through the
+neighbours gives the fraction.
+
+The block runs on ``clk`` at 120 MHz. With 16 match lanes it returns one result
+per 8 cycles in steady state (15 Mpixel/s). It is hardened flat in IHP SG13G2
+as one level named ``dmu``, with 13 SRAM macros and about 31,000 cells. You
+will find the ports, the registers and all outcomes visible at them
+in the Interface.
+
+Data flow
+---------
+
+::
+
+   stk_* -> stack in -+-> codegen L -> code rows L (4) -+
+                      |                                 +-> window -> lanes -> select -> accum
+                      +-> codegen R -> code rows R (4) -+                                  |
+                      |                                                          candidate buffer
+                      +-> re-read right -> right stacks ------------+                      |
+                      +-> re-read left ---------------------------> refine <---------------+
+                                                                       |
+                                                                   depth out -> dep_*
+
+New-row stacks are coded and written to the code rows. The window feeds three
+code rows of each camera to the match lanes, whose costs meet in the
+selection. The accumulator keeps the best two disparities of each pixel over
+the passes and writes them to the candidate buffer in the last pass. One period
+later the refinement scores them on the re-read stacks. The scheduler runs the
+periods, and the registers and the memory BIST sit beside the data path.
+
+Row schedule
+------------
+
+Periods
+~~~~~~~
+
+The block works on a stream of rows. A stream row is one row of a frame, and
+the rows of back-to-back frames follow each other with no gap. The stream is
+processed in row periods, and global period n does three things at once:
+
+* It fills stream row n. The new-row stacks of both cameras are coded and
+  written to the filling code row of each camera.
+* It matches stream row n-2 against the code rows around it.
+* It refines stream row n-3. The re-read stacks of that row arrive, its
+  candidates are read, and each pixel gets up to four ZNCC evaluations.
+
+A period exists while any of the three is present. Each stream row carries its
+row index r in the frame and the frame's row count H. Only a one-row frame
+leaves a period with nothing to do (its period 1), and such a period ends at
+once (Design review, F3).
+
+Matching takes P = ceil(128/LANES) passes over the 1,024 columns of the row at
+one column per cycle. Pass p covers disparities LANES*p to LANES*p + LANES - 1,
+and disparities above 127 are masked. At 16 lanes that is 8 passes.
+
+A period ends when all its new beats have been taken and written to the code
+macros, all P passes have been issued and all its re-read beats have been
+taken. While the input keeps up and the output is not stalled, a period
+therefore lasts exactly P x 1,024 cycles (8,192 at 16 lanes). Pass, row and
+frame changes add no bubble. A period without a match has no passes and ends
+when its beats are done, which happens only at the start and the end of a
+stream.
+
+Each camera has four code rows, one macro each. The slot of stream row n is
+n mod 4, so in period n the slots hold rows n (filling), n-1, n-2 and n-3.
+Matching row n-2 reads the other three, and the filling slot is not among
+them.
+
+Frames
+~~~~~~
+
+A frame of H rows uses the periods 0 to H+2, counted from its start. Its fill ends
+with period H-1, so periods H, H+1 and H+2 are its drain. A start that is
+accepted back to back lets the next frame fill its row 0 in period H, and the
+drain of one frame overlaps the first three periods of the next. The table
+shows frame F with H = 4 followed by frame G.
+
+=======  ========  =========  ==========
+Period   Fills     Matches    Refines
+=======  ========  =========  ==========
+0        F0
+1        F1
+2        F2        F0
+3        F3        F1         F0
+4        G0        F2         F1
+5        G1        F3         F2
+6        G2        G0         F3
+7        G3        G1         G0
+=======  ========  =========  ==========
+
+Back-to-back frames lose no period. A row outside the frame is read as the
+nearest border row of the same frame, so the windows of F3 do not see G0.
+
+Start acceptance
+~~~~~~~~~~~~~~~~
+
+You start a frame by writing ``CTRL`` with ``START`` and ``ENABLE`` set. Such a
+write makes a start pending and stores a copy of ``FRAME_ROWS`` as it stands
+at that moment. A ``START`` written with ``ENABLE`` at 0 is ignored, and a
+``START`` written while another start is pending is dropped and sets
+``ERROR.START_LOST``.
+
+A pending start is accepted at a period boundary in one of two cases:
+
+* The stream is idle. Idle means that no row is left to fill, match or refine,
+  although results may still wait in the output buffer.
+* The period that begins is period H of the running frame, so the new frame
+  joins back to back. While two frames overlap, the running frame is the one
+  accepted last (Design review, F2).
+
+The new frame fills its row 0 in the period in which it is accepted. A start
+that becomes pending after that boundary, during the drain, waits until the
+stream is idle. The running frame keeps its copy of ``FRAME_ROWS``, so a
+write of ``FRAME_ROWS`` affects only starts written after it. The beat
+sequencer follows the period schedule and is not cleared in the middle of a
+frame.
+
+Function
+--------
+
+The reference model implements these rules. A row has W = 1,024 pixels,
+and a frame has H rows (1 to 4,095).
+
+Codes
+~~~~~
+
+The code of a stack s[0..7] is 16 bits wide. With sum = s[0] + ... + s[7],
+bit i (i = 0 to 7) is 1 when 8*s[i] > sum, and bit 8+i is 1 when
+s[i] > s[(i+1) mod 8].
+
+Windows and borders
+~~~~~~~~~~~~~~~~~~~
+
+Row indices outside 0 to H-1 are clamped to that range, and so are column
+indices outside 0 to 1,023 of the left window. The left window of pixel (r, x)
+holds the nine left codes at rows clamp(r+i) and columns clamp(x+j) for i and j
+in {-1, 0, 1}. The right window at column c holds the nine right codes at rows
+clamp(r+i) and columns c+j, with no column clamp.
+
+Disparity d (0 to 127) is valid for pixel x when the right window centred on
+column x-d lies inside the row, that is when d+1 <= x and x-d <= 1,022. Pixel 0
+has no valid disparity, pixel 1 has only d = 0, and pixel 1,023 has d = 1 to
+127. An invalid disparity cannot win. nv is the number of valid disparities of
+a pixel.
+
+Cost and best two
+~~~~~~~~~~~~~~~~~
+
+Cost(x, d) is the sum over the nine window positions of popcount(CL xor CR),
+with the right window centred on column x-d, so it lies in 0 to 144. The valid
+pairs (cost, d) are ordered by cost and then by d, so the lower disparity wins
+a tie. The first pair gives d1 and c1, and the second gives d2 and c2 when
+nv >= 2.
+
+Evaluation slots
+~~~~~~~~~~~~~~~~
+
+The refinement issues the evaluation slots of each pixel in this order. A slot
+is present only when its condition holds.
+
+====  ===========  ==================================================
+Slot  Disparity    Present when
+====  ===========  ==================================================
+E0    d1           nv >= 1
+E1    d1 - 1       d1 - 1 is valid
+E2    d1 + 1       d1 + 1 is valid (and at most 127)
+E3    d2           nv >= 2, c2 - c1 <= MARGIN and abs(d2 - d1) > 1
+====  ===========  ==================================================
+
+Without ``FORCE_FOUR`` only the present slots are issued. With ``FORCE_FOUR``
+each pixel issues four slots. An absent slot then evaluates the disparity
+dc = d1 (or 0 when nv = 0), and its score is discarded. ``SLOT_COUNT`` counts
+issued slots. The Interface, section Registers, says when ``MARGIN`` and
+``FORCE_FOUR`` are sampled.
+
+ZNCC score
+~~~~~~~~~~
+
+For a disparity d, L is the re-read left stack RL(x) and R is the re-read right
+stack RR(x-d). With SL, SR, SLL, SRR and SLR the sums of L, R, L², R² and L*R
+over the eight samples, the score uses exact integer arithmetic::
+
+   cov = 8*SLR - SL*SR        vL = 8*SLL - SL*SL        vR = 8*SRR - SR*SR
+   q   = 0                                      if cov <= 0, vL = 0 or vR = 0
+   q   = min(255, floor(256*cov*cov / (vL*vR)))  otherwise
+
+Selection and fraction
+~~~~~~~~~~~~~~~~~~~~~~
+
+1. When nv = 0 the result is disparity 0, fraction 0, score 0, with the valid
+   flag cleared.
+2. When E3 is present and q(E3) > q(E0), d2 is selected with offset 0 and
+   score q(E3). The runner-up must score strictly higher.
+3. Otherwise d1 is selected with score s0 = q(E0). When E1 and E2 are both
+   present, sm = q(E1), sp = q(E2), num = sp - sm and den = 2*s0 - sm - sp.
+   With den > 0 the offset is o = floor((16*num + den) / (2*den)), rounded
+   toward minus infinity and then clamped to -8 to +8. With den <= 0 the offset
+   is +8, -8 or 0 as num is positive, negative or zero. When a neighbour is
+   absent the offset is 0.
+4. V = 16*dsel + o, clamped to 0 to 2,047. The disparity is V >> 4 and the
+   fraction is V & 15, so a negative offset borrows from the disparity.
+
+The neighbours d1-1 and d1+1 are not selected. As an example, with d1 = 40,
+q(39) = 179, q(40) = 204 and q(41) = 153, num = -26 and den = 76, so
+o = floor(-340/152) = -3 and V = 637, which gives disparity 39 and fraction 13.
+
+Note that the clamp of V cannot act, because an offset needs both neighbours,
+so 1 <= d1 <= 126. It is kept so that the rule is complete in itself.
+
+Tag errors
+~~~~~~~~~~
+
+A beat whose tags differ from the beat that the order expects is taken as the
+expected beat, so the stream does not shift. Its data can still be wrong, and a
+wrong code reaches far. A left code enters the windows of nine pixels in three
+rows. A right code enters the right window at three columns for each
+disparity, which reaches about 130 pixels in each of three rows, some 390
+results in all. A single marked pixel would miss most of them, and the
+affected results leave two to four periods after the beat. The block therefore keeps one
+flag per buffered code row and one per re-read row, and marks each result that
+used a flagged row. The marks cover whole rows for a new-row beat and the rest
+of the row for a re-read beat (Interface, section Results).
+
+Units
+-----
+
+==================================  ==========  ================================================
+Module                              Est. cells  Function
+==================================  ==========  ================================================
+``dmu_stack_in``                    400         Port registers, two-entry skid buffer, beat
+                                                sequencer and tag check
+``dmu_codegen`` (x2)                1,200       Stack sum, eight mean and eight next-sample
+                                                comparisons, four codes a word
+``dmu_code_rows``                   600         Row rotation, addressing and border select of
+                                                the eight code macros
+``dmu_window``                      2,000       Left 3x3 window (144 bits) and right column
+                                                shift register (3 rows by LANES+2 columns),
+                                                registered once per group of four lanes
+``dmu_lane`` (x LANES)              14,400      144-bit XOR and popcount, pipelined (900 a lane)
+``dmu_select``                      2,200       Best two of LANES costs, merged with the
+                                                accumulated best two
+``dmu_accum``                       400         Read-modify-write of the accumulator macros,
+                                                final write to the candidate buffer
+``dmu_rstack``                      300         Circular buffer of 256 re-read right stacks
+``dmu_refine``                      6,500       ZNCC datapath (sums, products, divider), slot
+                                                order, selection, fraction and result word
+``dmu_depth_out``                   150         Output registers and two-entry skid buffer
+``dmu_sched``                       600         Periods, passes, frame overlap, start
+                                                acceptance, row flags, candidate interlock
+``dmu_regs``, ``dmu_reg_port``      900         Register file in the ``clk`` domain, handshake
+                                                front end on ``cfg_clk``
+``dmu_mbist``                       1,200       March C- sequencer, address and background
+                                                control, fail capture
+Wrappers                            1,700       Macros with scan bypass and BIST comparator
+                                                (``dmu_sram_1p256x64``, ``dmu_sram_1p512x32``,
+                                                ``dmu_sram_2p512x32``), clock gate
+                                                (``dmu_clock_gate``), clock multiplexer
+                                                (``dmu_clock_mux``), synchronizers
+                                                (``dmu_sync``, ``dmu_reset_sync``)
+==================================  ==========  ================================================
+
+The total is about 32,500 cells at 16 lanes. The top ``dmu`` holds only wiring
+and the shared candidate port. Popcount of 144 bits, the best-two tree, the
+ZNCC products and the divider do not fit one 8.33 ns cycle at the slow corner,
+so each is pipelined.
+
+Memories
+--------
+
+All macros are the kit's. Each sits in a wrapper that registers the read data
+at the macro pins, bypasses the macro in scan, ties the mask pins and
+``A_DLY``/``B_DLY`` high, and holds the BIST comparator of that macro. Read
+data is valid two cycles after the read (the macro's output, then the
+wrapper's register).
+
+=================================  ======================================  ==============  ======================
+Instances                          Macro                                   Size (um)       Use
+=================================  ======================================  ==============  ======================
+``u_code_l0`` to ``u_code_l3``     ``RM_IHPSG13_1P_256x64_c2_bm_bist``     784.5 x 118.8   Left code rows
+``u_code_r0`` to ``u_code_r3``     ``RM_IHPSG13_1P_256x64_c2_bm_bist``     784.5 x 118.8   Right code rows
+``u_acc0``, ``u_acc1``             ``RM_IHPSG13_2P_512x32_c2_bm_bist``     685.5 x 219.8   Best two per pixel
+                                                                                           during matching
+``u_cand0``, ``u_cand1``           ``RM_IHPSG13_1P_512x32_c2_bm_bist``     416.6 x 191.3   Candidates of the row
+                                                                                           in refinement
+``u_rstack``                       ``RM_IHPSG13_1P_256x64_c2_bm_bist``     784.5 x 118.8   Re-read right stacks
+=================================  ======================================  ==============  ======================
+
+The 13 macros cover 1.30 mm². Their use is as follows.
+
+* A code row word holds four 16-bit codes, so 256 words hold the 1,024 columns
+  of a row. The filling macro is written and the other three are read, so no
+  code macro sees a read and a write in one cycle.
+* Column x of the accumulator and the candidate buffer lives at address x >> 1
+  of the macro x & 1. Pass 0 writes the accumulator, passes 1 to P-2 read it on
+  port B and write it back on port A, and pass P-1 reads it and writes the
+  candidate buffer. The write-back trails the read by the merge latency, so
+  the two ports do not address one word in the same cycle.
+* The refinement reads a candidate only in a cycle in which the accumulator
+  does not write that candidate macro. Pass P-1 alternates between the two
+  macros, so each is free on alternate cycles. An
+  assertion in ``dmu`` checks that no candidate macro sees a read and a write
+  in one cycle.
+* The right-stack buffer holds the re-read right stack of column c at address
+  c mod 256. A write has priority over the refinement's read.
+
+The candidate word has this layout. The accumulator words use the same one.
+
+========  =====================================================
+Bits      Field
+========  =====================================================
+7:0       c1 (255 when there is no valid disparity)
+14:8      d1
+22:15     c2 (255 when there is no second)
+29:23     d2
+30        Mark of the matched row from its code-row flags
+31        0
+========  =====================================================
+
+Clocks
+------
+
+===========  ==========================================  ==============================
+Clock        Period                                      Domain
+===========  ==========================================  ==============================
+``clk``      8.333 ns (func, bist), 40 ns (shift,        All logic but the register
+             capture)                                    port's front end
+``cfg_clk``  33.333 ns, asynchronous to ``clk``          Register port front end
+===========  ==========================================  ==============================
+
+``clk`` is half the frame-store DDR2 clock. The register handshake crosses
+between the domains through two-stage synchronizers. In the scan modes a clock
+multiplexer (``dmu_clock_mux``) puts the ``cfg_clk`` registers on ``clk``, so
+all scan flops are on one test clock and no lockup latch is needed.
+
+Clock gates (``sg13g2_slgcp_1`` inside ``dmu_clock_gate``) stop the lanes and
+the selection while no row is matched, the refinement while it has no work,
+the configuration registers between writes and the BIST controller outside
+BIST mode. Status flags and counters are not behind the write gate. The test
+enable of all gates is ``scan_en``, except the BIST controller's, which is
+``scan_mode``. That gate must stay open in capture, where ``scan_en`` is low,
+or the controller's fail-capture inputs are not clocked and a stuck input
+escapes.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` front
+end. Both assert asynchronously and release through a two-stage reset
+synchronizer, which ``scan_mode`` bypasses so that the resets come from the
+pins in scan. The synchronized core reset is named ``core_rst_n`` inside the
+design. ``rst_n`` also enters the ``cfg_clk`` domain through a second
+synchronizer and holds the register handshake idle while the core is in reset.
+The crossing registers for address, data and write flag have no reset and are
+loaded only for a new request, after request and acknowledge have returned
+low. Datapath pipeline registers that no output can
+see before they are written need no reset. What each reset does at the ports
+is given in the Interface, section Resets.
+
+Modes
+-----
+
+=========  =============  ============  =============  ===============================
+Mode       ``scan_mode``  ``scan_en``   ``bist_mode``  Clocks timed
+=========  =============  ============  =============  ===============================
+func       0              0             0              clk 8.333 ns, cfg_clk 33.333 ns
+bist       0              0             1              clk 8.333 ns, cfg_clk 33.333 ns
+shift      1              1             0              clk 40 ns
+capture    1              free          0              clk 40 ns
+=========  =============  ============  =============  ===============================
+
+In capture ``scan_en`` is a 16 ns input that must fall and reach all scan
+flops and clock gates before the capture edge, so it has a buffer tree.
+Capture runs at the tester's 25 MHz, and the functional paths are timed at
+speed in func mode. ``bist_mode`` is static while ``rst_n`` is released, so it
+drives the macros' BIST enable directly and the kit's rule on enable changes
+holds.
+
+Floorplan
+---------
+
+The die is a 1.3:1 rectangle whose core is sized so that the synthesized cells
+and the macros fill 52% of it. The coordinates below are for the estimated
+core of 2,170 x 1,670 um, and the floorplan script computes all positions
+from the outline, so they follow LANES and the area.
+
+::
+
+   +----------------------------------------------------------+---------------+
+   | u_code_l0 R0          c1   u_code_l1 R0                  | north pins,   |
+   |      channel: wrappers, rotation, select, BIST           | register port,|
+   | u_code_l2 MX               u_code_l3 MX                  | BIST          |
+   |                                                          +---------------|
+   | stack in    window       u_acc0 R0                 u_cand0 R0            |
+   | code        and lanes    channel: best-two merge   channel               |
+   | generators               u_acc1 MX                 u_cand1 MX    dep_*   |
+   | stk_* west  lanes under the accumulators           refinement    east    |
+   |                                        u_rstack MX                       |
+   +---------+  u_code_r2 R0          c3   u_code_r3 R0                       |
+   | keep-   |        channel: wrappers, rotation, select, BIST               |
+   | out     |  u_code_r0 MX               u_code_r1 MX                       |
+   +---------+----------------------------------------------------------------+
+
+The data flows from west to east through a middle band between a north bank
+(left camera) and a south bank (right camera) of code macros.
+
+=================  ===============================================  ====================================
+Group              Macros and orientation                           Place (um)
+=================  ===============================================  ====================================
+North bank         ``u_code_l0``, ``u_code_l1`` (R0, pins down)     x 20 to 1,670, y 1,310 to 1,650,
+                   face ``u_code_l2``, ``u_code_l3`` (MX, pins      corridor c1 of about 80 um between
+                   up) across a channel of about 100 um             the macro columns
+South bank         The same shape, ``u_code_r2``, ``u_code_r3``     x 354 to 2,000 (20 um east of the
+                   (R0) above ``u_code_r0``, ``u_code_r1`` (MX)     keep-out), y 20 to 360, corridor c3
+                                                                    near x 1,180
+Accumulator pair   ``u_acc0`` (R0) above ``u_acc1`` (MX), facing    x 900 to 1,590, y 750 to 1,290
+                   a channel with the best-two merge
+Candidate pair     ``u_cand0`` (R0) above ``u_cand1`` (MX),         x 1,690 to 2,110, y 690 to 1,170
+                   facing a channel, refinement around it
+Right stacks       ``u_rstack`` (MX, pins up)                       Back to back on ``u_code_r3``,
+                                                                    facing the refinement
+=================  ===============================================  ====================================
+
+Each bank channel holds the macro wrappers, the row rotation and code select
+and the BIST comparators with their local background generators. Only the 48
+window bits, the fill bus, the controls and one fail bit per macro leave the
+channel through its corridor, about 150 nets. The window sits between the
+landings of c1 and c3, with the lanes around it and under the accumulator
+pair, which keeps the landings free. The root of the selection tree is at the
+west end of the accumulator channel. The stack input and both code generators
+sit at the west edge above the keep-out. The re-read stacks travel about
+1.5 mm from the west edge to ``u_rstack`` and the refinement, so that path has
+a pipeline register on the way.
+
+The pins are placed by edge. ``stk_*`` is on the west edge, ``dep_*`` on the
+east edge beside the candidate pair, and the register port, scan, BIST, clock
+and reset pins are in the north-east corner, where no macro lies below them.
+
+The keep-out for the chip's process monitor is a square at the south-west
+corner with sides of one fifth of the core height (about 334 um). It has a hard
+placement blockage and a routing blockage on all layers, and no power strap
+enters it.
+
+Macros are not rotated, and each faces its logic with a halo of at least
+20 um. The floorplan script finds macros and ports by query and stops when a
+macro row with its halos does not fit the core. This arrangement is the first
+one, and the first placement confirms it by global-route overflow and placed
+timing.
+
+Power grid
+----------
+
+The supply nets are ``VDD`` and ``VSS``. Metal1 follow-pins carry the rows.
+Metal5 straps run east to west, over all macros, to cross the macros' Metal4
+supply pins. TopMetal1 straps run north to south over the whole die outside
+the keep-out. TopMetal2 belongs to the chip, and the block draws nothing on it.
+
+Each rail is fed at five taps on TopMetal1, three at the quarter points of the
+north edge and two at the thirds of the south edge. A ``VDD`` and a ``VSS``
+strap pass side by side under each tap point. Most of the drop is spreading
+from the ten taps, so the TopMetal1 straps are wide and dense. The lanes and
+code macros switch every cycle and form the hot spot, so the Metal5 straps over
+the lanes are closer together than elsewhere and the clock buffers there are
+spread. Each added Metal5 strap or via stack takes tracks from the densest
+logic, so the first placed virus power sets the strap pitch.
+
+Test
+----
+
+Eight scan chains are balanced to within one flop (about 700 flops each) and
+stitched by location after global placement. No chain ends on the first stage
+of a synchronizer. The RTL declares the scan ports, and the chains are inserted
+in the layout flow.
+
+The memory BIST runs word-oriented March C- once on all 13 macros in parallel
+from one sequencer at core clock. The elements are (0 the background, 1 its
+inverse)::
+
+   up(w0)  up(r0,w1)  up(r1,w0)  down(r0,w1)  down(r1,w0)  down(r0)
+
+They run over 512 addresses with the solid background and then with the
+checkerboard background, where bit i of a word is i[0] xor addr[0]. The
+256-word macros are idle above address 255. Both ports of each two-port macro
+are exercised, with writes on port A and reads on port B, and the two ports
+do not address one word in the same cycle. A fail is sticky, and the first
+failing macro and address are readable at the register port.
+
+Sizes and margins
+-----------------
+
+Row period and rate
+~~~~~~~~~~~~~~~~~~~
+
+A row period is P x 1,024 cycles with P = ceil(128/LANES), and one result
+leaves per P cycles in steady state. The throughput limit is 1.01 x P cycles
+per pixel.
+
+=====  ======  ===============  ========  ==========  =========
+LANES  Passes  Period (cycles)  Mpixel/s  Beat load   Limit
+=====  ======  ===============  ========  ==========  =========
+16     8       8,192            15.0      0.50        8.08
+15     9       9,216            13.3      0.44        9.09
+14     10      10,240           12.0      0.40        10.10
+13     10      10,240           12.0      0.40        10.10
+12     11      11,264           10.9      0.36        11.11
+=====  ======  ===============  ========  ==========  =========
+
+LANES is the sizing parameter. The first synthesis of the full RTL counts the
+cells per unit, and LANES is then set within 12 to 16 to come nearest
+31,000 cells, with the throughput limit changed in the same step. At about 900
+cells a lane the estimate gives 32,500 cells at 16 lanes and 30,700 at 14, so
+the rate may settle below 15 Mpixel/s. The 13-lane case gains nothing over 14.
+
+Input beat rate
+~~~~~~~~~~~~~~~
+
+A period carries four beats for each of its 1,024 slots (new left, new right,
+re-read right, re-read left). That is 4,096 beats in P x 1,024 cycles, or 4/P
+beats a cycle, shown as beat load above. At 16 lanes the port runs at half its
+rate of one 64-bit beat a cycle, about 480 Mbyte/s.
+
+Refinement rate
+~~~~~~~~~~~~~~~
+
+One evaluation every two cycles gives 8 cycles a pixel with four slots, which
+at 16 lanes equals the period. With ``FORCE_FOUR`` the refinement therefore has
+no slack. It must issue without bubbles between pixels and rows, run on across
+the period boundary, and take the left re-read beats ahead of their evaluation
+so that the last beats of a period do not wait for it. The right-stack buffer
+then has four reads and one write per 8 cycles.
+
+Candidate timing
+~~~~~~~~~~~~~~~~
+
+Pass P-1 of row n-2 overwrites the candidates of row n-3 while the refinement
+reads them. Counted from the start of the period, pass P-1 writes column x at
+about (P-1)*1,024 + x + Lw, where Lw is the latency of the match pipeline. The
+refinement evaluates pixel x from about S + 8x, where S is its start-up after
+the period begins, and its four-entry prefetch reads the candidate about 32
+cycles earlier. The margin is::
+
+   m(x) = (P-1)*1024 + x + Lw - (S + 8x - 32)
+
+It is smallest at x = 1,023, where it is 39 + Lw - S cycles at 16 lanes and
+about 1,060 + Lw - S cycles at 15 lanes. The RTL must keep S below
+39 + Lw. When a stalled refinement has not fetched column x yet, pass P-1
+holds and ``HOLD_COUNT`` counts the held cycles. The workload and the virus run
+must read ``HOLD_COUNT`` = 0.
+
+Right-stack depth
+~~~~~~~~~~~~~~~~~
+
+Pixel x evaluates disparities 0 to 127 at most, so it needs the right stacks of
+columns x-127 to x, which is 128 entries. The beat order sends the re-read
+right beat of column x just before the left one, so the writer runs ahead of
+the evaluation only by the left beats queued in the refinement and the skid
+buffer, a few columns. A write of column y overwrites column y-256, so a
+buffer of 256 allows the writer to run up to 128 columns ahead. Because 1,024
+is a multiple of 256, the addressing stays continuous from one row to the next.
+
+Memory read budget
+~~~~~~~~~~~~~~~~~~
+
+At the slow corner, with a clock slew of 0.19 ns and a load of 10 fF, the
+kit's Liberty gives these read times. The budget is the period less 0.25 ns
+uncertainty, the 5% late derate of the read and about 0.2 ns setup of the
+capture flop.
+
+=====================  ===========  ==========  =================
+Macro                  Read (ns)    x 1.05      Margin
+=====================  ===========  ==========  =================
+1P 256x64              5.24         5.50        2.38 ns
+1P 512x32              6.46         6.78        1.10 ns
+2P 512x32 (port B)     6.63         6.96        0.92 ns
+=====================  ===========  ==========  =================
+
+The derate of the clock paths below their common point takes about 0.1 ns
+more (an estimate until the clock tree exists), which leaves the two-port read
+about 0.8 ns for the wire and the clock skew. The read register therefore sits at the macro pins with nothing
+before it, and the scan bypass multiplexer follows it. The macros' address and
+data inputs need hold buffers of about 0.35 to 0.4 ns at the fast corner,
+which the flow's hold margin must allow for.
+
+ZNCC widths
+~~~~~~~~~~~
+
+The largest variance of eight 8-bit samples is vL = 1,040,400 (four samples at
+0 and four at 255), which is below 2^20. Because cov² <= vL*vR, the
+numerator 256*cov² fits 48 bits and the divisor vL*vR fits 40 bits, and q
+reaches 256 only for a perfect match, where it is clamped to 255.
+
+IR budget
+~~~~~~~~~
+
+The limit of 2% per rail at 1.25 times the virus power is 1.6% at the virus
+power, because static drop is linear in current. That is 19.2 mV of the
+nominal 1.2 V. The macros draw about 25 mW at the planned access rates, and the
+whole virus is estimated at 100 to 200 mW. At 200 mW each rail carries
+167 mA, 33 mA a tap, and the grid must stay below about 0.12 ohm from the taps
+to the worst point. These power figures are estimates until the first placed
+virus power replaces them.
+
+Outline
+~~~~~~~
+
+The core area is the cell area plus 1.30 mm² of macros, divided by 0.52. Its
+width is the square root of 1.3 times the area.
+
+================  ==========  =================  ==========
+Cell area (mm²)   Core (mm²)  Core (um)          Keep-out
+================  ==========  =================  ==========
+0.58 (16 lanes)   3.62        2,168 x 1,668      334 um
+0.50 (12 lanes)   3.46        2,121 x 1,632      326 um
+================  ==========  =================  ==========
+
+The north bank with its corridor needs 20 + 784.5 + 80 + 784.5 = 1,669 um, and
+the south bank, which starts 20 um east of the keep-out, ends near 2,000 um.
+Both fit even the 12-lane core. A third macro in the north row would need
+2,146 um, more than the 12-lane core is wide, which is why the candidate pair
+sits in the middle band. The outline joins the sign-off limits as
+``die_area_um2`` at RTL freeze, sized from the real netlist.
+
+BIST time
+~~~~~~~~~
+
+March C- has 10 operations per address. Over 512 addresses and two backgrounds
+that is 10,240 operations, about 85 us at one operation a cycle.
