@@ -1,0 +1,1090 @@
+// dmu top-level testbench
+
+`timescale 1ns/1ps
+
+module dmu_tb;
+  import dmu_model_pkg::*;
+
+  // Register map
+  localparam logic [7:0] CTRL = 8'h00;
+  localparam logic [7:0] FRAME_ROWS = 8'h04;
+  localparam logic [7:0] MARGIN = 8'h08;
+  localparam logic [7:0] STATUS = 8'h0C;
+  localparam logic [7:0] ERROR = 8'h10;
+  localparam logic [7:0] SLOT_COUNT = 8'h14;
+  localparam logic [7:0] RESULT_COUNT = 8'h18;
+  localparam logic [7:0] HOLD_COUNT = 8'h1C;
+  localparam logic [7:0] BIST_STATUS = 8'h20;
+  localparam logic [7:0] ID = 8'h24;
+
+  // CTRL fields
+  localparam logic [31:0] ENABLE = 32'h1;
+  localparam logic [31:0] START = 32'h2;
+  localparam logic [31:0] FORCE_FOUR = 32'h4;
+
+  // Stack content
+  localparam int SCENE = 0;
+  localparam int UNCORRELATED = 1;
+  localparam int REREAD_SAME = 0;
+  localparam int REREAD_NOISY = 1;
+  localparam int REREAD_RANDOM = 2;
+
+  // Ports
+  logic clk = 0;
+  logic rst_n = 1;
+  logic cfg_clk = 0;
+  logic cfg_rst_n = 1;
+  logic stk_valid = 0;
+  logic stk_ready;
+  logic [63:0] stk_data = '0;
+  logic stk_camera = 0;
+  logic stk_reread = 0;
+  logic dep_valid;
+  logic dep_ready = 0;
+  logic [31:0] dep_data;
+  logic reg_req = 0;
+  logic reg_ack;
+  logic reg_write = 0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+  logic bist_mode = 0;
+  logic bist_done;
+  logic bist_fail;
+
+  dmu dut (
+    .clk(clk), .rst_n(rst_n), .cfg_clk(cfg_clk), .cfg_rst_n(cfg_rst_n),
+    .stk_valid(stk_valid), .stk_ready(stk_ready), .stk_data(stk_data),
+    .stk_camera(stk_camera), .stk_reread(stk_reread),
+    .dep_valid(dep_valid), .dep_ready(dep_ready), .dep_data(dep_data),
+    .reg_req(reg_req), .reg_ack(reg_ack), .reg_write(reg_write), .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata), .reg_rdata(reg_rdata),
+    .scan_mode(scan_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out),
+    .bist_mode(bist_mode), .bist_done(bist_done), .bist_fail(bist_fail)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  real clk_period = 8.333;
+  real cfg_period = 33.356;
+  real measured_period = 0.0;
+
+  // Checking state
+  int errors = 0;
+  string first_error = "";
+  longint cycle = 0;
+  longint last_progress = 0;
+  longint watchdog_limit = 60000;
+  string phase = "reset";
+
+  // Report a failed check and stop after too many
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1) first_error = message;
+    if (errors <= 20) $display("[%0t] ERROR %s", $time, message);
+    if (errors >= 50) begin
+      $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.1f us] %s: %s", $realtime / 1000.0, test_name, message);
+  endfunction
+
+  function automatic void note_progress();
+    last_progress = cycle;
+  endfunction
+
+  // One row of the stream as the driver and the scoreboard see it
+  class stream_row;
+    dmu_frame frame;
+    int r;
+    int margin = 8;
+    bit force_four = 0;
+    int flip_new_column = -1;
+    int flip_reread_column = -1;
+    function new(dmu_frame frame, int r);
+      this.frame = frame;
+      this.r = r;
+    endfunction
+  endclass
+
+  class stream_burst;
+    int serial;
+    stream_row rows[$];
+  endclass
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // Drift cfg_clk slowly against clk so every phase is visited
+  initial begin
+    #(5.1 + 0.7 * ($urandom % 10));
+    forever #(cfg_period / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  // Measure the clock period
+  initial begin
+    realtime first;
+    @(posedge clk);
+    first = $realtime;
+    @(posedge clk);
+    measured_period = $realtime - first;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (cycle - last_progress > watchdog_limit) begin
+      fail($sformatf("watchdog: no progress for %0d cycles during %s", watchdog_limit, phase));
+      $display("BENCH FAIL: %s", first_error);
+      $finish;
+    end
+  end
+
+  // Stimulus data
+  function automatic stack_t random_stack();
+    stack_t s;
+    int kind;
+    kind = $urandom_range(0, 63);
+    if (kind == 0) begin
+      logic [7:0] level;
+      level = 8'($urandom);
+      return {8{level}};
+    end
+    for (int i = 0; i < 8; i++) s[8*i +: 8] = (kind == 1) ? 8'($urandom_range(0, 12)) : 8'($urandom);
+    return s;
+  endfunction
+
+  function automatic stack_t noisy(stack_t s, int amplitude);
+    stack_t result;
+    for (int i = 0; i < 8; i++) begin
+      int value;
+      value = int'(s[8*i +: 8]) + $urandom_range(0, 2 * amplitude) - amplitude;
+      result[8*i +: 8] = 8'(clamp(value, 0, 255));
+    end
+    return result;
+  endfunction
+
+  // Piecewise disparity with both ends of the range present
+  function automatic int true_disparity(int r, int c);
+    int levels[12] = '{0, 1, 2, 5, 17, 40, 63, 64, 90, 120, 126, 127};
+    return clamp(levels[(c / 80 + r) % 12] + (c % 80) / 40, 0, 127);
+  endfunction
+
+  function automatic dmu_frame make_frame(int rows, int content, int reread);
+    dmu_frame f;
+    f = new(rows);
+    for (int r = 0; r < rows; r++) begin
+      for (int x = 0; x < WIDTH; x++) f.new_left[r * WIDTH + x] = random_stack();
+      for (int c = 0; c < WIDTH; c++) begin
+        int source;
+        source = c + true_disparity(r, c);
+        if (content == SCENE && source < WIDTH)
+          f.new_right[r * WIDTH + c] = noisy(f.new_left[r * WIDTH + source], 3);
+        else
+          f.new_right[r * WIDTH + c] = random_stack();
+      end
+    end
+    foreach (f.new_left[i]) begin
+      case (reread)
+        REREAD_SAME: begin
+          f.reread_left[i] = f.new_left[i];
+          f.reread_right[i] = f.new_right[i];
+        end
+        REREAD_NOISY: begin
+          f.reread_left[i] = noisy(f.new_left[i], 6);
+          f.reread_right[i] = noisy(f.new_right[i], 6);
+        end
+        default: begin
+          f.reread_left[i] = random_stack();
+          f.reread_right[i] = random_stack();
+        end
+      endcase
+    end
+    f.make_codes();
+    return f;
+  endfunction
+
+  // Register port host
+  int margin_shadow = 8;
+  bit force_four_shadow = 0;
+  bit host_abort = 0;
+
+  function automatic void track_write(logic [7:0] address, logic [31:0] data);
+    if (address[7:2] == MARGIN[7:2]) margin_shadow = int'(data[7:0]);
+    if (address[7:2] == CTRL[7:2]) force_four_shadow = data[2];
+  endfunction
+
+  // Run one four-phase access. With now set, the request rises at once instead of at the next edge.
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit done, input bit now = 0);
+    int waited;
+    done = 0;
+    rdata = '0;
+    while (reg_ack === 1'b1) @(negedge cfg_clk);
+    if (!now) @(negedge cfg_clk);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1;
+
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+      if (host_abort) begin
+        reg_req = 0;
+        return;
+      end
+    end while (reg_ack !== 1'b1 && waited < 5000);
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("register access to 0x%02h got no acknowledge", address));
+      reg_req = 0;
+      return;
+    end
+    rdata = reg_rdata;
+    if (write) track_write(address, data);
+    reg_req = 0;
+
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+      if (host_abort) return;
+    end while (reg_ack === 1'b1 && waited < 5000);
+    if (reg_ack === 1'b1) fail($sformatf("reg_ack stuck high after access to 0x%02h", address));
+    done = 1;
+    note_progress();
+  endtask
+
+  task automatic reg_wr(logic [7:0] address, logic [31:0] data, input bit now = 0);
+    logic [31:0] unused;
+    bit done;
+    reg_access(1, address, data, unused, done, now);
+  endtask
+
+  task automatic reg_rd(logic [7:0] address, output logic [31:0] data, input bit now = 0);
+    bit done;
+    reg_access(0, address, '0, data, done, now);
+  endtask
+
+  task automatic reg_expect(logic [7:0] address, logic [31:0] expected, string what = "");
+    logic [31:0] value;
+    reg_rd(address, value);
+    if (value !== expected)
+      fail($sformatf("register 0x%02h %s: expected 0x%08h, got 0x%08h", address, what, expected, value));
+  endtask
+
+  // Stack port driver
+  stream_burst bursts[$];
+  int burst_count = 0;
+  bit hold = 0;
+  bit stream_abort = 0;
+  int stk_gap_mode = 0;
+  int drive_serial = 0;
+  int drive_period = -1;
+
+  function automatic int next_gap();
+    if (stk_gap_mode == 0) return 0;
+    if ($urandom_range(0, 1499) == 0) return $urandom_range(100, 400);
+    if ($urandom_range(0, 3) == 0) return $urandom_range(1, 3);
+    return 0;
+  endfunction
+
+  // Drive and sample only at falling edges, so the result does not depend on the scheduler
+  task automatic send_beat(input stack_t data, input bit camera, input bit reread, output bit aborted);
+    int gap;
+    bit ready_seen;
+    aborted = 0;
+    gap = next_gap();
+    if (gap > 0 || hold) begin
+      stk_valid = 0;
+      repeat (gap) @(negedge clk);
+      while (hold && !stream_abort) @(negedge clk);
+    end
+    if (stream_abort) begin
+      stk_valid = 0;
+      aborted = 1;
+      return;
+    end
+
+    stk_valid = 1;
+    stk_data = data;
+    stk_camera = camera;
+    stk_reread = reread;
+    do begin
+      ready_seen = (stk_ready === 1'b1);
+      @(negedge clk);
+    end while (!ready_seen && !stream_abort);
+    if (stream_abort) begin
+      stk_valid = 0;
+      aborted = 1;
+      return;
+    end
+    note_progress();
+  endtask
+
+  // Send every beat of a burst in period order
+  task automatic drive_burst(stream_burst b, output bit aborted);
+    drive_serial = b.serial;
+    drive_period = -1;
+    aborted = 0;
+    for (int n = 0; n <= b.rows.size() + 2; n++) begin
+      stream_row fill_row, refine_row;
+      fill_row = (n < b.rows.size()) ? b.rows[n] : null;
+      refine_row = (n >= 3 && n - 3 < b.rows.size()) ? b.rows[n - 3] : null;
+      // Record the settings the row refines with. Tests change MARGIN and FORCE_FOUR only while the
+      // driver is held inside a period, so the block samples the same values at the boundary.
+      if (refine_row != null) begin
+        refine_row.margin = margin_shadow;
+        refine_row.force_four = force_four_shadow;
+      end
+
+      for (int x = 0; x < WIDTH; x++) begin
+        if (fill_row != null) begin
+          int i;
+          i = fill_row.r * WIDTH + x;
+          send_beat(fill_row.frame.new_left[i], 0, 0, aborted);
+          if (aborted) return;
+          if (x == 0) drive_period = n;
+          send_beat(fill_row.frame.new_right[i], x != fill_row.flip_new_column, 0, aborted);
+          if (aborted) return;
+        end
+        if (refine_row != null) begin
+          int i;
+          i = refine_row.r * WIDTH + x;
+          send_beat(refine_row.frame.reread_right[i], 1, x != refine_row.flip_reread_column, aborted);
+          if (aborted) return;
+          if (x == 0 && fill_row == null) drive_period = n;
+          send_beat(refine_row.frame.reread_left[i], 0, 1, aborted);
+          if (aborted) return;
+        end
+      end
+    end
+    stk_valid = 0;
+  endtask
+
+  initial begin : stream_driver
+    bit aborted;
+    forever begin
+      // Poll on clk and on release, so a beat is offered in the first cycle after reset
+      while (!(bursts.size() > 0 && !stream_abort && rst_n === 1'b1))
+        @(negedge clk or posedge rst_n or negedge stream_abort);
+      drive_burst(bursts[0], aborted);
+      if (!aborted) void'(bursts.pop_front());
+      else while (stream_abort) @(negedge clk);
+    end
+  end
+
+  // Wait until the driver has taken the first beat of a period of a burst
+  task automatic wait_period(stream_burst b, int n);
+    phase = $sformatf("burst %0d period %0d", b.serial, n);
+    while (!((drive_serial == b.serial && drive_period >= n) || drive_serial > b.serial)) @(posedge clk);
+    if (drive_serial != b.serial || drive_period != n)
+      fail($sformatf("bench missed burst %0d period %0d", b.serial, n));
+  endtask
+
+  // Scoreboard
+  stream_row expect_rows[$];
+  logic [31:0] expect_words[WIDTH];
+  int expect_pixel = 0;
+  int rows_done = 0;
+  longint results_received = 0;
+  longint slots_expected = 0;
+  realtime row_start_time[$];
+  int dep_ready_mode = 0;
+  int ready_left = 0;
+  int stall_left = 0;
+  bit check_hold = 0;
+  logic [31:0] held_word;
+
+  function automatic string fields(logic [31:0] word);
+    return $sformatf("d=%0d f=%0d s=%0d v=%0d m=%0d hi=0x%0h", word[6:0], word[10:7], word[18:11],
+                     word[19], word[20], word[31:21]);
+  endfunction
+
+  function automatic void take_result(logic [31:0] word);
+    stream_row row;
+    if (word[31:21] != 0) fail($sformatf("dep_data 0x%08h has bits 31:21 set", word));
+    if (expect_rows.size() == 0) begin
+      fail($sformatf("unexpected result 0x%08h", word));
+      return;
+    end
+    row = expect_rows[0];
+    if (expect_pixel == 0) begin
+      int present;
+      row.frame.row_results(row.r, row.margin, expect_words, present);
+      slots_expected += row_slots(present, row.force_four);
+      row_start_time.push_back($realtime);
+    end
+    if (word !== expect_words[expect_pixel])
+      fail($sformatf("stream row %0d (frame row %0d of %0d) pixel %0d: expected %s, got %s",
+                     rows_done, row.r, row.frame.rows, expect_pixel,
+                     fields(expect_words[expect_pixel]), fields(word)));
+    results_received++;
+    expect_pixel++;
+    note_progress();
+    if (expect_pixel == WIDTH) begin
+      note($sformatf("stream row %0d (frame row %0d of %0d) checked", rows_done, row.r, row.frame.rows));
+      void'(expect_rows.pop_front());
+      expect_pixel = 0;
+      rows_done++;
+    end
+  endfunction
+
+  function automatic bit next_ready();
+    case (dep_ready_mode)
+      0: return 1;
+      1: begin
+        if (ready_left > 0) begin
+          ready_left--;
+          return ($urandom_range(0, 15) != 0);
+        end
+        if (stall_left > 0) begin
+          stall_left--;
+          return 0;
+        end
+        ready_left = $urandom_range(200, 2000);
+        stall_left = $urandom_range(100, 700);
+        return 1;
+      end
+      2: return ($urandom_range(0, 3) != 0);
+      default: return 0;
+    endcase
+  endfunction
+
+  // Note a cfg_clk edge inside the core reset, since a register that starts at random only sees the reset at an edge
+  logic cfg_edge_in_reset = 0;
+  always @(posedge cfg_clk or posedge rst_n) begin
+    if (rst_n === 1'b1)
+      cfg_edge_in_reset <= 0;
+    else
+      cfg_edge_in_reset <= 1;
+  end
+
+  // Sample the depth port at the falling edge
+  logic rst_n_before = 1;
+  always @(negedge clk) begin
+    if ($isunknown({stk_ready, dep_valid}) && cycle > 4) fail("stk_ready or dep_valid unknown");
+    if (rst_n !== 1'b1 && rst_n_before !== 1'b1 && (stk_ready !== 1'b0 || dep_valid !== 1'b0))
+      fail("stk_ready or dep_valid high in reset");
+    if (rst_n !== 1'b1 && cfg_edge_in_reset && reg_ack !== 1'b0) fail("reg_ack high while rst_n is asserted");
+    rst_n_before = rst_n;
+    if (bist_mode && (stk_ready === 1'b1 || dep_valid === 1'b1)) fail("stack or depth port active in BIST mode");
+    if (scan_out !== 8'h00) fail("scan_out not 0 outside scan");
+
+    // Check that a stalled result is held
+    if (check_hold && rst_n === 1'b1 && (dep_valid !== 1'b1 || dep_data !== held_word))
+      fail($sformatf("stalled result changed from 0x%08h to 0x%08h (valid %b)", held_word, dep_data, dep_valid));
+
+    // Set ready for the next rising edge and take the result that edge will transfer
+    dep_ready = next_ready();
+    check_hold = (rst_n === 1'b1) && dep_valid === 1'b1 && !dep_ready;
+    held_word = dep_data;
+    if (rst_n === 1'b1 && dep_valid === 1'b1 && dep_ready) take_result(dep_data);
+  end
+
+  // Handshake rules on the register port
+  logic ack_before = 0;
+  logic req_before = 0;
+  logic cfg_rst_n_before = 1;
+  logic core_reset_before = 0;
+  always @(negedge cfg_clk) begin
+    if (rst_n !== 1'b1 && core_reset_before && reg_ack !== 1'b0) fail("reg_ack high while rst_n is asserted");
+    if (cfg_rst_n !== 1'b1 && cfg_rst_n_before !== 1'b1 && (reg_ack !== 1'b0 || reg_rdata !== '0))
+      fail("reg_ack or reg_rdata not 0 while cfg_rst_n is asserted");
+    if (rst_n === 1'b1 && cfg_rst_n === 1'b1 && reg_ack === 1'b1 && !ack_before && !req_before)
+      fail("reg_ack rose without a request");
+    ack_before = reg_ack;
+    req_before = reg_req;
+    core_reset_before = (rst_n !== 1'b1);
+    cfg_rst_n_before = cfg_rst_n;
+  end
+
+  // Frame sequencing
+  function automatic stream_burst new_burst();
+    stream_burst b;
+    b = new();
+    b.serial = ++burst_count;
+    return b;
+  endfunction
+
+  function automatic void add_frame(stream_burst b, dmu_frame f);
+    for (int r = 0; r < f.rows; r++) begin
+      stream_row row;
+      row = new(f, r);
+      b.rows.push_back(row);
+      expect_rows.push_back(row);
+    end
+  endfunction
+
+  // Queue a burst and write its start
+  task automatic launch(stream_burst b, int rows);
+    bursts.push_back(b);
+    reg_wr(FRAME_ROWS, rows);
+    reg_wr(CTRL, ENABLE | START | (force_four_shadow ? FORCE_FOUR : 0));
+  endtask
+
+  // Start a frame from idle or behind the drain of the running one
+  task automatic start_frame(dmu_frame f, output stream_burst b);
+    b = new_burst();
+    add_frame(b, f);
+    launch(b, f.rows);
+  endtask
+
+  // Write the next start in period n of the burst, so that it joins back to back
+  task automatic join_frame(stream_burst b, dmu_frame f, int n);
+    wait_period(b, n);
+    hold = 1;
+    reg_wr(FRAME_ROWS, f.rows);
+    reg_wr(CTRL, ENABLE | START | (force_four_shadow ? FORCE_FOUR : 0));
+    add_frame(b, f);
+    hold = 0;
+  endtask
+
+  // Wait until every result is out and the block reads idle
+  task automatic finish_stream(bit expect_no_hold = 0);
+    logic [31:0] value;
+    phase = "drain";
+    while (bursts.size() != 0 || expect_rows.size() != 0) @(posedge clk);
+    repeat (20) @(posedge clk);
+    for (int i = 0; i < 4; i++) begin
+      reg_rd(STATUS, value);
+      if (value[1:0] == 0) break;
+    end
+    if (value[1:0] != 0) fail($sformatf("STATUS 0x%0h still busy after the last result", value));
+    reg_expect(RESULT_COUNT, 32'(results_received), "RESULT_COUNT");
+    reg_expect(SLOT_COUNT, 32'(slots_expected), "SLOT_COUNT");
+    reg_rd(HOLD_COUNT, value);
+    note($sformatf("%0d results, %0d slots, HOLD_COUNT %0d", results_received, slots_expected, value));
+    if (value[31:16] != 0) fail("HOLD_COUNT bits 31:16 set");
+    if (expect_no_hold && value != 0) fail($sformatf("HOLD_COUNT %0d, expected 0", value));
+  endtask
+
+  // Drop the stream state of the bench at a core reset
+  function automatic void clear_stream();
+    bursts.delete();
+    expect_rows.delete();
+    expect_pixel = 0;
+    results_received = 0;
+    slots_expected = 0;
+    margin_shadow = 8;
+    force_four_shadow = 0;
+    hold = 0;
+  endfunction
+
+  // Assert both resets after time 0, so that asynchronous resets see an edge
+  task automatic reset_all();
+    #1;
+    rst_n = 0;
+    cfg_rst_n = 0;
+    repeat (10) @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1;
+    @(posedge cfg_clk);
+    #(cfg_period * 0.4);
+    cfg_rst_n = 1;
+    repeat (4) @(posedge cfg_clk);
+    note_progress();
+  endtask
+
+  task automatic check_id(output int lanes);
+    logic [31:0] id;
+    reg_rd(ID, id);
+    lanes = int'(id[7:0]);
+    if (id[31:8] != 24'h444D55 || lanes < 12 || lanes > 16) fail($sformatf("ID reads 0x%08h", id));
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    dmu_frame first, second;
+    stream_burst b;
+    int lanes, passes;
+    real cycles_per_pixel, limit;
+
+    check_id(lanes);
+    passes = (128 + lanes - 1) / lanes;
+    first = make_frame(3, SCENE, REREAD_SAME);
+    second = make_frame(3, SCENE, REREAD_SAME);
+    start_frame(first, b);
+    note("frame 1 started, 3 rows");
+    join_frame(b, second, 1);
+    note("frame 2 written during the fill of frame 1");
+    finish_stream(1);
+
+    // Measure rows 1 to 5, which span the frame boundary
+    cycles_per_pixel = (row_start_time[5] - row_start_time[1]) / measured_period / (4.0 * WIDTH);
+    limit = 1.01 * passes;
+    $display("FIGURE cycles_per_pixel %0.4f", cycles_per_pixel);
+    note($sformatf("LANES %0d, limit %0.2f cycles per pixel", lanes, limit));
+    if (cycles_per_pixel > limit) fail($sformatf("%0.4f cycles per pixel over %0.2f", cycles_per_pixel, limit));
+  endtask
+
+  task automatic run_virus();
+    dmu_frame f;
+    stream_burst b;
+    reg_wr(CTRL, ENABLE | FORCE_FOUR);
+    f = make_frame(4, UNCORRELATED, REREAD_SAME);
+    start_frame(f, b);
+    note("virus frame started, 4 rows, FORCE_FOUR");
+    finish_stream(1);
+    reg_expect(SLOT_COUNT, 32'(4 * WIDTH * f.rows), "SLOT_COUNT with FORCE_FOUR");
+  endtask
+
+  task automatic run_reset_core();
+    dmu_frame f, after;
+    stream_burst b;
+
+    reg_wr(MARGIN, 20);
+    f = make_frame(4, SCENE, REREAD_SAME);
+    start_frame(f, b);
+    phase = "traffic before reset";
+    wait (results_received >= 300);
+    note("300 results out, stack and depth ports busy");
+
+    // Hold the request after the acknowledge and reset the core under it
+    @(negedge cfg_clk);
+    reg_write = 0;
+    reg_addr = ID;
+    reg_req = 1;
+    do @(negedge cfg_clk); while (reg_ack !== 1'b1);
+    #($urandom_range(1, 30) * 1.0);
+    stream_abort = 1;
+    rst_n = 0;
+    #1;
+    if (reg_ack !== 1'b0 || stk_ready !== 1'b0 || dep_valid !== 1'b0)
+      fail("outputs not cleared 1 ns after rst_n asserted");
+    reg_req = 0;
+    note("rst_n asserted");
+    repeat (30) @(posedge clk);
+    clear_stream();
+    after = make_frame(2, SCENE, REREAD_NOISY);
+    b = new_burst();
+    add_frame(b, after);
+    bursts.push_back(b);
+
+    // Offer a beat and a register write in the first cycle after release
+    #($urandom_range(1, 7) * 1.0);
+    stream_abort = 0;
+    rst_n = 1;
+    note("rst_n released");
+    reg_wr(FRAME_ROWS, 2, 1);
+    reg_expect(MARGIN, 8, "MARGIN after reset");
+    reg_expect(RESULT_COUNT, 0, "RESULT_COUNT after reset");
+    reg_expect(ERROR, 0, "ERROR after reset");
+    reg_expect(CTRL, 0, "CTRL after reset");
+    reg_expect(FRAME_ROWS, 2, "FRAME_ROWS written after reset");
+    reg_wr(CTRL, ENABLE | START);
+    note("frame started after reset, 2 rows");
+    finish_stream();
+  endtask
+
+  task automatic run_reset_cfg();
+    dmu_frame f;
+    stream_burst b;
+    logic [31:0] value, current;
+    logic [11:0] patterns[6] = '{12'hA5A, 12'h5A5, 12'hFFF, 12'h001, 12'h3C3, 12'hC3C};
+
+    reg_wr(MARGIN, 12);
+    f = make_frame(3, SCENE, REREAD_NOISY);
+    start_frame(f, b);
+    current = 3;
+    wait_period(b, 1);
+
+    // Reset the front end at growing delays into a FRAME_ROWS write
+    for (int k = 0; k < 6; k++) begin
+      bit done;
+      fork
+        reg_access(1, FRAME_ROWS, 32'(patterns[k]), value, done);
+        begin
+          wait (reg_req === 1'b1);
+          repeat (k) @(posedge cfg_clk);
+          #($urandom_range(1, 30) * 1.0);
+          host_abort = 1;
+          cfg_rst_n = 0;
+          reg_req = 0;
+        end
+      join
+      repeat (3) @(posedge cfg_clk);
+      #($urandom_range(1, 30) * 1.0);
+      host_abort = 0;
+      cfg_rst_n = 1;
+      reg_rd(FRAME_ROWS, value, 1);
+      if (value == current) note($sformatf("write %0d cycles in: not applied", k));
+      else if (value == 32'(patterns[k])) note($sformatf("write %0d cycles in: applied", k));
+      else fail($sformatf("FRAME_ROWS 0x%03h after reset in a write of 0x%03h over 0x%03h", value,
+                          patterns[k], current));
+      current = value;
+    end
+
+    // Reset the front end while a read is acknowledged
+    @(negedge cfg_clk);
+    reg_write = 0;
+    reg_addr = ID;
+    reg_req = 1;
+    do @(negedge cfg_clk); while (reg_ack !== 1'b1);
+    #3;
+    cfg_rst_n = 0;
+    reg_req = 0;
+    #1;
+    if (reg_ack !== 1'b0 || reg_rdata !== '0) fail("reg_ack or reg_rdata not cleared by cfg_rst_n");
+    repeat (2) @(posedge cfg_clk);
+    #5;
+    cfg_rst_n = 1;
+    reg_expect(MARGIN, 12, "MARGIN after front-end resets");
+    finish_stream();
+  endtask
+
+  task automatic run_reset_race();
+    logic [31:0] value;
+    reg_wr(CTRL, ENABLE);
+    for (int k = 1; k <= 6; k++) begin
+      bit acked_early;
+      string early;
+      int waited;
+      reg_wr(FRAME_ROWS, 32'h123);
+      @(negedge cfg_clk);
+      reg_write = 0;
+      reg_addr = FRAME_ROWS;
+      reg_req = 1;
+
+      // Count from the first edge that samples the request
+      @(posedge cfg_clk);
+      acked_early = 0;
+      repeat (k) begin
+        @(posedge cfg_clk);
+        if (reg_ack === 1'b1) acked_early = 1;
+      end
+      #(cfg_period * 0.3);
+      if (reg_ack === 1'b1) acked_early = 1;
+      rst_n = 0;
+      note($sformatf("rst_n asserted %0d cfg_clk cycles into a read", k));
+      repeat (5) @(posedge cfg_clk);
+      #(cfg_period * 0.6);
+      rst_n = 1;
+
+      waited = 0;
+      do begin
+        @(negedge cfg_clk);
+        waited++;
+      end while (reg_ack !== 1'b1 && waited < 200);
+      value = reg_rdata;
+      reg_req = 0;
+      do @(negedge cfg_clk); while (reg_ack === 1'b1);
+      if (waited >= 200) fail($sformatf("read pending over reset %0d never completed", k));
+      else if (value !== 480) fail($sformatf("read pending over reset %0d returned 0x%0h, expected 480", k, value));
+      else begin
+        early = acked_early ? ", acknowledged once before the reset" : "";
+        note($sformatf("pending read completed after release with the reset value%s", early));
+      end
+      reg_expect(CTRL, 0, "CTRL after reset");
+      reg_wr(CTRL, ENABLE);
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] reset_value[64];
+    dmu_frame first, second;
+    stream_burst b;
+    int lanes, changed;
+
+    // Check the reset value of every address
+    check_id(lanes);
+    foreach (reset_value[i]) reset_value[i] = 0;
+    reset_value[FRAME_ROWS[7:2]] = 480;
+    reset_value[MARGIN[7:2]] = 8;
+    reset_value[ID[7:2]] = {24'h444D55, 8'(lanes)};
+    for (int i = 0; i < 64; i++) reg_expect(8'(4 * i), reset_value[i], "reset value");
+    note("reset values checked");
+
+    // Write ones to the registers and zeros elsewhere
+    for (int i = 0; i < 64; i++) reg_wr(8'(4 * i), (i == 0) ? ~START : (i < 10) ? 32'hFFFF_FFFF : 32'h0);
+    reg_expect(CTRL, ENABLE | FORCE_FOUR, "CTRL after ones");
+    reg_expect(FRAME_ROWS, 32'hFFF, "FRAME_ROWS after ones");
+    reg_expect(MARGIN, 32'hFF, "MARGIN after ones");
+    reg_expect(STATUS, 0, "STATUS after write");
+    reg_expect(ERROR, 0, "ERROR after ones");
+    reg_expect(SLOT_COUNT, 0, "SLOT_COUNT after write");
+    reg_expect(RESULT_COUNT, 0, "RESULT_COUNT after write");
+    reg_expect(HOLD_COUNT, 0, "HOLD_COUNT after write");
+    reg_expect(BIST_STATUS, 0, "BIST_STATUS after write");
+    reg_expect(ID, reset_value[ID[7:2]], "ID after write");
+    for (int i = 10; i < 64; i++) reg_expect(8'(4 * i), 0, "unmapped");
+
+    // Write ones to unmapped addresses and look for aliases
+    reg_wr(CTRL, 0);
+    reg_wr(FRAME_ROWS, 32'h222);
+    reg_wr(MARGIN, 32'h11);
+    for (int i = 10; i < 64; i++) reg_wr(8'(4 * i), 32'hFFFF_FFFF);
+    reg_expect(CTRL, 0, "CTRL after unmapped writes");
+    reg_expect(FRAME_ROWS, 32'h222, "FRAME_ROWS after unmapped writes");
+    reg_expect(MARGIN, 32'h11, "MARGIN after unmapped writes");
+    for (int i = 10; i < 64; i++) reg_expect(8'(4 * i), 0, "unmapped");
+    note("access types checked");
+
+    // Check byte offsets and field widths
+    reg_wr(8'h0B, 32'h1234_5633);
+    reg_expect(8'h09, 32'h33, "MARGIN through byte offset");
+    reg_wr(FRAME_ROWS, 0);
+    reg_expect(FRAME_ROWS, 1, "FRAME_ROWS after writing 0");
+    reg_wr(FRAME_ROWS, 32'hFFFF_FA5A);
+    reg_expect(8'h06, 32'hA5A, "FRAME_ROWS pattern");
+    reg_wr(CTRL, 0);
+    reg_expect(CTRL, 0, "CTRL cleared");
+
+    // Check that START needs ENABLE in the same write
+    reg_wr(CTRL, START);
+    reg_expect(STATUS, 0, "STATUS after START without ENABLE");
+    reg_wr(CTRL, ENABLE);
+    reg_wr(CTRL, START | FORCE_FOUR);
+    reg_expect(STATUS, 0, "STATUS after START with ENABLE cleared");
+    reg_expect(CTRL, FORCE_FOUR, "CTRL reads START as 0");
+    repeat (500) begin
+      @(posedge clk);
+      if (stk_ready === 1'b1) fail("stk_ready high with no frame started");
+    end
+    reg_wr(CTRL, 0);
+    reg_wr(MARGIN, 8);
+    note("START without ENABLE ignored");
+
+    // Frame of 2 rows, then a second start with a smaller FRAME_ROWS
+    first = make_frame(2, SCENE, REREAD_RANDOM);
+    second = make_frame(1, SCENE, REREAD_RANDOM);
+    start_frame(first, b);
+    wait_period(b, 0);
+    hold = 1;
+    reg_wr(FRAME_ROWS, 1);
+    reg_rd(STATUS, value);
+    if (value[1:0] != 2'b01) fail($sformatf("STATUS 0x%0h in a frame, expected BUSY only", value));
+    reg_wr(CTRL, ENABLE | START);
+    reg_rd(STATUS, value);
+    if (value[1:0] != 2'b11) fail($sformatf("STATUS 0x%0h with a start pending", value));
+    reg_wr(CTRL, ENABLE | START);
+    reg_expect(ERROR, 2, "ERROR after a second START");
+    add_frame(b, second);
+    hold = 0;
+    note("START_LOST and START_PENDING checked");
+
+    // Change MARGIN during the refinement of row 0 and FORCE_FOUR during row 1
+    wait_period(b, 3);
+    hold = 1;
+    reg_wr(MARGIN, 255);
+    hold = 0;
+    wait_period(b, 4);
+    hold = 1;
+    reg_wr(CTRL, ENABLE | FORCE_FOUR);
+    hold = 0;
+    changed = 0;
+    begin
+      logic [31:0] narrow[WIDTH], wide[WIDTH];
+      int present;
+      first.row_results(1, 8, narrow, present);
+      first.row_results(1, 255, wide, present);
+      foreach (narrow[x]) changed += int'(narrow[x] != wide[x]);
+    end
+    note($sformatf("MARGIN 255 changes %0d results of row 1", changed));
+    finish_stream();
+
+    // Clear counters and sticky flags
+    reg_wr(ERROR, 1);
+    reg_expect(ERROR, 2, "ERROR after clearing TAG only");
+    reg_wr(ERROR, 2);
+    reg_expect(ERROR, 0, "ERROR after clearing START_LOST");
+    reg_wr(SLOT_COUNT, 32'h5);
+    reg_wr(RESULT_COUNT, 32'h5);
+    reg_wr(HOLD_COUNT, 32'h5);
+    reg_expect(SLOT_COUNT, 0, "SLOT_COUNT cleared");
+    reg_expect(RESULT_COUNT, 0, "RESULT_COUNT cleared");
+    reg_expect(HOLD_COUNT, 0, "HOLD_COUNT cleared");
+    reg_expect(STATUS, 0, "STATUS idle");
+    reg_expect(CTRL, ENABLE | FORCE_FOUR, "CTRL at end");
+  endtask
+
+  task automatic run_bist(bit expect_fail);
+    logic [31:0] expected;
+    int waited;
+    watchdog_limit = 2_000_000;
+    phase = "BIST";
+
+    // Offer a beat that must never be taken
+    stk_valid = 1;
+    stk_data = 64'h0123_4567_89AB_CDEF;
+    if (bist_done !== 1'b0) fail("bist_done high right after reset");
+    waited = 0;
+    while (bist_done !== 1'b1 && waited < 1_500_000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (bist_done !== 1'b1) fail("bist_done never rose");
+    note($sformatf("bist_done after %0d cycles, bist_fail %b", waited, bist_fail));
+    note_progress();
+    repeat (100) @(posedge clk);
+    if (bist_done !== 1'b1) fail("bist_done fell");
+
+    expected = expect_fail ? (32'h3 | (32'd12 << 4) | (32'd77 << 8)) : 32'h1;
+    if (bist_fail !== expect_fail) fail($sformatf("bist_fail %b, expected %b", bist_fail, expect_fail));
+    reg_expect(BIST_STATUS, expected, "BIST_STATUS");
+    reg_expect(STATUS, expect_fail ? 32'hC : 32'h4, "STATUS in BIST mode");
+    reg_wr(MARGIN, 33);
+    reg_expect(MARGIN, 33, "MARGIN in BIST mode");
+    stk_valid = 0;
+  endtask
+
+  task automatic run_bad_tag();
+    dmu_frame bad, good;
+    stream_burst b;
+
+    bad = make_frame(5, SCENE, REREAD_SAME);
+    good = make_frame(2, SCENE, REREAD_SAME);
+    bad.new_flag[2] = 1;
+    bad.reread_flag_column[4] = 600;
+    b = new_burst();
+    add_frame(b, bad);
+    b.rows[2].flip_new_column = 517;
+    b.rows[4].flip_reread_column = 600;
+    launch(b, bad.rows);
+    note("frame of 5 rows with a flipped new right beat at row 2 column 517");
+    wait_period(b, 3);
+    reg_expect(ERROR, 1, "ERROR after the flipped new beat");
+    join_frame(b, good, 4);
+    note("clean frame of 2 rows joined");
+
+    // Clear TAG after the flipped re-read beat of row 4
+    wait_period(b, 8);
+    reg_expect(ERROR, 1, "ERROR after the flipped re-read beat");
+    reg_wr(ERROR, 1);
+    finish_stream();
+    reg_expect(ERROR, 0, "ERROR after the clean frame");
+  endtask
+
+  task automatic run_backpressure();
+    dmu_frame first, second;
+    stream_burst b;
+    logic [31:0] value;
+    dep_ready_mode = 1;
+    stk_gap_mode = 1;
+    first = make_frame(2, SCENE, REREAD_NOISY);
+    second = make_frame(2, UNCORRELATED, REREAD_RANDOM);
+    start_frame(first, b);
+    join_frame(b, second, 1);
+    note("two frames of 2 rows with output stalls and input gaps");
+
+    // Stall the last results, which must keep BUSY set
+    while (!(bursts.size() == 0 && expect_rows.size() == 1 && expect_pixel >= WIDTH - 4)) @(posedge clk);
+    dep_ready_mode = 3;
+    repeat (3000) @(posedge clk);
+    note_progress();
+    reg_rd(STATUS, value);
+    if (value[0] !== 1'b1 || dep_valid !== 1'b1) fail($sformatf("STATUS 0x%0h with results held at the output", value));
+    dep_ready_mode = 1;
+    finish_stream();
+  endtask
+
+  task automatic run_borders();
+    dmu_frame frames[4];
+    stream_burst b;
+    dep_ready_mode = 2;
+    frames[0] = make_frame(1, SCENE, REREAD_SAME);
+    frames[1] = make_frame(2, SCENE, REREAD_NOISY);
+    frames[2] = make_frame(3, UNCORRELATED, REREAD_SAME);
+    frames[3] = make_frame(1, SCENE, REREAD_RANDOM);
+    start_frame(frames[0], b);
+    note("frames of 1, 2 and 3 rows back to back");
+    join_frame(b, frames[1], 0);
+    join_frame(b, frames[2], 1);
+    finish_stream();
+    note("frame of 1 row from idle");
+    start_frame(frames[3], b);
+    finish_stream();
+  endtask
+
+  task automatic run_frame_start();
+    dmu_frame late, joined, waiting, idle_start;
+    stream_burst b, next;
+
+    late = make_frame(2, SCENE, REREAD_SAME);
+    joined = make_frame(1, SCENE, REREAD_SAME);
+    waiting = make_frame(1, SCENE, REREAD_NOISY);
+    idle_start = make_frame(1, UNCORRELATED, REREAD_SAME);
+    start_frame(late, b);
+
+    // Write the start in the last fill period so it joins
+    wait_period(b, 1);
+    hold = 1;
+    reg_wr(FRAME_ROWS, 1);
+    reg_wr(CTRL, ENABLE | START);
+    reg_expect(STATUS, 3, "STATUS with a start pending in the last fill row");
+    add_frame(b, joined);
+    hold = 0;
+    note("start written in the last fill row joins back to back");
+
+    // Write a start in the drain, where it must wait until the stream is idle
+    wait_period(b, 4);
+    hold = 1;
+    next = new_burst();
+    add_frame(next, waiting);
+    bursts.push_back(next);
+    reg_wr(CTRL, ENABLE | START);
+    reg_expect(STATUS, 3, "STATUS with a start pending in the drain");
+    hold = 0;
+    note("start written in the drain waits until idle");
+    finish_stream();
+
+    // Start from idle after a gap
+    repeat (3000) @(posedge clk);
+    note_progress();
+    reg_expect(STATUS, 0, "STATUS idle after the gap");
+    start_frame(idle_start, b);
+    note("frame started from idle after a gap");
+    finish_stream();
+  endtask
+
+  // Main sequence
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (test_name == "bist" || test_name == "bist_fault") bist_mode = 1;
+    note($sformatf("seed %0d, clk %0.3f ns, cfg_clk %0.3f ns", seed, clk_period, cfg_period));
+
+    reset_all();
+    phase = test_name;
+    case (test_name)
+      "workload": run_workload();
+      "virus": run_virus();
+      "reset_core": run_reset_core();
+      "reset_cfg": run_reset_cfg();
+      "reset_race": run_reset_race();
+      "registers": run_registers();
+      "bist": run_bist(0);
+      "bist_fault": run_bist(1);
+      "bad_tag": run_bad_tag();
+      "backpressure": run_backpressure();
+      "borders": run_borders();
+      "frame_start": run_frame_start();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Check the static outputs
+    if (!bist_mode && (bist_done !== 1'b0 || bist_fail !== 1'b0)) fail("bist_done or bist_fail high outside BIST");
+    repeat (10) @(posedge clk);
+    if (expect_rows.size() != 0) fail($sformatf("%0d rows of results missing", expect_rows.size()));
+    note($sformatf("done after %0d cycles, %0d rows checked", cycle, rows_done));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
+    $finish;
+  end
+
+endmodule
