@@ -719,7 +719,7 @@ module dmu
     );
 
     // A candidate macro never sees a read and a write in one cycle
-    assert property (@(posedge clk) (cand_wr_en & cand_rd_en) == 2'b00);
+    assert property (@(posedge clk) disable iff (!core_rst_n) (cand_wr_en & cand_rd_en) == 2'b00);
 
     // Refinement
     dmu_rstack u_rstack_buffer (

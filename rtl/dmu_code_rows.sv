@@ -169,6 +169,6 @@ module dmu_code_rows
     assign out_step = step_pipe[DELAY-1];
 
     // A fill write never meets a read on one macro
-    assert property (@(posedge clk) !((left_write | right_write) & read & |(read_slots & (4'b1 << fill_slot))));
+    assert property (@(posedge clk) disable iff (!core_rst_n) !((left_write | right_write) & read & |(read_slots & (4'b1 << fill_slot))));
 
 endmodule

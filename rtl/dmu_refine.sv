@@ -98,8 +98,9 @@ module dmu_refine
     logic gated_clk;
     logic gate_enable;
 
-    // Run only while there is work
-    assign gate_enable = refine_busy | ref_row_start | (rr_valid & rr_left);
+    // Run while there is work, and in reset. The reset can be low from power-up without an edge,
+    // so a register behind a shut gate would keep its power-up value.
+    assign gate_enable = refine_busy | ref_row_start | (rr_valid & rr_left) | ~core_rst_n;
 
     dmu_clock_gate u_clock_gate (
         .clk        (clk),
@@ -446,9 +447,10 @@ module dmu_refine
         .gated_clk  (even_clk)
     );
 
+    // Open the odd gate in reset too, because the phase is held low there and the window tags would miss the reset
     dmu_clock_gate u_odd_gate (
         .clk        (gated_clk),
-        .enable     (phase),
+        .enable     (phase | ~core_rst_n),
         .test_enable(scan_en),
         .gated_clk  (odd_clk)
     );

@@ -84,6 +84,9 @@ module dmu_sram_2p512x32 (
         .B_BIST_BM  ({D{1'b1}})
     );
 
+    // The two ports never meet on one word in a cycle
+    assert property (@(posedge clk) disable iff (!core_rst_n) !(bist_en ? (bist_write & bist_read) : (a_wen & b_ren & (a_addr == b_addr))));
+
     // Register read data at the macro pins
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n)
