@@ -72,10 +72,23 @@ module dmu_code_rows
 
     // Pack four codes a word and write the word with its fourth code
     always_ff @(posedge clk) begin
-        if (left_code_valid & (left_code_col[1:0] != 2'd3))
-            left_word[16*left_code_col[1:0] +: 16] <= left_code;
-        if (right_code_valid & (right_code_col[1:0] != 2'd3))
-            right_word[16*right_code_col[1:0] +: 16] <= right_code;
+        if (left_code_valid) begin
+            case (left_code_col[1:0])
+                2'd0: left_word[15:0] <= left_code;
+                2'd1: left_word[31:16] <= left_code;
+                2'd2: left_word[47:32] <= left_code;
+                default: ;
+            endcase
+        end
+
+        if (right_code_valid) begin
+            case (right_code_col[1:0])
+                2'd0: right_word[15:0] <= right_code;
+                2'd1: right_word[31:16] <= right_code;
+                2'd2: right_word[47:32] <= right_code;
+                default: ;
+            endcase
+        end
     end
 
     assign left_write = left_code_valid & (left_code_col[1:0] == 2'd3);
@@ -105,6 +118,14 @@ module dmu_code_rows
         row_slot[0][0] <= top_slot;
         row_slot[0][1] <= mid_slot;
         row_slot[0][2] <= bottom_slot;
+
+        // Follow the read to its data
+        left_sel[1] <= left_sel[0];
+        left_sel[2] <= left_sel[1];
+        right_sel[1] <= right_sel[0];
+        right_sel[2] <= right_sel[1];
+        row_slot[1] <= row_slot[0];
+        row_slot[2] <= row_slot[1];
     end
 
     // Drive the macros
@@ -119,21 +140,11 @@ module dmu_code_rows
         end
     end
 
-    // Follow the read to its data
-    always_ff @(posedge clk) begin
-        left_sel[1] <= left_sel[0];
-        left_sel[2] <= left_sel[1];
-        right_sel[1] <= right_sel[0];
-        right_sel[2] <= right_sel[1];
-        row_slot[1] <= row_slot[0];
-        row_slot[2] <= row_slot[1];
-    end
-
     // Select the column in every macro, then the three rows
     always_comb begin
         for (int k = 0; k < 4; k++) begin
-            left_code_at[k] = left_rdata[k][16*left_sel[2] +: 16];
-            right_code_at[k] = right_rdata[k][16*right_sel[2] +: 16];
+            left_code_at[k] = left_rdata[k][{left_sel[2], 4'd0} +: 16];
+            right_code_at[k] = right_rdata[k][{right_sel[2], 4'd0} +: 16];
         end
         for (int i = 0; i < 3; i++) begin
             left_code_of[i] = left_code_at[row_slot[2][i]];
