@@ -1,0 +1,130 @@
+# dmu build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+PROJECT_ROOT := $(abspath .)
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export FLOW_HOME PDK_ROOT PLATFORM_DIR SRAM_DIR PROJECT_ROOT
+
+include tools/flow.mk
+
+BUILD ?= build
+LANES ?=
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC := constraints/dmu_func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_SCRIPTS := flow/config.mk $(wildcard flow/*.tcl) $(wildcard tools/hooks/*.tcl) tools/flow.mk
+
+SYNTH_DIR := $(BUILD)/synth
+FLOW_WORK := $(BUILD)/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/dmu/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/dmu/base
+STAMPS := $(BUILD)/stamps
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+    WORK_HOME=$(FLOW_WORK) SYNTH_NETLIST_FILES=$(PROJECT_ROOT)/$(SYNTH_DIR)/dmu.v SDC_FILE=$(PROJECT_ROOT)/$(SDC_FUNC)
+
+.PHONY: all synth floorplan place groute signoff-early signoff bench check check-floorplan check-floorplan-fault \
+    floorplan-12 equiv clean FORCE
+all: groute
+
+# Record a hash of a stage's inputs
+# The file is rewritten only when the content changes, so dates alone never start a stage.
+define content_stamp
+	@mkdir -p $(STAMPS)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@echo "LANES=$(LANES)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+$(STAMPS)/synth.sha: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/flow.mk FORCE
+	$(content_stamp)
+$(STAMPS)/floorplan.sha: $(SYNTH_DIR)/dmu.v $(FLOW_SCRIPTS) $(SDC_FILES) FORCE
+	$(content_stamp)
+$(STAMPS)/place.sha: $(STAMPS)/floorplan.sha $(FLOW_RESULTS)/2_floorplan.odb FORCE
+	$(content_stamp)
+$(STAMPS)/groute.sha: $(STAMPS)/place.sha $(BUILD)/layout/placed.def FORCE
+	$(content_stamp)
+
+# Synthesis
+synth: $(SYNTH_DIR)/dmu.v
+$(SYNTH_DIR)/dmu.v: $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synth: $(words $(RTL_FILES)) RTL files, LANES=$(if $(LANES),$(LANES),default)"
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SDC_FUNC) RTL_FILES="$(RTL_FILES)" LANES=$(LANES) \
+	    SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -h "FLOW-040\|^synthesis:" $(SYNTH_DIR)/synth.log
+
+# Floorplan, grid and scan swap
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+$(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	@mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_DIR)/dmu.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(SDC_FUNC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+# Global placement, scan stitch, repair and detailed placement
+place: $(BUILD)/layout/placed.def
+$(BUILD)/layout/placed.def: $(STAMPS)/place.sha
+	$(ORFS) do-place do-3_6_place_repair_timing
+	@mkdir -p $(BUILD)/layout
+	for mode in bist shift capture func; do \
+	    MODE=$$mode RESULTS=$(FLOW_RESULTS) OUT=$(BUILD)/layout $(LAYOUT_CMD) flow/report_place.tcl > $(BUILD)/layout/report_place_$$mode.log 2>&1 \
+	        || { tail -20 $(BUILD)/layout/report_place_$$mode.log; exit 1; }; \
+	    grep -h "^place:\|Design area" $(BUILD)/layout/report_place_$$mode.log; \
+	done
+
+# Global route, corridor counts and picture
+groute: $(BUILD)/layout/groute.odb
+$(BUILD)/layout/groute.odb: $(STAMPS)/groute.sha
+	RESULTS=$(FLOW_RESULTS) OUT=$(BUILD)/layout $(LAYOUT_CMD) flow/global_route.tcl > $(BUILD)/layout/groute.log 2>&1 \
+	    || (tail -20 $(BUILD)/layout/groute.log; exit 1)
+	@grep -h "GRT-9010\|GRT-9011\|GRT-0018\|groute:" $(BUILD)/layout/groute.log
+	DEF_FILE=$(BUILD)/layout/placed.def $(LAYOUT_CMD) flow/corridor_nets.tcl 2>&1 | grep "^corridor" | tee $(BUILD)/layout/corridors.txt
+	DEF_FILE=$(BUILD)/layout/placed.def IMAGE_FILE=$(BUILD)/layout/placed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/layout_image.tcl > $(BUILD)/layout/image.log 2>&1
+
+# Floorplan at the 12-lane outline
+FLOW12_RESULTS := $(BUILD)/flow12/results/ihp-sg13g2/dmu/base
+ORFS12 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+    WORK_HOME=$(BUILD)/flow12 SYNTH_NETLIST_FILES=$(PROJECT_ROOT)/$(SYNTH_DIR)/dmu.v SDC_FILE=$(PROJECT_ROOT)/$(SDC_FUNC) \
+    CORE_UTILIZATION= DIE_AREA="0 0 2149.24 1660.24" CORE_AREA="15.12 15.12 2134.12 1645.12"
+floorplan-12: $(SYNTH_DIR)/dmu.v
+	@rm -rf $(BUILD)/flow12 && mkdir -p $(FLOW12_RESULTS)
+	cp $(SYNTH_DIR)/dmu.v $(FLOW12_RESULTS)/1_2_yosys.v
+	cp $(SDC_FUNC) $(FLOW12_RESULTS)/1_2_yosys.sdc
+	$(ORFS12) do-1_synth do-floorplan do-place > $(BUILD)/floorplan12.log 2>&1 || (tail -20 $(BUILD)/floorplan12.log; exit 1)
+	@grep -h "^floorplan:\|^scan: chain 0" $(BUILD)/floorplan12.log
+	ODB_FILE=$(FLOW12_RESULTS)/3_5_place_dp.odb $(LAYOUT_CMD) scripts/check_macros.tcl 2>&1 | grep "^check_macros\|^PASS\|^FAIL"
+
+# Checks on the placed design
+check: check-floorplan signoff-early
+check-floorplan: $(BUILD)/layout/placed.def
+	DEF_FILE=$(BUILD)/layout/placed.def FLOW_CONFIG=flow/config.mk $(LAYOUT_CMD) scripts/check_floorplan.tcl 2>&1 | grep -v "^read \|^generated-by\|ORD-0030"
+
+# Show the floorplan check failing on a moved pin
+check-floorplan-fault: $(BUILD)/layout/placed.def
+	DEF_FILE=$(BUILD)/layout/placed.def FAULT_DEF=$(BUILD)/layout/moved_pin.def $(LAYOUT_CMD) tests/moved_pin.tcl
+	! DEF_FILE=$(BUILD)/layout/moved_pin.def FLOW_CONFIG=flow/config.mk $(LAYOUT_CMD) scripts/check_floorplan.tcl
+
+# Sign-off
+signoff-early: $(BUILD)/layout/placed.def
+	signoff run signoff/dmu.toml --early $(BUILD)/layout/placed.def --out $(BUILD)/signoff/early
+
+signoff: groute
+	signoff run signoff/dmu.toml --out $(BUILD)/signoff/full
+
+# Run the testbench through the runs of design.json
+bench:
+	@mkdir -p $(BUILD)/bench
+	SIM_EXE=$(SIM_EXE) python3 tools/run_bench.py $(BUILD)/bench
+
+# Equivalence of the synthesized netlist against the RTL
+include tools/equiv.mk
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(BUILD)/flow12 $(BUILD)/layout $(STAMPS) $(BUILD)/signoff
+
+FORCE:

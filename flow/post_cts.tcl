@@ -1,0 +1,10 @@
+# Constraints and repair after the clock tree
+
+# Read the constraints again so that port budgets count from the built tree
+set ::clock_tree_built 1
+source $::env(DMU_SDC)
+
+# Repair setup and hold on the propagated clocks
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement

@@ -1,0 +1,276 @@
+# dmu floorplan and scan check
+
+set platform $::env(PLATFORM_DIR)
+set sram $::env(SRAM_DIR)
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+    read_lef $sram/lef/$macro.lef
+}
+read_def $::env(DEF_FILE)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
+set failures 0
+
+proc check {ok text} {
+    if {$ok} {
+        puts "PASS $text"
+    } else {
+        puts "FAIL $text"
+        incr ::failures
+    }
+}
+
+# Read the flow's settings
+set settings [dict create]
+set config [open $::env(FLOW_CONFIG) r]
+while {[gets $config line] >= 0} {
+    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
+        dict set settings $name [string trim $value]
+    }
+}
+close $config
+
+# Check outline and utilization
+# Rows are cut round the macros and the keep-out, so the core is the die less the flow's margin.
+set margin [expr {round([dict get $settings CORE_MARGIN] * $dbu)}]
+set die [$block getDieArea]
+set core_x [expr {[$die xMin] + $margin}]
+set core_y [expr {[$die yMin] + $margin}]
+set core_dx [expr {[$die dx] - 2 * $margin}]
+set core_dy [expr {[$die dy] - 2 * $margin}]
+set core_width [expr {$core_dx / double($dbu)}]
+set core_height [expr {$core_dy / double($dbu)}]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        continue
+    }
+    set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+}
+set utilization [expr {$used / ($core_dx * double($core_dy))}]
+check [expr {abs($core_width / $core_height - 1.3) < 0.02}] [format "core %.0f x %.0f um is 1.3 times as wide as high" $core_width $core_height]
+check [expr {$utilization > 0.50 && $utilization < 0.62}] [format "placed utilization %.1f%% lies near the 52%% start" [expr {100 * $utilization}]]
+
+# Check that the keep-out is empty and blocked on every routing layer
+set side [expr {round($core_dy / 5.0)}]
+set keepout [list 0 0 [expr {$core_x + $side}] [expr {$core_y + $side}]]
+proc overlaps {box x0 y0 x1 y1} {
+    lassign $box a0 b0 a1 b1
+    expr {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1}
+}
+set intruders 0
+set intruder_names {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[overlaps $keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        incr intruders
+        lappend intruder_names [$inst getName]
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[overlaps $keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                incr intruders
+                lappend intruder_names "pin [$bterm getName]"
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[overlaps $keepout [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+                incr intruders
+                lappend intruder_names "[$net getName] strap on [[$shape getTechLayer] getName]"
+            }
+        }
+    }
+}
+foreach name $intruder_names {
+    puts "  in the keep-out: $name"
+}
+check [expr {$intruders == 0}] "nothing lies in the keep-out square of [expr {$side / $dbu}] um ($intruders found)"
+set blocked {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= [lindex $keepout 0] && [$box yMin] <= [lindex $keepout 1] &&
+        [$box xMax] >= [lindex $keepout 2] && [$box yMax] >= [lindex $keepout 3]} {
+        lappend blocked [[$box getTechLayer] getName]
+    }
+}
+set open_layers {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getName] ni $blocked} {
+        lappend open_layers [$layer getName]
+    }
+}
+check [expr {[llength $open_layers] == 0}] "the keep-out is blocked on every routing layer (open: $open_layers)"
+
+# Check pin sides
+set die [$block getDieArea]
+proc side_of {bterm} {
+    set die [[ord::get_db_block] getDieArea]
+    set box [$bterm getBBox]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    return inside
+}
+set north_bank_east [[[$block findInst u_code_l1.u_macro] getBBox] xMax]
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set side [side_of $bterm]
+    if {[string match stk_* $name]} {
+        set wanted west
+    } elseif {[string match dep_* $name]} {
+        set wanted east
+    } else {
+        set wanted north
+    }
+    if {$side ne $wanted || ($wanted eq "north" && [[$bterm getBBox] xMin] < $north_bank_east)} {
+        lappend misplaced "$name ($side)"
+    }
+}
+check [expr {[llength $misplaced] == 0}] "pins lie on their edges, north pins east of the north bank ([llength $misplaced] misplaced: [lrange $misplaced 0 4])"
+
+# Check macro orientations
+set wanted_orient {
+    u_code_l0 R0 u_code_l1 R0 u_code_l2 MX u_code_l3 MX
+    u_code_r0 MX u_code_r1 MX u_code_r2 R0 u_code_r3 R0 u_rstack MX
+    u_acc0 R0 u_acc1 MX u_cand0 R0 u_cand1 MX
+}
+set wrong {}
+dict for {name orient} $wanted_orient {
+    set inst [$block findInst $name.u_macro]
+    if {$inst eq "NULL" || [$inst getOrient] ne $orient || [$inst getPlacementStatus] ne "FIRM"} {
+        lappend wrong $name
+    }
+}
+check [expr {[llength $wrong] == 0}] "macros are fixed in their orientations (wrong: $wrong)"
+
+# Follow a net through buffers and inverters to the scan inputs and scan-out gates it reaches
+# Timing repair may rebuild a link as an inverter pair, or invert it and the logic beside it, so each load carries its inversion.
+proc chain_loads {net {inverted 0}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match sg13g2_sdfrbp* $master] && $pin eq "SCD"} {
+            lappend found [list $inst $inverted]
+        } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
+            lappend found [list $inst $inverted]
+        } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+            set flip [expr {[string match sg13g2_inv* $master] ? !$inverted : $inverted}]
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found {*}[chain_loads [$out getNet] $flip]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Trace the eight scan chains to their gates
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+set lengths {}
+set chain_faults {}
+set inverted_links 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set last ""
+    while {1} {
+        set loads [chain_loads $net]
+        if {[llength $loads] != 1} {
+            lappend chain_faults "chain $chain breaks after $length flops"
+            break
+        }
+        lassign [lindex $loads 0] inst inverted
+        incr inverted_links $inverted
+        if {[string match scan_out_gate_* [$inst getName]]} {
+            set output [[$inst findITerm X] getNet]
+            set port [lindex [$output getBTerms] 0]
+            if {$port eq "" || [$port getName] ne "scan_out\[$chain\]"} {
+                lappend chain_faults "chain $chain ends at the wrong port"
+            }
+            set gate_input [[$inst findITerm B] getNet]
+            set from_scan_mode 0
+            while {$gate_input ne "NULL"} {
+                if {[llength [$gate_input getBTerms]] > 0} {
+                    set from_scan_mode [expr {[[lindex [$gate_input getBTerms] 0] getName] eq "scan_mode"}]
+                    break
+                }
+                set driver [$gate_input getFirstOutput]
+                if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+                    break
+                }
+                set gate_input [[lindex [lmap pin [[$driver getInst] getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0] getNet]
+            }
+            if {!$from_scan_mode} {
+                lappend chain_faults "chain $chain is not gated by scan_mode"
+            }
+            break
+        }
+        incr length
+        set last $inst
+        set net [[$inst findITerm Q] getNet]
+    }
+    if {$last ne "" && [string match *stage1* [$last getName]]} {
+        lappend chain_faults "chain $chain ends on a synchronizer's first stage"
+    }
+    lappend lengths $length
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+check [expr {[llength $chain_faults] == 0}] "eight chains run from scan_in to gated scan_out ([join $chain_faults {, }])"
+check [expr {$longest - $shortest <= 1}] "chains are balanced within one flop ($lengths, $inverted_links inverted links)"
+check [expr {[tcl::mathop::+ {*}$lengths] == $scan_flops}] "every scan flop is on a chain ([tcl::mathop::+ {*}$lengths] of $scan_flops)"
+
+# Check that routing ends at TopMetal1
+set top_layer [$tech findLayer TopMetal2]
+set on_top 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape getTechLayer] eq $top_layer} {
+                incr on_top
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$box getTechLayer] eq $top_layer} {
+                incr on_top
+            }
+        }
+    }
+}
+check [expr {[dict get $settings MAX_ROUTING_LAYER] eq "TopMetal1" && $on_top == 0}] \
+    "signals end at [dict get $settings MAX_ROUTING_LAYER] and nothing is drawn on TopMetal2 ($on_top shapes)"
+
+if {$failures > 0} {
+    puts "check_floorplan: $failures failed"
+    exit 1
+}
+puts "check_floorplan: all passed"
