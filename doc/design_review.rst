@@ -7,8 +7,9 @@ and saw only the requirements and the plan. They worked concrete cases through
 it and reported only faults they could show (R1 to R10). A second review of the
 fixed plan and the port behaviour found five more (S1 to S5). Writing the
 specification turned up further gaps in the port behaviour and the plan (F1 to
-F13). Each row gives the failing case, the severity, the fix or the reason for
-none, and the test or run that covers it.
+F13), and the first synthesis showed the plan's cell estimates to be low (F14).
+Each row gives the failing case, the severity, the fix or the reason for none,
+and the test or run that covers it.
 
 Tests are named by the testbench's run names. A flow run or script that does
 not exist yet is marked open, and so is a finding whose outcome is not yet
@@ -54,7 +55,9 @@ Plan review
      - Severe
      - ``scan_en`` is free in capture, timed as a 16 ns input, with a buffer
        tree.
-     - Timing in capture mode with ``scan_en`` free (open)
+     - Placed timing in capture with ``scan_en`` free (First placement and
+       global route, setup slack +1.670 ns), timing with the clock tree
+       (open)
    * - R4
      - At about 900 cells a lane the sizing rule picks fewer than 16 lanes. At
        15 lanes ceil(128/15) = 9 passes gives 9 cycles a pixel against the
@@ -62,11 +65,11 @@ Plan review
      - High
      - The requirements accept 12 to 16 lanes with the rate following. The
        limit becomes 1.01 x ceil(128/LANES) in the change that sets LANES, and
-       disparities above 127 are masked. At 900 cells a lane alone, 14 lanes
-       (30,700 cells) come nearer 31,000 than 15.
+       disparities above 127 are masked. The first synthesis then set LANES
+       to 12 (F14), so the limit is 11.11. The locked sign-off goal still reads
+       8.08 and is listed as open.
      - Elaboration assertion on the pass count, workload (``FIGURE
-       cycles_per_pixel``), first synthesis cell count per unit in runs/
-       (open)
+       cycles_per_pixel`` 11.018), First synthesis of the full RTL
    * - R5
      - Pass 7 writes one candidate a cycle, alternating the macros, while the
        refinement reads pixel x at 8x plus a phase. About 64 reads a row land
@@ -85,9 +88,10 @@ Plan review
      - High
      - The candidate pair moved to the east of the middle band, and the
        north-east corner became the pin window. The floorplan script stops
-       when a macro row with its halos does not fit.
-     - Floorplan at the 12-lane outline with placement and macro overlap
-       checks (open)
+       when a macro row with its halos does not fit. Resolved.
+     - Floorplan at the 12-lane outline of 2,119 x 1,633 um
+       (``make floorplan-12``), which passes the placement check and the
+       macro overlap check
    * - R7
      - Pixel 0 has no valid disparity, pixels 1 to 3 have at most three, a
        winner at 0 or 127 has one neighbour and a runner-up next to the
@@ -110,9 +114,14 @@ Plan review
        tracks after the global-route adjustments.
      - Medium
      - Row rotation, code select and a BIST comparator with a local background
-       generator per macro sit in the channel, so about 150 nets pass the
-       corridor. The north pins moved to the north-east corner.
-     - Placed corridor net count and global-route overflow (open)
+       generator per macro were planned in the channel, for about 150 nets
+       through the corridor, and the north pins moved to the north-east
+       corner. The placer does not keep that logic in the channel, and c1 and
+       c3 carry 208 and 251 nets. Global routing stays within capacity.
+       Fences of the bank channels were tried and dropped, because both made
+       routing worse. Detailed routing is open.
+     - Placed corridor net count and global-route overflow (First placement
+       and global route)
    * - R10
      - The sign-off cell value of 62,000 was read as the planned size and
        judged too loose.
@@ -121,7 +130,7 @@ Plan review
        settings alone move the count by half. The size is held by the
        per-unit count of the first synthesis and the sizing rule, and the
        outline from the real netlist joins the limits at RTL freeze.
-     - First synthesis cell count per unit in runs/ (open)
+     - First synthesis of the full RTL (F14)
 
 Second review
 -------------
@@ -160,8 +169,8 @@ Second review
      - Medium
      - ``scan_mode`` is the test enable of that gate, and the gate is timed in
        capture.
-     - Timing in capture mode (open), scan shift simulation (open until scan
-       insertion)
+     - Placed timing in capture (First placement and global route), scan
+       shift simulation (in progress)
    * - S4
      - The sign of the fraction and the rule when the winner is not the
        correlation peak were open, so the RTL and the model could differ.
@@ -181,7 +190,7 @@ Second review
 Further findings
 ----------------
 
-F1 to F11 are gaps in the port behaviour, and F12 and F13 are faults of the
+F1 to F11 are gaps in the port behaviour, and F12 to F14 are faults of the
 plan. The Interface marks the open ones, and each needs one decision written
 into the Interface, the reference model and the testbench together.
 
@@ -202,8 +211,9 @@ into the Interface, the reference model and the testbench together.
        cannot be made, and none of them uses column 600.
      - Medium
      - The units carry the flag sticky up to and including each beat, so the
-       mark covers pixels 600 to 1,023. The Interface and the model state
-       this rule. Open until the first wording is corrected.
+       mark covers pixels 600 to 1,023. Resolved. The Specification and the
+       Interface now say that a bad re-read beat marks its row from that
+       beat's column to the end of the row, and the model does the same.
      - bad_tag (the model marks from column 600)
    * - F2
      - The start rule names "the running frame", but during an overlap two
@@ -296,7 +306,19 @@ into the Interface, the reference model and the testbench together.
        10-cycle match pipeline and no prefetch holds the last pass every row,
        so ``HOLD_COUNT`` is not 0 in the workload.
      - Low
-     - The four-entry prefetch adds 32 cycles. The margin 39 + Lw - S is
-       derived in the Specification, section Sizes and margins, and the RTL
+     - The four-entry prefetch adds 32 cycles, and in a period that refines
+       the match starts 16 cycles late. The margin, 57 + Lw - S at 16 lanes,
+       is derived in the Specification, section Candidate timing, and the RTL
        keeps S below it.
      - workload and virus (``HOLD_COUNT`` = 0)
+   * - F14
+     - The first synthesis at 16 lanes counted 37,442 cells against the
+       plan's 32,500. The refinement took 10,483 cells against 6,500, the code
+       rows and stack input 2,671 against 1,000 and the 13 wrappers 3,051
+       against 1,700.
+     - Medium
+     - The plan's estimates were low. At 848 cells a lane and 23,874 outside
+       the lanes no legal LANES reaches 31,000, so the sizing rule picked 12
+       lanes (about 34,050 cells) and the limit became 11.11 cycles per pixel.
+     - First synthesis of the full RTL, workload (``FIGURE
+       cycles_per_pixel`` 11.018)

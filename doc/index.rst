@@ -5,9 +5,14 @@ bellows-dmu
 ``dmu`` is the temporal stereo matcher of a speckle-projection 3D scanner ASIC.
 It takes the temporal stacks of eight samples per pixel from two rectified
 cameras and returns one disparity per left pixel over 128 disparities, with a
-fraction in sixteenths and a correlation score. At 120 MHz and 16 match lanes
-it delivers 15 Mpixel/s. The block is hardened flat in IHP SG13G2 with 13 SRAM
-macros and about 31,000 cells.
+fraction in sixteenths and a correlation score. At 120 MHz and 12 match lanes
+it returns one result about every 11 cycles, about 10.9 Mpixel/s. The block is
+hardened flat in IHP SG13G2 with 13 SRAM macros and 33,506 cells, buffers and
+ties aside (First placement and global route, under runs/).
+
+The block is not signed off yet. Synthesis, placement and global routing have
+been run, and the clock tree, detailed routing, the GDS and the whole sign-off
+are in progress. The README's table will carry their figures.
 
 Documents
 ---------
@@ -28,8 +33,8 @@ Integration notes
 
 Verification plan
    The reference model, the twelve testbench runs, assertions, coverage,
-   gate-level runs and what is not covered.
+   gate-level runs, their status and what is not covered.
 
 Design review
-   The faults found in the plan and in the port behaviour, each with its
-   failing case, fix and covering test.
+   The faults found in the plan, in the port behaviour and at the first
+   synthesis, each with its failing case, fix and covering test.

@@ -11,8 +11,10 @@ is in the Interface and the floorplan in the Specification.
 Status
 ------
 
-The layout is in progress and the block is not signed off. The current figures
-against all targets are in the README's table. Until sign-off, treat the
+The block has been synthesized, placed and globally routed at 12 lanes
+(First placement and global route, under runs/). The clock tree, detailed
+routing, the GDS and the whole sign-off are in progress, and the README's table
+will carry their figures against all targets. Until sign-off, treat the
 outline, the pin positions and the timing views as preliminary. Figures that
 rest on an abstract or typical-only SRAM model are estimates.
 
@@ -20,7 +22,8 @@ Outline and pins
 ----------------
 
 The outline is a 1.3:1 rectangle sized from the synthesized netlist at 52%
-utilization, about 2,170 x 1,670 um at 16 lanes (Specification, section
+utilization. At 12 lanes the core is 2,179 x 1,678 um in the first placement
+(First placement and global route, under runs/, and Specification, section
 Outline). It is fixed at RTL freeze.
 
 ==============  ======  ===========================================  =========================
@@ -60,8 +63,10 @@ Clock        Frequency                   Source and relation
 The frame-store DMA and the point-cloud unit must run on ``clk`` itself, or on
 its phase, at the block boundary, because the stack and depth ports have no
 crossing. The register host runs on ``cfg_clk``. Inside the block the skew
-within ``clk`` is held to 0.6 ns. In the scan modes the ``cfg_clk`` registers
-run on ``clk`` and ``cfg_clk`` is not used.
+within ``clk`` is to be held to 0.6 ns. The clock tree is in progress, and a
+trial tree on the 16-lane netlist gave 718 ps (First placement and global
+route, under runs/). In the scan modes the ``cfg_clk`` registers run on
+``clk`` and ``cfg_clk`` is not used.
 
 Resets
 ------
@@ -86,8 +91,8 @@ The BIST runs at core clock on all 13 macros at once.
 1. Hold ``rst_n`` low, set ``bist_mode`` to 1 and keep ``scan_mode`` and
    ``scan_en`` at 0.
 2. Release ``rst_n`` with ``clk`` at 120 MHz.
-3. Wait for ``bist_done``, about 85 us later (Specification, section BIST
-   time).
+3. Wait for ``bist_done``, about 10,240 cycles (85 us) later (Specification,
+   section BIST time).
 4. Read ``bist_fail``. For a failing macro and address, read ``BIST_STATUS``
    over the register port, which works in BIST mode.
 5. To leave BIST mode, assert ``rst_n``, set ``bist_mode`` to 0 and release
@@ -99,9 +104,10 @@ point-cloud unit may stay connected.
 Scan
 ----
 
-The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``,
-balanced to within one flop at about 700 flops each. They are stitched by
-location in the layout flow, so the chain order comes with the final netlist.
+The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, of
+802 flops each in the first placement (First placement and global route, under
+runs/). They are stitched by location in the layout flow, so the chain order
+comes with the final netlist.
 
 =========  =============  ===============  ===================================
 Mode       ``scan_mode``  ``scan_en``      Clock on ``clk``
@@ -115,6 +121,10 @@ In the scan modes all scan flops run on ``clk``, so no lockup latch is
 needed between chains. The macros are bypassed by registers in their wrappers,
 so the logic around them is tested by scan and the macros themselves only by
 the BIST. Keep ``bist_mode`` at 0 in scan.
+
+Outside the scan modes you must hold ``scan_in`` low. The functional and BIST
+constraints fix it at 0 by case analysis, so the block's timing views are valid
+only with ``scan_in`` at 0.
 
 Power
 -----
@@ -139,9 +149,9 @@ Keep-out
 --------
 
 The process monitor goes in a square at the block's south-west corner, with
-sides of one fifth of the core height (about 334 um at the estimated
-outline). The block has no cells, macros, routing or power straps in it, on any
-layer from Metal1 to TopMetal1. The LEF must leave the square free of
+sides of one fifth of the core height (336 um in the first placement). The
+block has no cells, macros, routing or power straps in it, on any layer from
+Metal1 to TopMetal1. The LEF must leave the square free of
 obstructions, so that the chip can place the monitor there and reach it from
 the west or south edge or from TopMetal2.
 

@@ -6,7 +6,7 @@ Interface
 on a 64-bit valid/ready port on the west edge, results leave on a 32-bit
 valid/ready port on the east edge, and a four-phase register port on
 ``cfg_clk`` sits on the north edge. The top module has one parameter,
-``LANES`` (default 16, legal 12 to 16), which sets the rate and reads back in
+``LANES`` (default 12, legal 12 to 16), which sets the rate and reads back in
 the ``ID`` register.
 
 Ports
@@ -84,9 +84,8 @@ between the end of one period and the start of the next.
 The block knows the kind of each beat from the order. A beat whose
 ``stk_camera`` and ``stk_reread`` differ from the expected kind is taken as the
 expected beat all the same, and the stream does not shift. It sets
-``ERROR.TAG`` and the error flag of the row it belongs to, which is the new-row
-flag of row n for a new beat and the re-read flag of row n-3 for a re-read
-beat.
+``ERROR.TAG``. A new beat sets the new-row flag of row n, and a re-read beat
+marks row n-3 from its own column to the end of the row (section Results).
 
 Results
 -------
@@ -110,9 +109,9 @@ The mark of pixel x in frame row r is set when either of these holds:
 
 * The new-row flag of row clamp(r-1), r or clamp(r+1) of the same frame is set.
   One wrong new beat therefore marks every result of up to three rows.
-* A re-read beat of row r with a wrong tag was taken before or with the re-read
-  left beat of pixel x. A wrong re-read beat at column c therefore marks pixels
-  c to 1,023 of row r.
+* A re-read beat of row r with a wrong tag was taken at a column c <= x. A bad
+  re-read beat therefore marks its row from that beat's column to the end of
+  the row (pixels c to 1,023).
 
 Registers
 ---------
@@ -142,7 +141,7 @@ Address  Name              Access  Reset         Fields
 =======  ================  ======  ============  ============================================
 
 RO registers ignore writes. The ``ERROR`` flags are sticky, and writing 1 to a
-flag clears it. ``ID`` reads 0x444D5510 at 16 lanes.
+flag clears it. ``ID`` reads 0x444D550C at the default of 12 lanes.
 
 ``MARGIN`` and ``FORCE_FOUR`` are sampled when the refinement of a row begins,
 at the period boundary, and a row in refinement keeps the values it started
@@ -198,9 +197,10 @@ is released works.
        the BIST state is cleared. Beats and results in flight are lost.
        ``stk_ready`` and ``dep_valid`` are 0. ``rst_n`` also holds the register
        handshake idle through a second synchronizer, so ``reg_ack`` stays 0. A
-       request that is pending completes after ``rst_n`` is released, with the
-       values after reset. A pending write is therefore applied after the
-       reset, and a pending read returns the register's value after reset.
+       request that is pending is repeated after ``rst_n`` is released, with
+       the values after reset. A pending write is therefore applied after the
+       reset, even when it had already taken effect before it, and a pending
+       read returns the register's value after reset.
    * - ``cfg_rst_n`` low alone
      - The ``cfg_clk`` front end is reset, so ``reg_ack`` and ``reg_rdata`` are
        0. The matcher goes on unharmed and the registers keep their values. A
@@ -217,10 +217,11 @@ Memory BIST
 
 ``bist_mode`` is static while ``rst_n`` is released. With ``bist_mode`` at 1,
 the controller runs March C- once on all 13 macros after ``rst_n`` is
-released (Specification, section Test). ``bist_done`` then rises and stays
-high, and ``bist_fail`` is sticky. The first failing macro and address are in
-``BIST_STATUS``, and the same done and fail bits are in ``STATUS``. In BIST mode
-``stk_ready`` and ``dep_valid`` stay 0, and the register port works. With
+released (Specification, section Test). ``bist_done`` rises about 10,240
+cycles later and stays high, and ``bist_fail`` is sticky. The first failing
+macro and address are in ``BIST_STATUS``, and the same done and fail bits are
+in ``STATUS``. In BIST mode ``stk_ready`` and ``dep_valid`` stay 0, and the
+register port works. With
 ``bist_mode`` at 0, ``bist_done`` and ``bist_fail`` are 0.
 
 Where requests meet
@@ -286,8 +287,10 @@ defined outcome yet.
    * - Two macros failing in the same BIST cycle
      - Open (F6). The fail is set, and the index reported is not defined.
    * - ``rst_n`` during a register access
-     - ``reg_ack`` stays 0 and the access completes after release with the
-       values after reset.
+     - ``reg_ack`` stays 0, and the access is repeated after release with the
+       values after reset. A write that took effect before the reset takes
+       effect twice, so a repeated write to ``START``, a counter clear or an
+       ``ERROR`` clear acts again after release.
    * - ``cfg_rst_n`` during a write
      - The write is applied whole or not at all. A request that you keep high
        through the reset is open (F10), so lower ``reg_req`` while

@@ -15,10 +15,11 @@ zero-mean normalized correlation (ZNCC) scores the winner, its neighbours and a
 close runner-up. The scores pick the result, and a parabola through the
 neighbours gives the fraction.
 
-The block runs on ``clk`` at 120 MHz. With 16 match lanes it returns one result
-per 8 cycles in steady state (15 Mpixel/s). It is hardened flat in IHP SG13G2
-as one level named ``dmu``, with 13 SRAM macros and about 31,000 cells. You
-will find the ports, the registers and all outcomes visible at them
+The block runs on ``clk`` at 120 MHz. With its 12 match lanes it returns one
+result about every 11 cycles in steady state (about 10.9 Mpixel/s). It is
+hardened flat in IHP SG13G2 as one level named ``dmu``, with 13 SRAM macros and
+33,506 cells, buffers and ties aside (First placement and global route, under
+runs/). You will find the ports, the registers and all outcomes visible at them
 in the Interface.
 
 Data flow
@@ -65,15 +66,20 @@ once (Design review, F3).
 
 Matching takes P = ceil(128/LANES) passes over the 1,024 columns of the row at
 one column per cycle. Pass p covers disparities LANES*p to LANES*p + LANES - 1,
-and disparities above 127 are masked. At 16 lanes that is 8 passes.
+and disparities above 127 are masked. At 12 lanes that is 11 passes, and the
+last one masks disparities 128 to 131.
 
 A period ends when all its new beats have been taken and written to the code
 macros, all P passes have been issued and all its re-read beats have been
-taken. While the input keeps up and the output is not stalled, a period
-therefore lasts exactly P x 1,024 cycles (8,192 at 16 lanes). Pass, row and
-frame changes add no bubble. A period without a match has no passes and ends
-when its beats are done, which happens only at the start and the end of a
-stream.
+taken. While the input keeps up and the output is not stalled, a period that
+matches a row lasts 1 + P x 1,024 + 2 cycles. The extra cycles are one step
+that primes the window ahead of column 0 and two at the period boundary. When
+the period also refines a row, the match starts 16 cycles late, so that the
+refinement's candidate fetch stays ahead of the last pass (section Candidate
+timing), and the period lasts 16 cycles more. At 12 lanes that is 11,283
+cycles, or 11.02 cycles a pixel. Pass and frame changes add no bubble. A period
+that matches no row ends as soon as its beats are in, which happens only at
+the start and the end of a stream.
 
 Each camera has four code rows, one macro each. The slot of stream row n is
 n mod 4, so in period n the slots hold rows n (filling), n-1, n-2 and n-3.
@@ -230,53 +236,77 @@ wrong code reaches far. A left code enters the windows of nine pixels in three
 rows. A right code enters the right window at three columns for each
 disparity, which reaches about 130 pixels in each of three rows, some 390
 results in all. A single marked pixel would miss most of them, and the
-affected results leave two to four periods after the beat. The block therefore keeps one
-flag per buffered code row and one per re-read row, and marks each result that
-used a flagged row. The marks cover whole rows for a new-row beat and the rest
-of the row for a re-read beat (Interface, section Results).
+affected results leave two to four periods after the beat. The block therefore
+keeps one flag per buffered code row and marks every result whose windows used
+a flagged row, so a bad new-row beat marks up to three whole rows. A bad
+re-read beat marks its row from that beat's column to the end of the row,
+because no pixel to the left of that column uses its stack (Interface, section
+Results).
 
 Units
 -----
 
-==================================  ==========  ================================================
-Module                              Est. cells  Function
-==================================  ==========  ================================================
-``dmu_stack_in``                    400         Port registers, two-entry skid buffer, beat
-                                                sequencer and tag check
-``dmu_codegen`` (x2)                1,200       Stack sum, eight mean and eight next-sample
-                                                comparisons, four codes a word
-``dmu_code_rows``                   600         Row rotation, addressing and border select of
-                                                the eight code macros
-``dmu_window``                      2,000       Left 3x3 window (144 bits) and right column
-                                                shift register (3 rows by LANES+2 columns),
-                                                registered once per group of four lanes
-``dmu_lane`` (x LANES)              14,400      144-bit XOR and popcount, pipelined (900 a lane)
-``dmu_select``                      2,200       Best two of LANES costs, merged with the
-                                                accumulated best two
-``dmu_accum``                       400         Read-modify-write of the accumulator macros,
-                                                final write to the candidate buffer
-``dmu_rstack``                      300         Circular buffer of 256 re-read right stacks
-``dmu_refine``                      6,500       ZNCC datapath (sums, products, divider), slot
-                                                order, selection, fraction and result word
-``dmu_depth_out``                   150         Output registers and two-entry skid buffer
-``dmu_sched``                       600         Periods, passes, frame overlap, start
-                                                acceptance, row flags, candidate interlock
-``dmu_regs``, ``dmu_reg_port``      900         Register file in the ``clk`` domain, handshake
-                                                front end on ``cfg_clk``
-``dmu_mbist``                       1,200       March C- sequencer, address and background
-                                                control, fail capture
-Wrappers                            1,700       Macros with scan bypass and BIST comparator
-                                                (``dmu_sram_1p256x64``, ``dmu_sram_1p512x32``,
-                                                ``dmu_sram_2p512x32``), clock gate
-                                                (``dmu_clock_gate``), clock multiplexer
-                                                (``dmu_clock_mux``), synchronizers
-                                                (``dmu_sync``, ``dmu_reset_sync``)
-==================================  ==========  ================================================
+The plan's estimate of each unit is given beside the count of the first
+synthesis at 16 lanes (First synthesis of the full RTL, under runs/).
 
-The total is about 32,500 cells at 16 lanes. The top ``dmu`` holds only wiring
-and the shared candidate port. Popcount of 144 bits, the best-two tree, the
-ZNCC products and the divider do not fit one 8.33 ns cycle at the slow corner,
-so each is pipelined.
+==================================  =======  ==========  ==========================================
+Module                              Plan     Synthesis   Function
+==================================  =======  ==========  ==========================================
+``dmu_stack_in``                    400      867         Port registers, two-entry skid buffer,
+                                                         beat sequencer and tag check
+``dmu_codegen`` (x2)                1,200    54          Stack sum, eight mean and eight
+                                                         next-sample comparisons, four codes a
+                                                         word
+``dmu_code_rows``                   600      1,804       Row rotation, addressing and border
+                                                         select of the eight code macros
+``dmu_window``                      2,000    2,019       Left 3x3 window (144 bits) and right
+                                                         column shift register (3 rows by
+                                                         LANES+2 columns), registered once per
+                                                         group of four lanes
+``dmu_lane`` (x LANES)              14,400   13,568      144-bit XOR and popcount, pipelined
+                                                         (planned 900 a lane, synthesized 848)
+``dmu_select``                      2,200    2,318       Best two of LANES costs, merged with the
+                                                         accumulated best two
+``dmu_accum``                       400      48          Read-modify-write of the accumulator
+                                                         macros, final write to the candidate
+                                                         buffer
+``dmu_rstack``                      300      221         Circular buffer of 256 re-read right
+                                                         stacks
+``dmu_refine``                      6,500    10,483      ZNCC datapath (sums, products, divider),
+                                                         slot order, selection, fraction and
+                                                         result word
+``dmu_depth_out``                   150      393         Output registers and two-entry skid
+                                                         buffer
+``dmu_sched``                       600      697         Periods, passes, frame overlap, start
+                                                         acceptance, row flags, candidate
+                                                         interlock
+``dmu_regs``, ``dmu_reg_port``      900      901         Register file in the ``clk`` domain,
+                                                         handshake front end on ``cfg_clk``
+``dmu_mbist``                       1,200    255         March C- sequencer, address and
+                                                         background control, fail capture
+Wrappers (13)                       1,700    3,051       Macros with scan bypass and BIST
+                                                         comparator (``dmu_sram_1p256x64``,
+                                                         ``dmu_sram_1p512x32``,
+                                                         ``dmu_sram_2p512x32``)
+Top level and clock gates                    763         Candidate port, clock gate
+                                                         (``dmu_clock_gate``), clock multiplexer
+                                                         (``dmu_clock_mux``), synchronizers
+                                                         (``dmu_sync``, ``dmu_reset_sync``)
+Total                               32,500   37,442
+==================================  =======  ==========  ==========================================
+
+The refinement, the code rows with the stack input (2,671 cells against
+1,000) and the wrappers account for most of the excess over the plan. Synthesis
+optimizes across unit borders, so logic between neighbouring units can be
+counted in either one, which is why the code generators show little more than
+their output registers. Only the total is exact. The lanes are 848 cells each,
+and the 23,874 cells outside them do not depend on LANES, which sets LANES to
+12 (section Row period and rate). The 12-lane netlist holds 33,506 cells,
+10,176 of them in the lanes.
+
+The top ``dmu`` holds only wiring and the shared candidate port. Popcount of
+144 bits, the best-two tree, the ZNCC products and the divider do not fit one
+8.33 ns cycle at the slow corner, so each is pipelined.
 
 Memories
 --------
@@ -303,12 +333,14 @@ The 13 macros cover 1.30 mm². Their use is as follows.
 
 * A code row word holds four 16-bit codes, so 256 words hold the 1,024 columns
   of a row. The filling macro is written and the other three are read, so no
-  code macro sees a read and a write in one cycle.
+  code macro sees a read and a write in one cycle. An assertion in
+  ``dmu_code_rows`` checks that a fill write never meets a read on one macro.
 * Column x of the accumulator and the candidate buffer lives at address x >> 1
   of the macro x & 1. Pass 0 writes the accumulator, passes 1 to P-2 read it on
   port B and write it back on port A, and pass P-1 reads it and writes the
   candidate buffer. The write-back trails the read by the merge latency, so
-  the two ports do not address one word in the same cycle.
+  the two ports do not address one word in the same cycle. An assertion in
+  ``dmu_sram_2p512x32`` checks this.
 * The refinement reads a candidate only in a cycle in which the accumulator
   does not write that candidate macro. Pass P-1 alternates between the two
   macros, so each is free on alternate cycles. An
@@ -382,8 +414,10 @@ shift      1              1             0              clk 40 ns
 capture    1              free          0              clk 40 ns
 =========  =============  ============  =============  ===============================
 
-In capture ``scan_en`` is a 16 ns input that must fall and reach all scan
-flops and clock gates before the capture edge, so it has a buffer tree.
+In func and bist the constraints hold ``scan_in`` at 0 by case analysis, so
+the chip must hold it low outside scan. In capture ``scan_en`` is left free and
+timed as a 16 ns input that must fall and reach all scan flops and clock gates
+before the capture edge, so it has a buffer tree.
 Capture runs at the tester's 25 MHz, and the functional paths are timed at
 speed in func mode. ``bist_mode`` is static while ``rst_n`` is released, so it
 drives the macros' BIST enable directly and the kit's rule on enable changes
@@ -393,9 +427,12 @@ Floorplan
 ---------
 
 The die is a 1.3:1 rectangle whose core is sized so that the synthesized cells
-and the macros fill 52% of it. The coordinates below are for the estimated
-core of 2,170 x 1,670 um, and the floorplan script computes all positions
-from the outline, so they follow LANES and the area.
+and the macros fill 52% of it. The 12-lane netlist gives a core of
+2,179 x 1,678 um, and the utilization is 56% after the scan flops are swapped in
+and placement is repaired (First placement and global route, under runs/). The
+floorplan script computes all positions from the outline, so they follow
+LANES and the area. The coordinates below are those of that placement,
+rounded.
 
 ::
 
@@ -420,45 +457,56 @@ The data flows from west to east through a middle band between a north bank
 =================  ===============================================  ====================================
 Group              Macros and orientation                           Place (um)
 =================  ===============================================  ====================================
-North bank         ``u_code_l0``, ``u_code_l1`` (R0, pins down)     x 20 to 1,670, y 1,310 to 1,650,
+North bank         ``u_code_l0``, ``u_code_l1`` (R0, pins down)     x 20 to 1,669, y 1,319 to 1,657,
                    face ``u_code_l2``, ``u_code_l3`` (MX, pins      corridor c1 of about 80 um between
                    up) across a channel of about 100 um             the macro columns
-South bank         The same shape, ``u_code_r2``, ``u_code_r3``     x 354 to 2,000 (20 um east of the
-                   (R0) above ``u_code_r0``, ``u_code_r1`` (MX)     keep-out), y 20 to 360, corridor c3
+South bank         The same shape, ``u_code_r2``, ``u_code_r3``     x 356 to 2,005 (20 um east of the
+                   (R0) above ``u_code_r0``, ``u_code_r1`` (MX)     keep-out), y 19 to 357, corridor c3
                                                                     near x 1,180
-Accumulator pair   ``u_acc0`` (R0) above ``u_acc1`` (MX), facing    x 900 to 1,590, y 750 to 1,290
+Accumulator pair   ``u_acc0`` (R0) above ``u_acc1`` (MX), facing    x 917 to 1,603, y 639 to 1,180
                    a channel with the best-two merge
-Candidate pair     ``u_cand0`` (R0) above ``u_cand1`` (MX),         x 1,690 to 2,110, y 690 to 1,170
+Candidate pair     ``u_cand0`` (R0) above ``u_cand1`` (MX),         x 1,702 to 2,119, y 669 to 1,151
                    facing a channel, refinement around it
 Right stacks       ``u_rstack`` (MX, pins up)                       Back to back on ``u_code_r3``,
                                                                     facing the refinement
 =================  ===============================================  ====================================
 
-Each bank channel holds the macro wrappers, the row rotation and code select
-and the BIST comparators with their local background generators. Only the 48
-window bits, the fill bus, the controls and one fail bit per macro leave the
-channel through its corridor, about 150 nets. The window sits between the
-landings of c1 and c3, with the lanes around it and under the accumulator
-pair, which keeps the landings free. The root of the selection tree is at the
-west end of the accumulator channel. The stack input and both code generators
-sit at the west edge above the keep-out. The re-read stacks travel about
-1.5 mm from the west edge to ``u_rstack`` and the refinement, so that path has
-a pipeline register on the way.
+The plan puts the macro wrappers, the row rotation and code select and the
+BIST comparators of each bank in its channel, so that only the 48 window bits,
+the fill bus, the controls and one fail bit per macro cross its corridor,
+about 150 nets. The placer does not hold them there, and no region constrains
+the logic of the middle band. In the first placement corridors c1 and c3 carry
+208 and 251 nets, most of them from the code rows, the bank wrappers and the
+code generator of that camera, and global routing stays within capacity
+(First placement and global route, under runs/). Fences that held the wrappers
+and the code select, or the select alone, in the channels were tried and
+dropped, because both made routing worse. A code-rows unit per camera, with
+its write data and addresses registered in the channel, would let each bank
+be fenced.
+
+The re-read stacks enter at the west edge and travel about 1.5 mm to
+``u_rstack`` and the refinement, so that path has a pipeline register on the
+way.
 
 The pins are placed by edge. ``stk_*`` is on the west edge, ``dep_*`` on the
 east edge beside the candidate pair, and the register port, scan, BIST, clock
 and reset pins are in the north-east corner, where no macro lies below them.
 
 The keep-out for the chip's process monitor is a square at the south-west
-corner with sides of one fifth of the core height (about 334 um). It has a hard
+corner with sides of one fifth of the core height (336 um). It has a hard
 placement blockage and a routing blockage on all layers, and no power strap
 enters it.
 
 Macros are not rotated, and each faces its logic with a halo of at least
 20 um. The floorplan script finds macros and ports by query and stops when a
-macro row with its halos does not fit the core. This arrangement is the first
-one, and the first placement confirms it by global-route overflow and placed
-timing.
+macro row with its halos does not fit the core. The same floorplan at the
+smallest 12-lane outline of the plan, 2,119 x 1,633 um, passes the placement
+check and the macro overlap check (``make floorplan-12``).
+
+The first placement meets setup in all four modes at ideal clocks (+0.837 ns
+in func) and hold after repair. After repair on the global routes, 8 edges are
+over the adjusted capacity, all of them with free tracks, and the functional
+setup slack is +0.818 ns (First placement and global route, under runs/).
 
 Power grid
 ----------
@@ -480,10 +528,11 @@ logic, so the first placed virus power sets the strap pitch.
 Test
 ----
 
-Eight scan chains are balanced to within one flop (about 700 flops each) and
-stitched by location after global placement. No chain ends on the first stage
-of a synchronizer. The RTL declares the scan ports, and the chains are inserted
-in the layout flow.
+The RTL declares the scan ports, and the chains are inserted in the layout
+flow. All 6,416 flops of the 12-lane netlist are swapped to scan flops after
+the floorplan and stitched by location after global placement into eight
+chains of 802 flops (First placement and global route, under runs/). No chain
+ends on the first stage of a synchronizer.
 
 The memory BIST runs word-oriented March C- once on all 13 macros in parallel
 from one sequencer at core clock. The elements are (0 the background, 1 its
@@ -504,61 +553,73 @@ Sizes and margins
 Row period and rate
 ~~~~~~~~~~~~~~~~~~~
 
-A row period is P x 1,024 cycles with P = ceil(128/LANES), and one result
-leaves per P cycles in steady state. The throughput limit is 1.01 x P cycles
-per pixel.
+A row period that matches and refines is P x 1,024 + 19 cycles with
+P = ceil(128/LANES) (section Periods), and one result leaves about every P
+cycles in steady state. The throughput limit is 1.01 x P cycles per pixel.
 
-=====  ======  ===============  ========  ==========  =========
-LANES  Passes  Period (cycles)  Mpixel/s  Beat load   Limit
-=====  ======  ===============  ========  ==========  =========
-16     8       8,192            15.0      0.50        8.08
-15     9       9,216            13.3      0.44        9.09
-14     10      10,240           12.0      0.40        10.10
-13     10      10,240           12.0      0.40        10.10
-12     11      11,264           10.9      0.36        11.11
-=====  ======  ===============  ========  ==========  =========
+=====  ======  ===============  ===============  ========  ==========  =========
+LANES  Passes  Period (cycles)  Cycles a pixel   Mpixel/s  Beat load   Limit
+=====  ======  ===============  ===============  ========  ==========  =========
+16     8       8,211            8.02             15.0      0.50        8.08
+15     9       9,235            9.02             13.3      0.44        9.09
+14     10      10,259           10.02            12.0      0.40        10.10
+13     10      10,259           10.02            12.0      0.40        10.10
+12     11      11,283           11.02            10.9      0.36        11.11
+=====  ======  ===============  ===============  ========  ==========  =========
 
-LANES is the sizing parameter. The first synthesis of the full RTL counts the
-cells per unit, and LANES is then set within 12 to 16 to come nearest
-31,000 cells, with the throughput limit changed in the same step. At about 900
-cells a lane the estimate gives 32,500 cells at 16 lanes and 30,700 at 14, so
-the rate may settle below 15 Mpixel/s. The 13-lane case gains nothing over 14.
+LANES is the sizing parameter, set within 12 to 16 to come nearest 31,000
+cells. The first synthesis counted 37,442 cells at 16 lanes, 848 a lane and
+23,874 outside the lanes (First synthesis of the full RTL, under runs/). No
+legal value reaches 31,000, and 12 lanes come nearest at about 34,050 cells, so
+LANES is 12 and the throughput limit is 1.01 x 11 = 11.11 cycles per pixel. The
+workload run measures 11.018 cycles per pixel across a frame boundary. The
+13-lane case gains nothing over 14.
+
+The locked sign-off goal for cycles per pixel still reads 8.08, the limit at
+16 lanes, which misstates the rate at 12 lanes. That goal is listed as open
+for this reason, and the workload is judged against 11.11.
 
 Input beat rate
 ~~~~~~~~~~~~~~~
 
 A period carries four beats for each of its 1,024 slots (new left, new right,
-re-read right, re-read left). That is 4,096 beats in P x 1,024 cycles, or 4/P
-beats a cycle, shown as beat load above. At 16 lanes the port runs at half its
-rate of one 64-bit beat a cycle, about 480 Mbyte/s.
+re-read right, re-read left). That is 4,096 beats in one period, or about 4/P
+beats a cycle, shown as beat load above. At 12 lanes the port runs at about a
+third of its rate of one 64-bit beat a cycle, about 350 Mbyte/s.
 
 Refinement rate
 ~~~~~~~~~~~~~~~
 
-One evaluation every two cycles gives 8 cycles a pixel with four slots, which
-at 16 lanes equals the period. With ``FORCE_FOUR`` the refinement therefore has
-no slack. It must issue without bubbles between pixels and rows, run on across
-the period boundary, and take the left re-read beats ahead of their evaluation
-so that the last beats of a period do not wait for it. The right-stack buffer
-then has four reads and one write per 8 cycles.
+One evaluation every two cycles gives 8 cycles a pixel with four slots. At 12
+lanes the period allows 11, which leaves 3 cycles a pixel of slack even with
+``FORCE_FOUR``. At 16 lanes the period allows barely more than 8, so the
+refinement is built to need no slack. It issues without bubbles between pixels and rows, runs on
+across the period boundary, and takes the left re-read beats ahead of their
+evaluation so that the last beats of a period do not wait for it. The
+right-stack buffer then has at most four reads and one write per 8 cycles.
 
 Candidate timing
 ~~~~~~~~~~~~~~~~
 
 Pass P-1 of row n-2 overwrites the candidates of row n-3 while the refinement
-reads them. Counted from the start of the period, pass P-1 writes column x at
-about (P-1)*1,024 + x + Lw, where Lw is the latency of the match pipeline. The
-refinement evaluates pixel x from about S + 8x, where S is its start-up after
-the period begins, and its four-entry prefetch reads the candidate about 32
-cycles earlier. The margin is::
+reads them. In a period that refines, the match issues column x of pass p
+18 + p x 1,024 + x cycles after the period begins (the 16-cycle late start and
+the priming step), and pass P-1 writes it Lw cycles later, where Lw is the
+latency of the match pipeline. At its full rate the refinement evaluates pixel
+x from about S + 8x, where S is its start-up after the period begins, and its
+four-entry prefetch reads the candidate about 32 cycles earlier. The margin
+is::
 
-   m(x) = (P-1)*1024 + x + Lw - (S + 8x - 32)
+   m(x) = 18 + (P-1)*1024 + x + Lw - (S + 8x - 32)
 
-It is smallest at x = 1,023, where it is 39 + Lw - S cycles at 16 lanes and
-about 1,060 + Lw - S cycles at 15 lanes. The RTL must keep S below
-39 + Lw. When a stalled refinement has not fetched column x yet, pass P-1
-holds and ``HOLD_COUNT`` counts the held cycles. The workload and the virus run
-must read ``HOLD_COUNT`` = 0.
+It is smallest at x = 1,023, where it is 57 + Lw - S cycles at 16 lanes and
+3,129 + Lw - S at 12 lanes. When the re-read beats arrive evenly over the
+period, the refinement follows them at about P cycles a pixel instead, and the
+margin at x = 1,023 becomes 49 + P + Lw - S, or 60 + Lw - S at 12 lanes. The
+RTL must therefore keep S below 57 + Lw at every LANES. When a stalled
+refinement has not fetched column x yet, pass P-1 holds and ``HOLD_COUNT``
+counts the held cycles. The workload and the virus run must read
+``HOLD_COUNT`` = 0.
 
 Right-stack depth
 ~~~~~~~~~~~~~~~~~
@@ -619,22 +680,38 @@ Outline
 The core area is the cell area plus 1.30 mm² of macros, divided by 0.52. Its
 width is the square root of 1.3 times the area.
 
-================  ==========  =================  ==========
-Cell area (mm²)   Core (mm²)  Core (um)          Keep-out
-================  ==========  =================  ==========
-0.58 (16 lanes)   3.62        2,168 x 1,668      334 um
-0.50 (12 lanes)   3.46        2,121 x 1,632      326 um
-================  ==========  =================  ==========
+=========================  ==========  =================  ==========
+Cell area (mm²)            Core (mm²)  Core (um)          Keep-out
+=========================  ==========  =================  ==========
+0.58 (16 lanes, plan)      3.62        2,168 x 1,668      334 um
+0.50 (12 lanes, plan)      3.46        2,121 x 1,632      326 um
+0.60 (12 lanes, netlist)   3.65        2,179 x 1,678      336 um
+=========================  ==========  =================  ==========
 
-The north bank with its corridor needs 20 + 784.5 + 80 + 784.5 = 1,669 um, and
-the south bank, which starts 20 um east of the keep-out, ends near 2,000 um.
-Both fit even the 12-lane core. A third macro in the north row would need
-2,146 um, more than the 12-lane core is wide, which is why the candidate pair
-sits in the middle band. The outline joins the sign-off limits as
-``die_area_um2`` at RTL freeze, sized from the real netlist.
+The last row is the outline of the first placement (First placement and
+global route, under runs/). The north bank with its corridor needs
+20 + 784.5 + 80 + 784.5 = 1,669 um, and the south bank, which starts 20 um east
+of the keep-out, ends near 2,005 um. Both fit even the 12-lane core of the
+plan. A third macro in the north row would need 2,146 um, more than that core
+is wide, which is why the candidate pair sits in the middle band. The outline
+joins the sign-off limits as ``die_area_um2`` at RTL freeze, sized from the
+real netlist.
 
 BIST time
 ~~~~~~~~~
 
 March C- has 10 operations per address. Over 512 addresses and two backgrounds
 that is 10,240 operations, about 85 us at one operation a cycle.
+
+Status
+------
+
+The measured figures in this document come from the first synthesis and the
+first placement with global routing (First synthesis of the full RTL, First
+placement and global route, both under runs/). The clock tree, detailed
+routing, extraction, power and IR drop, the GDS and the whole sign-off are in
+progress, and the README's table will carry their figures. A trial clock tree
+on the 16-lane netlist gave a skew of 718 ps on ``clk``, above the 0.6 ns
+target, so the tree stage needs a skew bound before it joins the flow. Until
+these runs exist, the clock derate in the read budget, the virus power and the
+IR drop are estimates.

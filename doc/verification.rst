@@ -7,7 +7,7 @@ which runs on the RTL and on the netlists. The model and the testbench are
 written from the Specification and the Interface by an engineer who does not
 write the RTL, and they see the block only at its ports. The sign-off command
 runs the testbench, coverage, mutants, gate-level simulation and equivalence.
-Two of the project's simulations are still open (see Open items). The
+What has passed so far and what is in progress is listed under Status. The
 targets that concern the layout, such as skew, the power ratio of the virus to
 the workload, utilization and the scan chains, are checked by the flow's
 scripts and are not part of this plan.
@@ -69,7 +69,8 @@ Runs
        first so that they join back to back
      - All results, counters, ``HOLD_COUNT`` = 0. Prints ``FIGURE
        cycles_per_pixel`` over rows 1 to 5, across the frame boundary, against
-       1.01 x ceil(128/LANES). Gives the activity for the workload power
+       1.01 x ceil(128/LANES), which is 11.11 at 12 lanes. Gives the activity
+       for the workload power
    * - virus
      - One frame of 4 rows of uncorrelated stacks with ``FORCE_FOUR``
      - All results, ``SLOT_COUNT`` = 4 x 1,024 per row, ``HOLD_COUNT`` = 0.
@@ -100,7 +101,8 @@ Runs
        ``FORCE_FOUR`` by row
    * - bist
      - ``bist_mode`` at 1 with a beat offered
-     - ``bist_done`` rises and stays high, no fail, ``BIST_STATUS`` and
+     - ``bist_done`` rises after about 10,240 cycles and stays high, no fail,
+       ``BIST_STATUS`` and
        ``STATUS``, no beat taken, the register port works
    * - bist_fault
      - As bist, with bit 5 of word 77 of ``u_cand1`` stuck at 1
@@ -131,14 +133,12 @@ Assertions
 
 The RTL carries these assertions, which all runs check:
 
-* no candidate macro sees a read and a write in the same cycle (``dmu``),
-* the filling code macro is not one of the macros being read
-  (``dmu_code_rows``),
+* no candidate macro sees a read and a write in one cycle (``dmu``),
+* a code-row fill write never meets a read on one macro (``dmu_code_rows``),
+* the two ports of a two-port macro never meet on one word in a cycle
+  (``dmu_sram_2p512x32``),
 * ``LANES`` lies in 12 to 16 and the passes cover all 128 disparities, checked
   at elaboration.
-
-An assertion that the two ports of a two-port macro do not address one word in
-the same cycle is still open.
 
 Coverage and mutants
 --------------------
@@ -161,19 +161,29 @@ take the ``+sram_fault`` plusarg. The memory BIST must pass on the final
 netlist. Equivalence of the synthesized and the routed netlist with the RTL is
 proved with ``scan_en`` held at 0 and the scan outputs left out.
 
-Open items
-----------
+Status
+------
 
-Two of the project's simulations are open:
+On the RTL at 12 lanes the twelve runs pass in the sign-off's bench check, and
+the workload run measures 11.018 cycles per pixel against 11.11. ``HOLD_COUNT``
+reads 0 in the workload and the virus run. Coverage passes with lines and
+branches at the 90% target, and the mutant check passes. Its survivors are
+being answered with better tests.
 
+These are in progress:
+
+* **Gate-level simulation** of the synthesized and the final netlist.
 * **Scan shift simulation.** A pattern is shifted through each of the eight
   chains of the stitched netlist in shift mode and must appear at
   ``scan_out`` after the chain's length, with the BIST controller clocked
-  through its gate. It is open until scan insertion.
+  through its gate.
 * **Four-state reset simulation.** A short simulation of the netlist from an
   unknown state, in four-state logic, asserts both resets and checks that
   ``stk_ready``, ``dep_valid``, ``reg_ack``, ``bist_done``, ``bist_fail`` and
-  ``scan_out`` are known after reset. It is open.
+  ``scan_out`` are known after reset.
+* The clock tree, routing and the whole sign-off, which the final netlist and
+  the equivalence of the routed netlist wait for. The README's table will carry
+  their figures.
 
 What is not covered
 -------------------
