@@ -216,6 +216,85 @@ module dmu_tb;
     return f;
   endfunction
 
+  // Flat-parabola cases beside the offsets -8 to 8
+  localparam int FLAT_PLUS = 100;
+  localparam int FLAT_MINUS = 101;
+  localparam int FLAT_ZERO = 102;
+
+  function automatic bit offset_matches(int target, int centre, int minus, int plus);
+    int num, den;
+    num = plus - minus;
+    den = 2 * centre - minus - plus;
+    case (target)
+      FLAT_PLUS: return den <= 0 && num > 0;
+      FLAT_MINUS: return den <= 0 && num < 0;
+      FLAT_ZERO: return den <= 0 && num == 0;
+      default: return den > 0 && parabola_offset(centre, minus, plus) == target;
+    endcase
+  endfunction
+
+  // Pick a pixel of row r for each offset and set its re-read stacks so that the three scores give it.
+  // The codes and so d1 are untouched. Pixels with a runner-up slot are skipped, because E3 could win.
+  function automatic void steer_offsets(dmu_frame f, int r, int margin);
+    pixel_t pixels[WIDTH];
+    bit used[WIDTH];
+    int targets[$];
+    int x, steered;
+    f.match_row(r, pixels);
+    foreach (used[c]) used[c] = 0;
+    for (int o = -8; o <= 8; o++) targets.push_back(o);
+    targets.push_back(FLAT_PLUS);
+    targets.push_back(FLAT_MINUS);
+    targets.push_back(FLAT_ZERO);
+
+    x = 8;
+    steered = 0;
+    foreach (targets[t]) begin
+      bit found;
+      found = 0;
+      while (!found && x < WIDTH - 8) begin
+        pixel_t p;
+        int base;
+        bit second;
+        p = pixels[x];
+        base = x - p.best_d;
+        second = (p.valid_count >= 2) && (p.second_cost - p.best_cost <= margin) &&
+                 (p.second_d - p.best_d > 1 || p.best_d - p.second_d > 1);
+        if (p.valid_count >= 1 && !second && disparity_valid(x, p.best_d - 1) &&
+            disparity_valid(x, p.best_d + 1) && !used[base - 1] && !used[base] && !used[base + 1]) begin
+          stack_t left, pool[48];
+          int score[48];
+
+          // Build right stacks from clean to unrelated, so the scores spread over 0 to 255
+          for (int i = 0; i < 8; i++) left[8*i +: 8] = 8'($urandom_range(0, 255));
+          foreach (pool[k]) begin
+            pool[k] = (k < 40) ? noisy(left, 3 * k) : random_stack();
+            score[k] = zncc(left, pool[k]);
+          end
+
+          // Search centre, minus and plus scores
+          for (int i0 = 0; i0 < 48 && !found; i0++)
+            for (int im = 0; im < 48 && !found; im++)
+              for (int ip = 0; ip < 48 && !found; ip++)
+                if (offset_matches(targets[t], score[i0], score[im], score[ip])) begin
+                  f.reread_left[r * WIDTH + x] = left;
+                  f.reread_right[r * WIDTH + base] = pool[i0];
+                  f.reread_right[r * WIDTH + base + 1] = pool[im];
+                  f.reread_right[r * WIDTH + base - 1] = pool[ip];
+                  used[base - 1] = 1;
+                  used[base] = 1;
+                  used[base + 1] = 1;
+                  found = 1;
+                  steered++;
+                end
+        end
+        x += 3;
+      end
+      if (!found) fail($sformatf("no stacks found for offset case %0d in row %0d", targets[t], r));
+    end
+    note($sformatf("%0d offset cases steered into row %0d (-8 to 8 and den <= 0)", steered, r));
+  endfunction
+
   // Register port host
   int margin_shadow = 8;
   bit force_four_shadow = 0;
@@ -414,8 +493,18 @@ module dmu_tb;
                      word[19], word[20], word[31:21]);
   endfunction
 
+  // In capture mode the macros are bypassed, so results are only counted
+  bit count_only = 0;
+  int counted_results = 0;
+
   function automatic void take_result(logic [31:0] word);
     stream_row row;
+    if (count_only) begin
+      counted_results++;
+      results_received++;
+      note_progress();
+      return;
+    end
     if (word[31:21] != 0) fail($sformatf("dep_data 0x%08h has bits 31:21 set", word));
     if (expect_rows.size() == 0) begin
       fail($sformatf("unexpected result 0x%08h", word));
@@ -473,16 +562,21 @@ module dmu_tb;
       cfg_edge_in_reset <= 1;
   end
 
+  // Note the cycle of each core reset release
+  longint release_cycle = 0;
+  always @(posedge rst_n) release_cycle <= cycle;
+
   // Sample the depth port at the falling edge
   logic rst_n_before = 1;
+  bit transfer_due = 0;
   always @(negedge clk) begin
     if ($isunknown({stk_ready, dep_valid}) && cycle > 4) fail("stk_ready or dep_valid unknown");
     if (rst_n !== 1'b1 && rst_n_before !== 1'b1 && (stk_ready !== 1'b0 || dep_valid !== 1'b0))
       fail("stk_ready or dep_valid high in reset");
     if (rst_n !== 1'b1 && cfg_edge_in_reset && reg_ack !== 1'b0) fail("reg_ack high while rst_n is asserted");
-    rst_n_before = rst_n;
+    rst_n_before <= rst_n;
     if (bist_mode && (stk_ready === 1'b1 || dep_valid === 1'b1)) fail("stack or depth port active in BIST mode");
-    if (scan_out !== 8'h00) fail("scan_out not 0 outside scan");
+    if (scan_mode === 1'b0 && scan_out !== 8'h00) fail("scan_out not 0 outside scan");
 
     // Check that a stalled result is held
     if (check_hold && rst_n === 1'b1 && (dep_valid !== 1'b1 || dep_data !== held_word))
@@ -490,6 +584,7 @@ module dmu_tb;
 
     // Set ready for the next rising edge and take the result that edge will transfer
     dep_ready = next_ready();
+    transfer_due <= (rst_n === 1'b1) && dep_valid === 1'b1 && dep_ready;
     check_hold = (rst_n === 1'b1) && dep_valid === 1'b1 && !dep_ready;
     held_word = dep_data;
     if (rst_n === 1'b1 && dep_valid === 1'b1 && dep_ready) take_result(dep_data);
@@ -617,6 +712,7 @@ module dmu_tb;
     passes = (128 + lanes - 1) / lanes;
     first = make_frame(3, SCENE, REREAD_SAME);
     second = make_frame(3, SCENE, REREAD_SAME);
+    steer_offsets(first, 1, margin_shadow);
     start_frame(first, b);
     note("frame 1 started, 3 rows");
     join_frame(b, second, 1);
@@ -640,6 +736,49 @@ module dmu_tb;
     note("virus frame started, 4 rows, FORCE_FOUR");
     finish_stream(1);
     reg_expect(SLOT_COUNT, 32'(4 * WIDTH * f.rows), "SLOT_COUNT with FORCE_FOUR");
+  endtask
+
+  // Pulse rst_n for 2 ns between two clk edges, so only the synchronizer's edges see the reset
+  task automatic pulse_core_reset(string where);
+    stream_abort = 1;
+    #1;
+    rst_n = 0;
+    #2;
+    rst_n = 1;
+    note($sformatf("rst_n pulsed %s", where));
+
+    // Let the driver see the abort before the bench forgets the stream
+    repeat (3) @(negedge clk);
+    clear_stream();
+    stream_abort = 0;
+
+    // Check that nothing of the old stream is left
+    reg_expect(RESULT_COUNT, 0, $sformatf("RESULT_COUNT after reset %s", where));
+    reg_expect(SLOT_COUNT, 0, $sformatf("SLOT_COUNT after reset %s", where));
+    reg_expect(HOLD_COUNT, 0, $sformatf("HOLD_COUNT after reset %s", where));
+    reg_expect(STATUS, 0, $sformatf("STATUS after reset %s", where));
+    repeat (3000) begin
+      @(negedge clk);
+      if (dep_valid !== 1'b0) fail($sformatf("result offered after reset %s with no frame", where));
+    end
+    note_progress();
+    reg_expect(RESULT_COUNT, 0, $sformatf("RESULT_COUNT 3000 cycles after reset %s", where));
+  endtask
+
+  // Stop just after a falling edge at which a result was offered with dep_ready high
+  task automatic wait_result_leaving();
+    do begin
+      @(negedge clk);
+      #0.5;
+    end while (!transfer_due);
+  endtask
+
+  // Stop just after a rising edge that transferred a result
+  task automatic wait_result_transferred();
+    do begin
+      @(posedge clk);
+      #0.5;
+    end while (!transfer_due);
   endtask
 
   task automatic run_reset_core();
@@ -688,6 +827,88 @@ module dmu_tb;
     reg_wr(CTRL, ENABLE | START);
     note("frame started after reset, 2 rows");
     finish_stream();
+
+    // Short resets at three points of the stream, each followed by a new frame
+    f = make_frame(3, SCENE, REREAD_NOISY);
+    start_frame(f, b);
+    wait_period(b, 2);
+    repeat (2000) @(posedge clk);
+    @(posedge clk);
+    pulse_core_reset("while row 0 is matched");
+
+    f = make_frame(1, SCENE, REREAD_SAME);
+    start_frame(f, b);
+    phase = "results before the second reset";
+    wait (results_received >= 200);
+    wait_result_leaving();
+    pulse_core_reset("while a result is leaving");
+
+    f = make_frame(1, UNCORRELATED, REREAD_NOISY);
+    start_frame(f, b);
+    phase = "results before the third reset";
+    wait (results_received >= 500);
+    wait_result_transferred();
+    pulse_core_reset("one cycle after a depth transfer");
+
+    f = make_frame(2, SCENE, REREAD_NOISY);
+    start_frame(f, b);
+    note("frame of 2 rows started after the short resets");
+    finish_stream();
+    run_capture_reset();
+  endtask
+
+  // Capture mode takes rst_n straight from the pin, so a pulse between two edges reaches no clock edge.
+  // The reset must still clear every register, so the next frame gives exactly 1,024 results.
+  task automatic run_capture_reset();
+    logic [31:0] value;
+    dmu_frame f;
+    stream_burst b;
+    stream_row row;
+    rst_n = 0;
+    scan_mode = 1;
+    repeat (4) @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1;
+    count_only = 1;
+    note("capture mode, scan_en 0");
+
+    f = make_frame(1, SCENE, REREAD_SAME);
+    b = new_burst();
+    row = new(f, 0);
+    b.rows.push_back(row);
+    launch(b, 1);
+    phase = "capture mode results before the reset";
+    wait (results_received >= 300);
+    wait_result_transferred();
+    pulse_core_reset("in capture mode one cycle after a depth transfer");
+
+    counted_results = 0;
+    f = make_frame(1, SCENE, REREAD_SAME);
+    b = new_burst();
+    row = new(f, 0);
+    b.rows.push_back(row);
+    launch(b, 1);
+    phase = "capture mode frame after the reset";
+    while (bursts.size() != 0) @(posedge clk);
+    repeat (20000) begin
+      @(posedge clk);
+      if (counted_results > WIDTH) break;
+    end
+    note_progress();
+    if (counted_results != WIDTH) fail($sformatf("%0d results in capture mode for one row of 1,024", counted_results));
+    reg_expect(RESULT_COUNT, WIDTH, "RESULT_COUNT in capture mode");
+    reg_rd(STATUS, value);
+    if (value[1:0] != 0) fail($sformatf("STATUS 0x%0h in capture mode after the frame", value));
+
+    // Return to functional mode
+    rst_n = 0;
+    repeat (4) @(posedge clk);
+    scan_mode = 0;
+    count_only = 0;
+    clear_stream();
+    #(clk_period * 0.3);
+    rst_n = 1;
+    note("capture mode left");
   endtask
 
   task automatic run_reset_cfg();
@@ -912,9 +1133,21 @@ module dmu_tb;
     reg_expect(CTRL, ENABLE | FORCE_FOUR, "CTRL at end");
   endtask
 
+  // Assert rst_n for 10 cycles at the same phase as the first reset
+  task automatic reset_in_bist();
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 0;
+    repeat (10) @(posedge clk);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0) fail("bist_done or bist_fail not cleared by rst_n");
+    #(clk_period * 0.3);
+    rst_n = 1;
+  endtask
+
   task automatic run_bist(bit expect_fail);
     logic [31:0] expected;
-    int waited;
+    int waited, clean_length;
+    longint done_cycle;
     watchdog_limit = 2_000_000;
     phase = "BIST";
 
@@ -927,6 +1160,7 @@ module dmu_tb;
       @(posedge clk);
       waited++;
     end
+    done_cycle = cycle;
     if (bist_done !== 1'b1) fail("bist_done never rose");
     note($sformatf("bist_done after %0d cycles, bist_fail %b", waited, bist_fail));
     note_progress();
@@ -935,6 +1169,24 @@ module dmu_tb;
 
     expected = expect_fail ? (32'h3 | (32'd12 << 4) | (32'd77 << 8)) : 32'h1;
     if (bist_fail !== expect_fail) fail($sformatf("bist_fail %b, expected %b", bist_fail, expect_fail));
+    reg_expect(BIST_STATUS, expected, "BIST_STATUS of the first run");
+    clean_length = int'(done_cycle - release_cycle);
+
+    // Start BIST again and reset it halfway, which must send it back to the first element
+    reset_in_bist();
+    repeat (clean_length / 2) @(posedge clk);
+    if (bist_done !== 1'b0) fail("bist_done high halfway through BIST");
+    reset_in_bist();
+    note("rst_n asserted halfway through BIST");
+    reg_expect(BIST_STATUS, 0, "BIST_STATUS after the reset");
+    while (bist_done !== 1'b1 && cycle - release_cycle < 2 * clean_length) @(posedge clk);
+    done_cycle = cycle;
+    note_progress();
+    if (int'(done_cycle - release_cycle) != clean_length)
+      fail($sformatf("BIST after a reset took %0d cycles, a clean run %0d", done_cycle - release_cycle, clean_length));
+    else note($sformatf("BIST ran again in %0d cycles", clean_length));
+    repeat (100) @(posedge clk);
+    if (bist_fail !== expect_fail) fail($sformatf("bist_fail %b after the second run, expected %b", bist_fail, expect_fail));
     reg_expect(BIST_STATUS, expected, "BIST_STATUS");
     reg_expect(STATUS, expect_fail ? 32'hC : 32'h4, "STATUS in BIST mode");
     reg_wr(MARGIN, 33);

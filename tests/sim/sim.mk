@@ -1,0 +1,30 @@
+# Own simulations
+
+SIM_OUT := $(BUILD)/sim
+CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CELL_MODELS := $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v
+SRAM_MODELS := $(wildcard tb/models/RM_*.v)
+NETLIST ?= $(SYNTH_DIR)/dmu.v
+SCAN_NETLIST ?= $(BUILD)/layout/placed.v
+
+.PHONY: sim-reset-x sim-reset-x-netlist sim-scan
+
+# Reset from an unknown state on the RTL
+sim-reset-x:
+	@mkdir -p $(SIM_OUT)
+	$(SIM_FOUR_STATE) --top reset_x_tb tests/sim/reset_x_tb.sv $(wildcard tb/models/*.v) $(RTL_FILES) \
+	    > $(SIM_OUT)/reset_x_rtl.log 2>&1; status=$$?; grep -h "^reset_x:\|ERROR" $(SIM_OUT)/reset_x_rtl.log; exit $$status
+
+# The same on a netlist, the synthesized one unless NETLIST names another
+sim-reset-x-netlist: $(NETLIST)
+	@mkdir -p $(SIM_OUT)
+	$(SIM_NETLIST) --top reset_x_tb tests/sim/reset_x_tb.sv $(SRAM_MODELS) $(CELL_MODELS) $(NETLIST) \
+	    > $(SIM_OUT)/reset_x_$(basename $(notdir $(NETLIST))).log 2>&1; status=$$?; \
+	    grep -h "^reset_x:\|ERROR" $(SIM_OUT)/reset_x_$(basename $(notdir $(NETLIST))).log; exit $$status
+
+# Shift through every chain of a netlist with scan stitched
+sim-scan: $(if $(filter $(BUILD)/layout/placed.v,$(SCAN_NETLIST)),$(BUILD)/layout/placed.def,$(SCAN_NETLIST))
+	@mkdir -p $(SIM_OUT)
+	$(SIM_NETLIST) --top scan_shift_tb tests/sim/scan_shift_tb.sv $(SRAM_MODELS) $(CELL_MODELS) $(SCAN_NETLIST) \
+	    +scan_flops=$$(grep -c '^ *sg13g2_sdf' $(SCAN_NETLIST)) > $(SIM_OUT)/scan_shift.log 2>&1; status=$$?; \
+	    grep -h "^scan:\|ERROR" $(SIM_OUT)/scan_shift.log; exit $$status
