@@ -15,3 +15,18 @@ equiv: $(SYNTH_DIR)/dmu.v
 	python3 tools/equiv_job.py $(EQUIV_DIR)/in/ref.findings $(EQUIV_LIBS) > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_CMD) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; \
 	    echo "equiv: exit $$status"; exit $$status
+
+# Equivalence of the placed netlist, with scan held off and the scan outputs removed
+.PHONY: equiv-place
+EQUIV_PLACE_DIR := $(BUILD)/equiv_place
+EQUIV_THREADS ?= 8
+export EQUIV_THREADS
+equiv-place: $(BUILD)/layout/placed.def
+	@rm -rf $(EQUIV_PLACE_DIR) && mkdir -p $(EQUIV_PLACE_DIR)/in
+	$(SYNTH_EXE) ref --top dmu $(if $(LANES),-G LANES=$(LANES)) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+	    -o $(EQUIV_PLACE_DIR)/in/ref.v --findings $(EQUIV_PLACE_DIR)/in/ref.findings $(RTL_FILES) > $(EQUIV_PLACE_DIR)/ref.log 2>&1
+	python3 scripts/remove_ports.py $(BUILD)/layout/placed.v $(EQUIV_PLACE_DIR)/in/net.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_PLACE_DIR)/in/stages
+	EQUIV_CONSTANTS="scan_en: 0" python3 tools/equiv_job.py $(EQUIV_PLACE_DIR)/in/ref.findings $(EQUIV_LIBS) > $(EQUIV_PLACE_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_PLACE_DIR)) && $(EQUIV_CMD) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; \
+	    echo "equiv: placed netlist, exit $$status"; exit $$status

@@ -1,5 +1,6 @@
 """Equivalence job file"""
 
+import os
 import sys
 
 findings_file, libraries = sys.argv[1], sys.argv[2:]
@@ -24,4 +25,7 @@ print("clock: ['clk', 'cfg_clk']")
 print("control_rule: off")
 print("hints: ['in/stages']")
 print("budget_wall_s: 1800")
-print("threads: 8")
+print(f"threads: {os.environ.get('EQUIV_THREADS', '8')}")
+# Hold the inputs that scan adds, such as scan_en
+if os.environ.get("EQUIV_CONSTANTS"):
+    print(f"constants: {{{os.environ['EQUIV_CONSTANTS']}}}")

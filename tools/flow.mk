@@ -14,6 +14,7 @@ SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl
 LAYOUT_THREADS ?= 8
 LAYOUT_CMD = $(LAYOUT_EXE) -no_init -threads $(LAYOUT_THREADS) -exit
 LAYOUT_HOOKS = $(PROJECT_ROOT)/tools/hooks
+CTS_SKEW_ARGS = -max_skew $(CTS_MAX_SKEW)
 
 # Equivalence
 EQUIV_CMD = $(EQUIV_EXE) --config
