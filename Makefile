@@ -16,7 +16,8 @@ LANES ?=
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/dmu_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_SCRIPTS := flow/config.mk $(wildcard flow/*.tcl) $(wildcard tools/hooks/*.tcl) tools/flow.mk
+LATE_SCRIPTS := flow/post_cts.tcl flow/clock_report.tcl flow/route.tcl flow/report_final.tcl flow/power_sources.tcl flow/gds_vias.py
+FLOW_SCRIPTS := flow/config.mk $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard tools/hooks/*.tcl) tools/flow.mk
 
 SYNTH_DIR := $(BUILD)/synth
 FLOW_WORK := $(BUILD)/flow
@@ -26,7 +27,7 @@ STAMPS := $(BUILD)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
     WORK_HOME=$(FLOW_WORK) SYNTH_NETLIST_FILES=$(PROJECT_ROOT)/$(SYNTH_DIR)/dmu.v SDC_FILE=$(PROJECT_ROOT)/$(SDC_FUNC)
 
-.PHONY: all synth floorplan place groute signoff-early signoff bench check check-floorplan check-floorplan-fault \
+.PHONY: all synth floorplan place groute cts route final check-final signoff-early signoff bench check check-floorplan check-floorplan-fault \
     floorplan-12 equiv clean FORCE
 all: groute
 
@@ -46,6 +47,12 @@ $(STAMPS)/floorplan.sha: $(SYNTH_DIR)/dmu.v $(FLOW_SCRIPTS) $(SDC_FILES) FORCE
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha $(FLOW_RESULTS)/2_floorplan.odb FORCE
 	$(content_stamp)
 $(STAMPS)/groute.sha: $(STAMPS)/place.sha $(BUILD)/layout/placed.def FORCE
+	$(content_stamp)
+$(STAMPS)/cts.sha: $(STAMPS)/place.sha $(BUILD)/layout/placed.def flow/post_cts.tcl flow/clock_report.tcl FORCE
+	$(content_stamp)
+$(STAMPS)/route.sha: $(STAMPS)/cts.sha $(FLOW_RESULTS)/4_cts.odb flow/route.tcl FORCE
+	$(content_stamp)
+$(STAMPS)/final.sha: $(STAMPS)/route.sha $(BUILD)/layout/final.def flow/report_final.tcl flow/gds_vias.py flow/power_sources.tcl FORCE
 	$(content_stamp)
 
 # Synthesis
@@ -86,6 +93,44 @@ $(BUILD)/layout/groute.odb: $(STAMPS)/groute.sha
 	DEF_FILE=$(BUILD)/layout/placed.def IMAGE_FILE=$(BUILD)/layout/placed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/layout_image.tcl > $(BUILD)/layout/image.log 2>&1
 
+# Clock tree, timing repair on the tree and clock report
+# The tree step reads 3_place.odb, so the placement after timing repair is copied there first.
+cts: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) do-cts > $(BUILD)/layout/cts.log 2>&1 || (tail -20 $(BUILD)/layout/cts.log; exit 1)
+	@grep -h "CTS-0010\|RSZ-0032" $(FLOW_WORK)/logs/ihp-sg13g2/dmu/base/4_1_cts.log
+	for corner in slow fast; do \
+	    ODB_FILE=$@ CORNER=$$corner MODE=func $(LAYOUT_CMD) flow/clock_report.tcl 2>&1 | grep "^clock:"; \
+	done | tee $(BUILD)/layout/clock_cts.txt | grep "skew\|port registers from\|scan_en"
+
+# Global route, repair, antennas, fill and detailed route
+route: $(BUILD)/layout/final.def
+$(BUILD)/layout/final.def: $(STAMPS)/route.sha
+	RESULTS=$(FLOW_RESULTS) OUT=$(BUILD)/layout $(LAYOUT_CMD) flow/route.tcl > $(BUILD)/layout/route.log 2>&1 \
+	    || (tail -20 $(BUILD)/layout/route.log; exit 1)
+	@grep -h "^route:\|GRT-0018\|DRT-0199\|violations" $(BUILD)/layout/route.log | tail -12
+
+# GDS, extracted timing, clock report and picture of the routed layout
+final: $(BUILD)/layout/final.gds
+$(BUILD)/layout/final.gds: $(STAMPS)/final.sha
+	cp $(BUILD)/layout/final.def $(FLOW_RESULTS)/6_final.def
+	$(ORFS) do-gds > $(BUILD)/layout/gds.log 2>&1 || (tail -20 $(BUILD)/layout/gds.log; exit 1)
+	klayout -b -r flow/gds_vias.py -rd gds=$(FLOW_RESULTS)/6_final.gds | tee $(BUILD)/layout/gds_vias.txt
+	for mode in func bist shift capture; do \
+	    MODE=$$mode ODB_FILE=$(BUILD)/layout/route.odb OUT=$(BUILD)/layout $(LAYOUT_CMD) flow/report_final.tcl > $(BUILD)/layout/report_final_$$mode.log 2>&1 \
+	        || { tail -20 $(BUILD)/layout/report_final_$$mode.log; exit 1; }; \
+	    grep -h "^final:" $(BUILD)/layout/report_final_$$mode.log; \
+	done
+	for corner in slow fast; do \
+	    ODB_FILE=$(BUILD)/layout/route.odb SPEF_FILE=$(BUILD)/layout/final.spef CORNER=$$corner MODE=func \
+	        $(LAYOUT_CMD) flow/clock_report.tcl 2>&1 | grep "^clock:"; \
+	done | tee $(BUILD)/layout/clock_final.txt | grep "skew\|port registers from"
+	ODB_FILE=$(BUILD)/layout/route.odb $(LAYOUT_CMD) flow/power_sources.tcl 2>&1 | grep "^power:\|^sources" > $(BUILD)/layout/power_sources.txt
+	DEF_FILE=$(BUILD)/layout/final.def IMAGE_FILE=$(BUILD)/layout/routed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/layout_image.tcl > $(BUILD)/layout/image_routed.log 2>&1
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
 # Floorplan at the 12-lane outline
 FLOW12_RESULTS := $(BUILD)/flow12/results/ihp-sg13g2/dmu/base
 ORFS12 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
@@ -104,17 +149,51 @@ check: check-floorplan signoff-early
 check-floorplan: $(BUILD)/layout/placed.def
 	DEF_FILE=$(BUILD)/layout/placed.def FLOW_CONFIG=flow/config.mk $(LAYOUT_CMD) scripts/check_floorplan.tcl 2>&1 | grep -v "^read \|^generated-by\|ORD-0030"
 
+# The same targets held to the routed layout: utilization, keep-out, pins, chains and layers
+check-final: $(BUILD)/layout/final.gds
+	DEF_FILE=$(BUILD)/layout/final.def FLOW_CONFIG=flow/config.mk $(LAYOUT_CMD) scripts/check_floorplan.tcl 2>&1 | grep -v "^read \|^generated-by\|ORD-0030"
+
 # Show the floorplan check failing on a moved pin
 check-floorplan-fault: $(BUILD)/layout/placed.def
 	DEF_FILE=$(BUILD)/layout/placed.def FAULT_DEF=$(BUILD)/layout/moved_pin.def $(LAYOUT_CMD) tests/moved_pin.tcl
-	! DEF_FILE=$(BUILD)/layout/moved_pin.def FLOW_CONFIG=flow/config.mk $(LAYOUT_CMD) scripts/check_floorplan.tcl
+	tests/expect_fault.sh $(BUILD)/layout/moved_pin.log "^FAIL pins lie on their edges" \
+	    env DEF_FILE=$(BUILD)/layout/moved_pin.def FLOW_CONFIG=flow/config.mk $(LAYOUT_CMD) scripts/check_floorplan.tcl
+
+# Show the placement checks failing on broken constraints, macros and supplies
+.PHONY: check-flow-faults ci
+FAULTS := $(BUILD)/faults
+PLACE_FAULT = env MODE=func RESULTS=$(FLOW_RESULTS) $(LAYOUT_CMD) flow/report_place.tcl
+check-flow-faults: $(BUILD)/layout/placed.def
+	@rm -rf $(FAULTS) && mkdir -p $(FAULTS)/misspelt_port $(FAULTS)/no_input_delay $(FAULTS)/stacked_macro $(FAULTS)/open_supply
+	tests/misspelt_port.sh $(FAULTS)/misspelt_port
+	tests/expect_fault.sh $(FAULTS)/misspelt_port.log "FAIL func: constraints: .*stk_redy" \
+	    env MODE_SDC=$(FAULTS)/misspelt_port/dmu_func.sdc OUT=$(FAULTS)/misspelt_port $(PLACE_FAULT)
+	tests/no_input_delay.sh $(FAULTS)/no_input_delay
+	tests/expect_fault.sh $(FAULTS)/no_input_delay.log "FAIL func: 1 input ports missing set_input_delay: dep_ready" \
+	    env MODE_SDC=$(FAULTS)/no_input_delay/dmu_func.sdc OUT=$(FAULTS)/no_input_delay $(PLACE_FAULT)
+	ODB_FILE=$(FLOW_RESULTS)/3_6_place_repair_timing.odb FAULT_ODB=$(FAULTS)/stacked_macro.odb $(LAYOUT_CMD) tests/stacked_macro.tcl
+	tests/expect_fault.sh $(FAULTS)/stacked_macro.log "FAIL func: macro u_code_l[01].u_macro overlaps u_code_l[01].u_macro" \
+	    env PLACED_ODB=$(FAULTS)/stacked_macro.odb OUT=$(FAULTS)/stacked_macro $(PLACE_FAULT)
+	ODB_FILE=$(FLOW_RESULTS)/3_6_place_repair_timing.odb FAULT_ODB=$(FAULTS)/open_supply.odb $(LAYOUT_CMD) tests/open_supply.tcl
+	tests/expect_fault.sh $(FAULTS)/open_supply.log "FAIL func: 1 supply pins off VDD and VSS" \
+	    env PLACED_ODB=$(FAULTS)/open_supply.odb OUT=$(FAULTS)/open_supply $(PLACE_FAULT)
 
 # Sign-off
 signoff-early: $(BUILD)/layout/placed.def
 	signoff run signoff/dmu.toml --early $(BUILD)/layout/placed.def --out $(BUILD)/signoff/early
 
-signoff: groute
+signoff: final
 	signoff run signoff/dmu.toml --out $(BUILD)/signoff/full
+	$(MAKE) --no-print-directory own-checks
+
+# Targets that the sign-off command does not measure, on the routed layout
+.PHONY: own-checks
+own-checks: final
+	$(MAKE) --no-print-directory check-final
+	$(MAKE) --no-print-directory sim-reset-x-netlist NETLIST=$(BUILD)/layout/final.v
+	$(MAKE) --no-print-directory sim-scan SCAN_NETLIST=$(BUILD)/layout/final.v
+	$(MAKE) --no-print-directory -j2 power-ratio power-ir
+	cat $(BUILD)/layout/clock_final.txt
 
 # Run the testbench through the runs of design.json
 bench:
@@ -123,6 +202,18 @@ bench:
 
 # Equivalence of the synthesized netlist against the RTL
 include tools/equiv.mk
+
+# Own simulations: reset from unknown state, scan shift
+include tools/sim.mk
+include tests/sim/sim.mk
+
+# Standard-cell power of the workload and the virus, and the virus drop maps
+include scripts/power/power.mk
+
+# Continuous integration
+CI_THREADS ?= 4
+ci:
+	MAKE="$(MAKE)" BUILD=$(BUILD) CI_THREADS=$(CI_THREADS) scripts/ci.sh
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(BUILD)/flow12 $(BUILD)/layout $(STAMPS) $(BUILD)/signoff

@@ -56,6 +56,9 @@ export TNS_END_PERCENT = 100
 # Liberty's fanout limit of 8 binds the clock tree too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
+# Bound the skew within clk, because the tree builder otherwise spends skew on slack (718 ps in a trial without a bound).
+export CTS_MAX_SKEW = 0.45
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) $(CTS_SKEW_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 

@@ -165,3 +165,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $gate setPlacementStatus PLACED
     puts "scan: chain $chain has [llength $members] flops"
 }
+
+# Connect the scan-out gates to the supply nets
+# The grid's global connections ran at the floorplan, before these gates existed.
+global_connect

@@ -208,6 +208,23 @@ for {set chain 0} {$chain < 8} {incr chain} {
         incr inverted_links $inverted
         if {[string match scan_out_gate_* [$inst getName]]} {
             set output [[$inst findITerm X] getNet]
+
+            # Follow the port buffers that routing adds ahead of the pin
+            set hops 0
+            while {[llength [$output getBTerms]] == 0 && $hops < 4} {
+                set next ""
+                foreach load [$output getITerms] {
+                    set cell [$load getInst]
+                    if {[$load isInputSignal] && [regexp {^sg13g2_buf} [[$cell getMaster] getName]]} {
+                        set next [[$cell findITerm X] getNet]
+                    }
+                }
+                if {$next eq ""} {
+                    break
+                }
+                set output $next
+                incr hops
+            }
             set port [lindex [$output getBTerms] 0]
             if {$port eq "" || [$port getName] ne "scan_out\[$chain\]"} {
                 lappend chain_faults "chain $chain ends at the wrong port"
