@@ -8,6 +8,14 @@ synth = "build/synth/dmu.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
 
+# Static drop at the virus power, fed at the chip's taps on TopMetal1
+# Each point lies on the strap of its rail nearest a tap, 2 um inside the die edge (flow/power_sources.tcl).
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+sources.VDD = [["TopMetal1", 545.36, 1706.56], ["TopMetal1", 1097.72, 1706.56], ["TopMetal1", 1650.08, 1706.56], ["TopMetal1", 729.48, 2.00], ["TopMetal1", 1465.96, 2.00]]
+sources.VSS = [["TopMetal1", 553.36, 1706.56], ["TopMetal1", 1105.72, 1706.56], ["TopMetal1", 1658.08, 1706.56], ["TopMetal1", 737.48, 2.00], ["TopMetal1", 1473.96, 2.00]]
+
 # Modes, the functional one first
 [[mode]]
 name = "func"
@@ -37,6 +45,17 @@ model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
+
+# Register port bits that no register reads
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "reg_addr is a byte address whose bits 1:0 are ignored, and no register field lies above bit 11 of reg_wdata"
+
+# Lane column counters
+[[retimed]]
+registers = ["g_lane*.u_lane.column_count_q"]
+reason = "synthesis names the bits of the unpacked array column_count_q by element and bit (column_count_q[2][4]) and the RTL reader numbers them flat (column_count_q[16]), so they cannot be paired by name. The equivalence checks prove the synthesized netlist equal to the RTL and the routed netlist equal to the synthesized one."
 
 # Scan chains are stitched in the layout
 [[inserted]]
@@ -74,3 +93,8 @@ reason = "scan_mode bypasses the reset synchronizers, so the tester drives every
 scheme = "static"
 from = ["bist_mode", "scan_mode"]
 reason = "the mode pins are set before rst_n is released and held while it is released"
+
+# Kit DRC without the extra rules, as a release of over 10,000 cells runs it
+# The extra rules took over 75 minutes on two of their six parts for this die, so they run apart from the whole run.
+[decks]
+extra_rules = false
