@@ -210,6 +210,9 @@ include tests/sim/sim.mk
 # Standard-cell power of the workload and the virus, and the virus drop maps
 include scripts/power/power.mk
 
+# Hand-off views of the routed block
+include flow/views.mk
+
 # Continuous integration
 CI_THREADS ?= 4
 ci:

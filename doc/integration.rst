@@ -158,20 +158,28 @@ the west or south edge or from TopMetal2.
 Hand-off views
 --------------
 
-The Makefile builds all views from a clean checkout (see the README).
+The Makefile builds all views from a clean checkout (``make views`` into
+``build/views/``, and ``make power-ir`` for the IR maps).
 
 ==============  ================================================================
 View            Content
 ==============  ================================================================
 GDS             Full layout, merged with the kit's cell and macro layouts
 LEF             Abstract with outline, pins, obstructions and the free keep-out
-Liberty         Timing views of the block at the slow and fast corners
+Liberty         Timing views of the block at the slow, typical and fast corners
 Netlist         Final Verilog netlist with the scan chains
 SPEF            Parasitics extracted from the routed block
 SDC             Constraints for each mode (func, bist, shift, capture)
 IR maps         Static IR drop of ``VDD`` and ``VSS`` under the power virus
 ==============  ================================================================
 
-The LEF carries no antenna data on its pins. Put an antenna diode beside each
-chip net that drives a block input and beside each gate that a block output
-drives.
+Protect the block's pins against antenna faults at the chip level. Put an
+antenna diode beside each chip net that drives a block input and beside each
+gate that a block output drives, because a check that reads only the LEF
+abstract cannot see the gate area behind a pin.
+
+The timing views leave out the exceptions that end on a pin (the 8.333 ns
+bound on ``bist_done`` and ``bist_fail`` and the ``clk`` to ``cfg_clk``
+crossing bounds), so they are tighter than the block. The three views share
+one nominal extraction. The hand-off SDC sources ``dmu_common.sdc`` and the
+sign-off helper for the mean clock arrival, so keep both beside it.

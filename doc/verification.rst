@@ -164,26 +164,47 @@ proved with ``scan_en`` held at 0 and the scan outputs left out.
 Status
 ------
 
-On the RTL at 12 lanes the twelve runs pass in the sign-off's bench check, and
-the workload run measures 11.018 cycles per pixel against 11.11. ``HOLD_COUNT``
-reads 0 in the workload and the virus run. Coverage passes with lines and
-branches at the 90% target, and the mutant check passes. Its survivors are
-being answered with better tests.
+The whole sign-off run on the routed layout passes the bench, coverage,
+mutant, gate-level and equivalence checks. The twelve runs pass on the RTL,
+on the synthesized netlist and on the final netlist, from three random starts
+and from all ones, so BIST passes on the final netlist with and without the
+injected fault. The workload run measures 11.018 cycles per pixel against
+11.11, and ``HOLD_COUNT`` reads 0 in the workload and the virus run. Coverage
+reaches 99.8% of lines and 99.0% of branches. The README's table names the run
+and commit of each figure.
 
-These are in progress:
+Four mutants of the last draw survive. None can be caught by a test that keeps
+to the Specification:
 
-* **Gate-level simulation** of the synthesized and the final netlist.
-* **Scan shift simulation.** A pattern is shifted through each of the eight
-  chains of the stitched netlist in shift mode and must appear at
-  ``scan_out`` after the chain's length, with the BIST controller clocked
-  through its gate.
-* **Four-state reset simulation.** A short simulation of the netlist from an
-  unknown state, in four-state logic, asserts both resets and checks that
-  ``stk_ready``, ``dep_valid``, ``reg_ack``, ``bist_done``, ``bist_fail`` and
-  ``scan_out`` are known after reset.
-* The clock tree, routing and the whole sign-off, which the final netlist and
-  the equivalence of the routed netlist wait for. The README's table will carry
-  their figures.
+* ``u_mbist.bist_addr`` without reset. In functional and BIST mode the reset
+  synchronizer always gives a clock edge inside reset with the BIST clock gate
+  open, so the address loads 0 anyway. Only a reset in scan capture could leave
+  it stale, and BIST in scan is not a legal mode.
+* ``u_refine.spread[12]`` stuck at 1 ahead of its inversion. The bit only
+  matters when the spread lies below -4,096, which needs ``den`` of -17 or
+  less, and there the offset is the fixed -8 and the inverted value is not
+  used.
+* ``u_select.pixel_q`` without reset. A stale flag after a short reset causes
+  one accumulator write at the next frame's first pass, which the pass writes
+  again before anything reads it.
+* ``u_refine.sel2_valid`` without reset. In functional mode the synchronizer's
+  edge inside reset clears it. In capture mode the pulse does reach it, but
+  results in capture mode cannot be predicted because the macros are
+  bypassed.
+
+The own simulations run on the final netlist with ``make own-checks``:
+
+* **Scan shift simulation** (``tests/sim/scan_shift_tb.sv``). An alternating
+  and a paired pattern are shifted through all eight chains at 40 ns in shift
+  mode. Every chain is 802 flops long, the eight add up to the 6,416 scan
+  flops, and ``scan_out`` stays 0 while ``scan_mode`` is 0. A copy of the
+  netlist with one chain input moved fails with 807 wrong bits.
+* **Four-state reset simulation** (``tests/sim/reset_x_tb.sv``). From an
+  unknown state, with both resets, with each alone and in BIST mode,
+  ``stk_ready``, ``dep_valid``, ``bist_done``, ``bist_fail``, ``scan_out``,
+  ``reg_ack`` and ``reg_rdata`` are known from the first edge after the
+  reset. ``dep_data`` is judged only while ``dep_valid`` is 1, because its
+  output queue holds no reset.
 
 What is not covered
 -------------------
