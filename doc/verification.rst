@@ -65,14 +65,18 @@ Runs
      - Stimulus
      - Checks
    * - workload
-     - Two scene frames of 3 rows, the second started during the fill of the
-       first so that they join back to back
+     - Two speckle frames of 4 rows, the second started during the fill of
+       the first so that they join back to back. Blurred random grains under
+       a slowly varying brightness, eight patterns a frame, the right camera
+       shifted by a tilted plane with a nearer block (disparity 12 to 94) and
+       2 counts of noise. Re-read row 1 is steered to every fraction offset
      - All results, counters, ``HOLD_COUNT`` = 0. Prints ``FIGURE
-       cycles_per_pixel`` over rows 1 to 5, across the frame boundary, against
+       cycles_per_pixel`` over rows 2 to 5, across the frame boundary, against
        1.01 x ceil(128/LANES), which is 11.11 at 12 lanes. Gives the activity
        for the workload power
    * - virus
-     - One frame of 4 rows of uncorrelated stacks with ``FORCE_FOUR``
+     - Two frames of 4 rows joined back to back, every new and re-read stack
+       uniform random and independent, with ``FORCE_FOUR``
      - All results, ``SLOT_COUNT`` = 4 x 1,024 per row, ``HOLD_COUNT`` = 0.
        Gives the activity for the virus power
    * - reset_core

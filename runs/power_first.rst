@@ -108,3 +108,27 @@ OpenROAD puts the worst ``VDD`` pin at (1206.3, 616.0) in ``u_refine``, not at t
 Until the sign-off's own drop check or a hand calculation of one tap's spreading settles which network is right, you should treat the margin to 1.6% as unconfirmed.
 The power is computed from a zero-delay simulation, so glitch power is not included, and the activity holds only for the typical corner.
 The drop is static, and the chip's own drop down to the taps is not included.
+
+Second measurement, with a steady virus and a speckle workload
+--------------------------------------------------------------
+
+The first ratio of 0.928 had two causes. The virus ran one frame of four rows, so most of the 40,000-cycle window fell in the drain after its last row had loaded. The workload used uncorrelated random stacks, so it toggled almost as much as a virus.
+The testbench now runs both as two frames of four rows joined back to back. The workload is a speckle scene (blurred grains under a slowly varying brightness, the right camera shifted by a tilted plane with a nearer block, 2 counts of noise), and the virus uses independent uniform stacks with ``FORCE_FOUR``.
+The window (146.8 to 480.2 us) now closes before the last row of either run starts to load. Both netlist runs end with ``BENCH PASS``.
+
+.. code-block:: text
+
+   power: workload standard cells   40.709 mW (internal 24.716, switching 15.984, leakage 0.0095), memories 39.257 mW
+   power: virus    standard cells   48.717 mW (internal 28.779, switching 19.928, leakage 0.0095), memories 39.669 mW
+   power: virus / workload = 1.197, limit 1.1
+   PASS power: ratio
+
+=======================  ============  ============
+Standard cells (mW)      First         Second
+=======================  ============  ============
+Workload                 46.954        40.709
+Virus                    43.590        48.717
+Virus / workload         0.928         1.197
+=======================  ============  ============
+
+The drop maps above were made with the first virus activity. The whole sign-off run recorded in ``runs/signoff.csv`` also used the first virus stimulus (75.2 mW in all, 0.75% drop); neither has been repeated with the second one.

@@ -25,6 +25,8 @@ module dmu_tb;
   // Stack content
   localparam int SCENE = 0;
   localparam int UNCORRELATED = 1;
+  localparam int SPECKLE = 2;
+  localparam int WHITE = 3;
   localparam int REREAD_SAME = 0;
   localparam int REREAD_NOISY = 1;
   localparam int REREAD_RANDOM = 2;
@@ -166,6 +168,10 @@ module dmu_tb;
     return s;
   endfunction
 
+  function automatic stack_t uniform_stack();
+    return {$urandom, $urandom};
+  endfunction
+
   function automatic stack_t noisy(stack_t s, int amplitude);
     stack_t result;
     for (int i = 0; i < 8; i++) begin
@@ -182,10 +188,61 @@ module dmu_tb;
     return clamp(levels[(c / 80 + r) % 12] + (c % 80) / 40, 0, 127);
   endfunction
 
+  // Tilted plane with a nearer block in the middle, 12 to 94
+  function automatic int scene_disparity(int r, int c);
+    return 12 + (80 * c) / WIDTH + r + ((c >= 400 && c < 600) ? 20 : 0);
+  endfunction
+
+  // Speckle scene seen by both cameras, eight projector patterns over one surface.
+  // The grains are blurred over 5 columns and 3 rows, so neighbouring stacks share most of their samples.
+  localparam int SCENE_WIDTH = WIDTH + DISPARITIES;
+
+  function automatic void make_speckle(dmu_frame f);
+    int grain[], level[];
+    int grain_width, grain_rows;
+    grain_width = SCENE_WIDTH + 4;
+    grain_rows = f.rows + 2;
+    grain = new[8 * grain_rows * grain_width];
+    level = new[8 * f.rows * SCENE_WIDTH];
+    foreach (grain[i]) grain[i] = $urandom_range(0, 255);
+
+    // Blur each pattern and scale it by the surface albedo
+    for (int k = 0; k < 8; k++)
+      for (int r = 0; r < f.rows; r++)
+        for (int x = 0; x < SCENE_WIDTH; x++) begin
+          int sum, albedo, value;
+          sum = 0;
+          for (int dx = 0; dx < 5; dx++)
+            for (int dr = 0; dr < 3; dr++)
+              sum += grain[(k * grain_rows + r + dr) * grain_width + x + dx] * ((dr == 1) ? 2 : 1);
+          value = clamp(128 + 3 * (sum / 20 - 128), 0, 255);
+          albedo = 176 + ((x % 256 < 128) ? x % 128 : 127 - x % 128) / 2;
+          level[(k * f.rows + r) * SCENE_WIDTH + x] = 16 + value * albedo / 256;
+        end
+
+    // Sample both cameras with a few counts of sensor noise
+    for (int r = 0; r < f.rows; r++)
+      for (int x = 0; x < WIDTH; x++) begin
+        stack_t left, right;
+        for (int k = 0; k < 8; k++) begin
+          left[8*k +: 8] = 8'(level[(k * f.rows + r) * SCENE_WIDTH + x]);
+          right[8*k +: 8] = 8'(level[(k * f.rows + r) * SCENE_WIDTH + x + scene_disparity(r, x)]);
+        end
+        f.new_left[r * WIDTH + x] = noisy(left, 2);
+        f.new_right[r * WIDTH + x] = noisy(right, 2);
+      end
+  endfunction
+
   function automatic dmu_frame make_frame(int rows, int content, int reread);
     dmu_frame f;
     f = new(rows);
-    for (int r = 0; r < rows; r++) begin
+    if (content == SPECKLE) make_speckle(f);
+    else if (content == WHITE)
+      foreach (f.new_left[i]) begin
+        f.new_left[i] = uniform_stack();
+        f.new_right[i] = uniform_stack();
+      end
+    else for (int r = 0; r < rows; r++) begin
       for (int x = 0; x < WIDTH; x++) f.new_left[r * WIDTH + x] = random_stack();
       for (int c = 0; c < WIDTH; c++) begin
         int source;
@@ -207,8 +264,8 @@ module dmu_tb;
           f.reread_right[i] = noisy(f.new_right[i], 6);
         end
         default: begin
-          f.reread_left[i] = random_stack();
-          f.reread_right[i] = random_stack();
+          f.reread_left[i] = (content == WHITE) ? uniform_stack() : random_stack();
+          f.reread_right[i] = (content == WHITE) ? uniform_stack() : random_stack();
         end
       endcase
     end
@@ -710,32 +767,40 @@ module dmu_tb;
 
     check_id(lanes);
     passes = (128 + lanes - 1) / lanes;
-    first = make_frame(3, SCENE, REREAD_SAME);
-    second = make_frame(3, SCENE, REREAD_SAME);
+    first = make_frame(4, SPECKLE, REREAD_SAME);
+    second = make_frame(4, SPECKLE, REREAD_SAME);
     steer_offsets(first, 1, margin_shadow);
     start_frame(first, b);
-    note("frame 1 started, 3 rows");
+    note("frame 1 started, 4 rows of speckle");
     join_frame(b, second, 1);
     note("frame 2 written during the fill of frame 1");
+    wait_period(b, 7);
+    note("fill of the last row started");
     finish_stream(1);
 
-    // Measure rows 1 to 5, which span the frame boundary
-    cycles_per_pixel = (row_start_time[5] - row_start_time[1]) / measured_period / (4.0 * WIDTH);
+    // Measure rows 2 to 5, which span the frame boundary
+    cycles_per_pixel = (row_start_time[6] - row_start_time[2]) / measured_period / (4.0 * WIDTH);
     limit = 1.01 * passes;
     $display("FIGURE cycles_per_pixel %0.4f", cycles_per_pixel);
     note($sformatf("LANES %0d, limit %0.2f cycles per pixel", lanes, limit));
     if (cycles_per_pixel > limit) fail($sformatf("%0.4f cycles per pixel over %0.2f", cycles_per_pixel, limit));
   endtask
 
+  // Join the frames as the workload does, so that the window for power holds no drain
   task automatic run_virus();
-    dmu_frame f;
+    dmu_frame first, second;
     stream_burst b;
     reg_wr(CTRL, ENABLE | FORCE_FOUR);
-    f = make_frame(4, UNCORRELATED, REREAD_SAME);
-    start_frame(f, b);
-    note("virus frame started, 4 rows, FORCE_FOUR");
+    first = make_frame(4, WHITE, REREAD_RANDOM);
+    second = make_frame(4, WHITE, REREAD_RANDOM);
+    start_frame(first, b);
+    note("virus frame 1 started, 4 rows, FORCE_FOUR");
+    join_frame(b, second, 1);
+    note("virus frame 2 written during the fill of frame 1");
+    wait_period(b, 7);
+    note("fill of the last row started");
     finish_stream(1);
-    reg_expect(SLOT_COUNT, 32'(4 * WIDTH * f.rows), "SLOT_COUNT with FORCE_FOUR");
+    reg_expect(SLOT_COUNT, 32'(4 * WIDTH * (first.rows + second.rows)), "SLOT_COUNT with FORCE_FOUR");
   endtask
 
   // Pulse rst_n for 2 ns between two clk edges, so only the synchronizer's edges see the reset
