@@ -16,7 +16,8 @@ LANES ?=
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/dmu_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
-LATE_SCRIPTS := flow/post_cts.tcl flow/clock_report.tcl flow/route.tcl flow/report_final.tcl flow/power_sources.tcl flow/gds_vias.py
+LATE_SCRIPTS := flow/post_cts.tcl flow/clock_report.tcl flow/route.tcl flow/report_final.tcl flow/power_sources.tcl flow/gds_vias.py \
+    flow/layout_image.tcl flow/corridor_nets.tcl $(wildcard flow/views*.tcl)
 FLOW_SCRIPTS := flow/config.mk $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard tools/hooks/*.tcl) tools/flow.mk
 
 SYNTH_DIR := $(BUILD)/synth
@@ -127,7 +128,7 @@ $(BUILD)/layout/final.gds: $(STAMPS)/final.sha
 	        $(LAYOUT_CMD) flow/clock_report.tcl 2>&1 | grep "^clock:"; \
 	done | tee $(BUILD)/layout/clock_final.txt | grep "skew\|port registers from"
 	ODB_FILE=$(BUILD)/layout/route.odb $(LAYOUT_CMD) flow/power_sources.tcl 2>&1 | grep "^power:\|^sources" > $(BUILD)/layout/power_sources.txt
-	DEF_FILE=$(BUILD)/layout/final.def IMAGE_FILE=$(BUILD)/layout/routed.png QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(BUILD)/layout/final.def IMAGE_FILE=$(BUILD)/layout/routed.png IMAGE_RESOLUTION=5.5 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/layout_image.tcl > $(BUILD)/layout/image_routed.log 2>&1
 	cp $(FLOW_RESULTS)/6_final.gds $@
 

@@ -21,5 +21,10 @@ gui::set_display_controls "Layers/Metal5" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Pin Markers" visible true
-save_image -resolution 3.0 $image_file
+# Size the picture in um per pixel
+set resolution 3.0
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+    set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $image_file
 puts "image: $image_file"

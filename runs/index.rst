@@ -1,0 +1,102 @@
+Runs
+====
+
+Each row is a run that decided something. Its record is the file named in the
+first column, and the commit is the one whose files the run read. Timing is
+setup and hold at the slow corner (hold at the fast corner where given) in
+functional mode, with 5% OCV and the clock uncertainty. Area is the die, or the
+netlist's cell area before placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - synth_first.rst, 16 lanes
+     - work tree before 63b6079, LANES = 16
+     - synthesis
+     - +0.02 (estimate)
+     - 0
+     -
+     -
+     -
+     - 1.96 mm2 of cells and macros, 37,442 cells
+   * - place_first.rst, fences tried
+     - 63b6079 to eaea64c
+     - global route
+     - -1.535 to -2.531 at global route
+     - -4.27 and worse
+     -
+     - 46 edges to 8.4% of the die over capacity
+     -
+     - 2,179 x 1,678 um core
+   * - place_first.rst, kept floorplan
+     - eaea64c
+     - global route, repaired
+     - +0.818
+     - 0
+     - 0.000
+     - 8 edges over the adjusted capacity, 0% over 100%
+     -
+     - 2,179 x 1,678 um core, 56% used
+   * - signoff_first.rst, first route
+     - 8799864
+     - detailed route
+     -
+     -
+     - -0.011 (shift, fast)
+     - none
+     - 190 router markers (off grid)
+     -
+   * - signoff_first.rst, final route
+     - 8799864 (RTL), 36a1a9d (flow)
+     - GDS
+     - +0.758
+     - 0
+     - +0.048 (fast)
+     - none
+     - 0 router markers
+     - 2,209 x 1,709 um die, 56.5% used
+   * - signoff_first.rst, whole sign-off 1
+     - 36a1a9d, before its commit
+     - sign-off, stopped in the extra DRC rules
+     - +0.642
+     - 0
+     - +0.020 (fast)
+     - none
+     - 0 main rules, 4 of 6 extra parts clean
+     - 3.775 mm2
+   * - signoff_first.rst, whole sign-off 2
+     - ba5b74f, before its commit
+     - sign-off, FAIL on goals and record
+     - +0.642
+     - 0
+     - +0.020 (fast)
+     - none
+     - 0 (extra rules left out)
+     - 3.775 mm2
+   * - signoff_first.rst, whole sign-off 3 with --record
+     - 9a447b9
+     - sign-off, FAIL on a stale pending row
+     - +0.642
+     - 0
+     - +0.020 (fast)
+     - none
+     - 0 (extra rules left out)
+     - 3.775 mm2
+   * - power_first.rst
+     - 9a447b9 and 43ac753
+     - power and drop of the routed layout
+     -
+     -
+     -
+     -
+     -
+     - ratio 0.928, then 1.197
