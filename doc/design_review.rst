@@ -56,8 +56,9 @@ Plan review
      - ``scan_en`` is free in capture, timed as a 16 ns input, with a buffer
        tree.
      - Placed timing in capture with ``scan_en`` free (First placement and
-       global route, setup slack +1.670 ns), timing with the clock tree
-       (open)
+       global route, setup slack +1.670 ns), and the whole sign-off's
+       timing of the routed layout in capture (setup +1.639 ns at the slow
+       corner)
    * - R4
      - At about 900 cells a lane the sizing rule picks fewer than 16 lanes. At
        15 lanes ceil(128/15) = 9 passes gives 9 cycles a pixel against the
@@ -119,7 +120,7 @@ Plan review
        corner. The placer does not keep that logic in the channel, and c1 and
        c3 carry 208 and 251 nets. Global routing stays within capacity.
        Fences of the bank channels were tried and dropped, because both made
-       routing worse. Detailed routing is open.
+       routing worse. Detailed routing then ends with no marker.
      - Placed corridor net count and global-route overflow (First placement
        and global route)
    * - R10
@@ -169,8 +170,8 @@ Second review
      - Medium
      - ``scan_mode`` is the test enable of that gate, and the gate is timed in
        capture.
-     - Placed timing in capture (First placement and global route), scan
-       shift simulation (in progress)
+     - Placed and routed timing in capture, and the scan shift simulation on
+       the final netlist, which shifts through all eight chains
    * - S4
      - The sign of the fraction and the rule when the winner is not the
        correlation peak were open, so the RTL and the model could differ.

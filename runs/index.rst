@@ -100,3 +100,12 @@ netlist's cell area before placement.
      -
      -
      - ratio 0.928, then 1.197
+   * - signoff_first.rst, whole sign-off 4 with --record
+     - e7a4845
+     - sign-off, SIGNOFF OPEN (the throughput goal)
+     - +0.642
+     - 0
+     - +0.020 (fast)
+     - none
+     - 0 (extra rules left out)
+     - 3.775 mm2

@@ -131,4 +131,4 @@ Virus                    43.590        48.717
 Virus / workload         0.928         1.197
 =======================  ============  ============
 
-The drop maps above were made with the first virus activity. The whole sign-off run recorded in ``runs/signoff.csv`` also used the first virus stimulus (75.2 mW in all, 0.75% drop); neither has been repeated with the second one.
+The drop maps above were made with the first virus activity and have not been redrawn. The whole sign-off run at commit e7a4845, recorded in ``runs/signoff.csv``, used the second virus stimulus: 84.1 mW in all and a drop of 0.83% (10.0 mV), against 75.2 mW and 0.75% with the first.

@@ -17,16 +17,16 @@ After the tree the constraints are read again with ``::clock_tree_built`` set, a
 ``flow/clock_report.tcl`` measures the spread of the clock arrivals at the register clock pins in functional mode, one corner at a time, and the arrivals at the registers on port paths against their clock's mean.
 The skew target of 0.6 ns applies to ``clk``.
 
-==========================================  =================  =================  =================  =================
-Clock figure                                After tree, slow   After tree, fast   Routed, slow       Routed, fast
-==========================================  =================  =================  =================  =================
-``clk`` skew (5,653 pins)                   174 ps             117 ps             311 ps             124 ps
-``clk`` insertion delay (mean)              2.064 ns           0.960 ns           1.943 ns           0.821 ns
-``clk`` SRAM clock pins                     2.011 to 2.071 ns  0.928 to 0.995 ns  1.837 to 1.955 ns  0.771 to 0.817 ns
-``clk`` port registers against the mean     -102 to +35 ps     -50 to +39 ps      -162 to +30 ps     -65 to -1 ps
-``cfg_clk`` skew (80 pins)                  24 ps              10 ps              29 ps              12 ps
-``cfg_clk`` port registers against the mean -10 to +11 ps      -4 to +5 ps        -11 to +13 ps      -4 to +5 ps
-==========================================  =================  =================  =================  =================
+==============================================  =================  =================  =================  =================
+Clock figure                                    After tree, slow   After tree, fast   Routed, slow       Routed, fast
+==============================================  =================  =================  =================  =================
+``clk`` skew (5,653 pins)                       174 ps             117 ps             311 ps             124 ps
+``clk`` insertion delay (mean)                  2.064 ns           0.960 ns           1.943 ns           0.821 ns
+``clk`` SRAM clock pins                         2.011 to 2.071 ns  0.928 to 0.995 ns  1.837 to 1.955 ns  0.771 to 0.817 ns
+``clk`` port registers against the mean         -102 to +35 ps     -50 to +39 ps      -162 to +30 ps     -65 to -1 ps
+``cfg_clk`` skew (80 pins)                      24 ps              10 ps              29 ps              12 ps
+``cfg_clk`` port registers against the mean     -10 to +11 ps      -4 to +5 ps        -11 to +13 ps      -4 to +5 ps
+==============================================  =================  =================  =================  =================
 
 The other 763 flops of ``clk`` sit behind clock gates that the functional mode holds off (macro bypass and BIST), so they carry no clock there.
 The ``scan_en`` tree from placement holds 1,138 buffers and inverters over 6,439 loads, with a largest fanout of 8.
@@ -185,3 +185,35 @@ The stricter antenna deck of the IHP notes was not run on the GDS.
 ``scripts/check_floorplan.tcl`` reports that the chains end at the wrong ports when it reads the routed DEF, because its trace does not pass through the port buffers that routing adds.
 A trace from each ``scan_out`` back to ``scan_in`` finds all eight chains whole.
 The ten supply taps sit on the strap pairs that ``flow/pdn.tcl`` places under them, but each pair is centred 3 um west of its tap, so the VDD strap lies 7 um off the tap point and the VSS strap 1 um.
+
+Whole sign-off runs
+-------------------
+
+The first whole run was stopped after 75 minutes in the kit's extra DRC rules, where two of the six parts had not finished (the other four found nothing).
+It had failed ``structure`` on 22 unread register-port inputs and ``rtl`` on the lane column counters, whose bits synthesis names apart from the RTL reader.
+Both are answered in ``signoff/dmu.toml`` (``[[allow]]`` with the register map as reason, ``[[retimed]]`` with both equivalence proofs), and later runs leave the extra rules out as a release of over 10,000 cells does.
+The second run failed only the throughput goal and the missing record row, the third only a pending row that the record had answered.
+The fourth run, at commit e7a4845 with the steady virus stimulus, is the recorded one.
+
+.. code-block:: text
+
+   PASS  slack        78 of 78 items passed
+   PASS  drc          3 of 3 items passed
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+   PASS  ir           2 of 2 items passed
+   OPEN  goals        0 of 1 items passed, 0 s
+           fail bench_cycles_per_pixel: 11.018 (at most 8.08)
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles_per_pixel=11.018 power_mw=84.121 setup_slack_ns=0.64189 hold_slack_ns=0.019788
+   SIGNOFF OPEN dmu (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+==========================  ==================  ================
+Figure                      Run 2 (old virus)   Run 4 (e7a4845)
+==========================  ==================  ================
+Power at the virus          75.2 mW             84.1 mW
+Drop, worst rail            0.75%               0.83%
+Setup slack, slow           +0.642 ns           +0.642 ns
+Hold slack, fast            +0.020 ns           +0.020 ns
+``clk`` skew (sign-off)     0.287 ns            0.287 ns
+==========================  ==================  ================
