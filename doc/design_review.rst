@@ -67,8 +67,7 @@ Plan review
      - The requirements accept 12 to 16 lanes with the rate following. The
        limit becomes 1.01 x ceil(128/LANES) in the change that sets LANES, and
        disparities above 127 are masked. The first synthesis then set LANES
-       to 12 (F14), so the limit is 11.11. The locked sign-off goal still reads
-       8.08 and is listed as open.
+       to 12 (F14), so the limit is 11.11, which the sign-off limits hold.
      - Elaboration assertion on the pass count, workload (``FIGURE
        cycles_per_pixel`` 11.018), First synthesis of the full RTL
    * - R5
@@ -321,5 +320,7 @@ into the Interface, the reference model and the testbench together.
      - The plan's estimates were low. At 848 cells a lane and 23,874 outside
        the lanes no legal LANES reaches 31,000, so the sizing rule picked 12
        lanes (about 34,050 cells) and the limit became 11.11 cycles per pixel.
+       The sign-off limits hold 11.11, and the outline sized from the
+       12-lane netlist as ``die_area_um2`` and ``die_aspect``.
      - First synthesis of the full RTL, workload (``FIGURE
        cycles_per_pixel`` 11.018)

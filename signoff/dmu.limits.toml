@@ -83,7 +83,19 @@ modes = ["func", "bist", "shift", "capture"]
 driver = "sg13g2_buf_4"
 load_ff = 25
 
-# Sustained throughput at 16 lanes
+# Sustained throughput at 12 lanes, one pixel per 11 cycles
 [[goal]]
 figure = "bench_cycles_per_pixel"
-max = 8.08
+max = 11.11
+
+# Outline of the frozen netlist at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3775000
+
+# Outline 1.3 times as wide as high
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.28
+max = 1.32
