@@ -10,7 +10,9 @@ module dmu_lane
 
     logic [WINDOW_BITS-1:0] differ;
     logic [5:0]             column_count [3];
-    logic [5:0]             column_count_q [3];
+    logic [5:0]             column0_count_q;
+    logic [5:0]             column1_count_q;
+    logic [5:0]             column2_count_q;
 
     // Count the ones of one code as a balanced tree
     function automatic logic [4:0] code_count(input logic [15:0] bits);
@@ -37,12 +39,14 @@ module dmu_lane
     end
 
     always_ff @(posedge clk) begin
-        column_count_q <= column_count;
+        column0_count_q <= column_count[0];
+        column1_count_q <= column_count[1];
+        column2_count_q <= column_count[2];
     end
 
     // Add the columns
     always_ff @(posedge clk) begin
-        cost <= 8'(column_count_q[0]) + 8'(column_count_q[1]) + 8'(column_count_q[2]);
+        cost <= 8'(column0_count_q) + 8'(column1_count_q) + 8'(column2_count_q);
     end
 
 endmodule

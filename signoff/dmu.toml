@@ -52,11 +52,6 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "reg_addr is a byte address whose bits 1:0 are ignored, and no register field lies above bit 11 of reg_wdata"
 
-# Lane column counters
-[[retimed]]
-registers = ["g_lane*.u_lane.column_count_q"]
-reason = "synthesis names the bits of the unpacked array column_count_q by element and bit (column_count_q[2][4]) and the RTL reader numbers them flat (column_count_q[16]), so they cannot be paired by name. The equivalence checks prove the synthesized netlist equal to the RTL and the routed netlist equal to the synthesized one."
-
 # Scan chains are stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }
