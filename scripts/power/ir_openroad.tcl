@@ -2,23 +2,31 @@
 
 set ir $::env(IR_DIR)
 set out $::env(OUT)
-set root $::env(PROJECT_ROOT)
-set layout $root/build/layout
+
+# Read the layout of this build folder, two levels above the drop files (BUILD/power/ir)
+if {[info exists ::env(LAYOUT_DIR)]} {
+    set layout $::env(LAYOUT_DIR)
+} else {
+    set layout [file normalize $ir/../../layout]
+}
+
 set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
 set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 
-# Read the routed layout at the typical corner
+# Read the routed layout
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macros {
     read_lef $sram/lef/$macro.lef
 }
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach macro $macros {
-    read_liberty $sram/lib/${macro}_typ_1p20V_25C.lib
-}
 read_def $layout/final.def
+
+# Set the supplies by hand, with no Liberty loaded
+# The solver adds the default-activity power of every cell that has a Liberty view to the powers set below.
+# With the libraries read, that added 226 mW of default-activity power to the 78 mW of the virus.
+set_pdnsim_net_voltage -net VDD -voltage 1.2
+set_pdnsim_net_voltage -net VSS -voltage 0.0
 
 # Take the power of each cell from the virus analysis
 # This OpenROAD has no time window on read_vcd, so the powers of the analysis are given cell by cell.

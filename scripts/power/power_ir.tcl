@@ -2,7 +2,14 @@
 
 set out $::env(OUT)
 set root $::env(PROJECT_ROOT)
-set layout $root/build/layout
+
+# Read the layout of this build folder, two levels above the output (BUILD/power/ir)
+if {[info exists ::env(LAYOUT_DIR)]} {
+    set layout $::env(LAYOUT_DIR)
+} else {
+    set layout [file normalize $out/../../layout]
+}
+
 set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
 set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
@@ -45,7 +52,7 @@ report_power -instances [get_cells *] -digits 6 > $out/virus_instances.txt
 puts [read [open $out/virus_power.txt]]
 
 # Write the tap points of each rail as sources
-# Each tap is a square of the TopMetal1 strap width (6 um), so it touches only its own strap.
+# Each tap is a 6 um square, narrower than the 8 um TopMetal1 strap, so it touches only its own strap.
 set toml [read [open $root/signoff/dmu.toml]]
 foreach net {VDD VSS} {
     if {![regexp "\nsources\\.$net = \\\[(\[^\n\]*)\\\]\n" $toml -> list]} {
