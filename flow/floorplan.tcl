@@ -53,9 +53,11 @@ set core_height [expr {[$core dy] / double($dbu)}]
 
 # Keep the south-west corner free for the process monitor
 # The square reaches out to the die corner, so no wire passes between it and the die edge either.
+# Its edges are rounded up onto the manufacturing grid, so the supply wires cut there end on it.
 set keepout [expr {$core_height / 5}]
-set keepout_x [expr {round(($core_x + $keepout) * $dbu)}]
-set keepout_y [expr {round(($core_y + $keepout) * $dbu)}]
+set grid [$tech getManufacturingGrid]
+set keepout_x [expr {int(ceil(($core_x + $keepout) * $dbu / $grid)) * $grid}]
+set keepout_y [expr {int(ceil(($core_y + $keepout) * $dbu / $grid)) * $grid}]
 odb::dbBlockage_create $block 0 0 $keepout_x $keepout_y
 foreach layer [$tech getLayers] {
     if {[$layer getType] eq "ROUTING"} {

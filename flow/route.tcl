@@ -86,45 +86,6 @@ filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 check_placement
 
-# Snap the supply wires cut at the keep-out onto the manufacturing grid
-# The keep-out edge is a fifth of the core height and lies off the 5 nm grid, so the rails, straps and strap pins cut there end off it.
-# Each such end is pulled inward to the grid, which keeps the wire out of the keep-out.
-proc inward {box grid} {
-    list [expr {int(ceil([$box xMin] / double($grid))) * $grid}] [expr {int(ceil([$box yMin] / double($grid))) * $grid}] \
-        [expr {int(floor([$box xMax] / double($grid))) * $grid}] [expr {int(floor([$box yMax] / double($grid))) * $grid}]
-}
-set block [ord::get_db_block]
-set grid [[[ord::get_db] getTech] getManufacturingGrid]
-set snapped 0
-foreach net_name {VDD VSS} {
-    set net [$block findNet $net_name]
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            set edges [inward $box $grid]
-            if {[$box isVia] || $edges eq [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-                continue
-            }
-            odb::dbSBox_create $swire [$box getTechLayer] {*}$edges [$box getWireShapeType] [$box getDirection]
-            odb::dbSBox_destroy $box
-            incr snapped
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                set edges [inward $box $grid]
-                if {$edges eq [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-                    continue
-                }
-                odb::dbBox_create $bpin [$box getTechLayer] {*}$edges
-                odb::dbBox_destroy $box
-                incr snapped
-            }
-        }
-    }
-}
-puts "route: snapped $snapped supply wire ends onto the manufacturing grid"
-
 # Route in detail
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
 check_antennas -report_file $out/antenna.txt

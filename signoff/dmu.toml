@@ -9,12 +9,13 @@ def = "build/layout/final.def"
 gds = "build/layout/final.gds"
 
 # Static drop at the virus power, fed at the chip's taps on TopMetal1
-# Each point lies on the strap of its rail nearest a tap, 2 um inside the die edge (flow/power_sources.tcl).
+# Each strap pair is centred on its tap point, and each rail's point lies on its own strap, 2 um inside the die
+# edge (flow/power_sources.tcl).
 [power]
 mode = "func"
 corner = "typ_1p20V_25C"
-sources.VDD = [["TopMetal1", 545.36, 1706.56], ["TopMetal1", 1097.72, 1706.56], ["TopMetal1", 1650.08, 1706.56], ["TopMetal1", 729.48, 2.00], ["TopMetal1", 1465.96, 2.00]]
-sources.VSS = [["TopMetal1", 553.36, 1706.56], ["TopMetal1", 1105.72, 1706.56], ["TopMetal1", 1658.08, 1706.56], ["TopMetal1", 737.48, 2.00], ["TopMetal1", 1473.96, 2.00]]
+sources.VDD = [["TopMetal1", 547.36, 1706.56], ["TopMetal1", 1099.72, 1706.56], ["TopMetal1", 1652.08, 1706.56], ["TopMetal1", 731.48, 2.00], ["TopMetal1", 1467.96, 2.00]]
+sources.VSS = [["TopMetal1", 557.36, 1706.56], ["TopMetal1", 1109.72, 1706.56], ["TopMetal1", 1662.08, 1706.56], ["TopMetal1", 741.48, 2.00], ["TopMetal1", 1477.96, 2.00]]
 
 # Modes, the functional one first
 [[mode]]
