@@ -209,14 +209,17 @@ for {set chain 0} {$chain < 8} {incr chain} {
         if {[string match scan_out_gate_* [$inst getName]]} {
             set output [[$inst findITerm X] getNet]
 
-            # Follow the port buffers that routing adds ahead of the pin
+            # Follow the buffers and inverter pairs that routing and repair add ahead of the pin
             set hops 0
-            while {[llength [$output getBTerms]] == 0 && $hops < 4} {
+            set flips 0
+            while {[llength [$output getBTerms]] == 0 && $hops < 8} {
                 set next ""
                 foreach load [$output getITerms] {
                     set cell [$load getInst]
-                    if {[$load isInputSignal] && [regexp {^sg13g2_buf} [[$cell getMaster] getName]]} {
-                        set next [[$cell findITerm X] getNet]
+                    set master [[$cell getMaster] getName]
+                    if {[$load isInputSignal] && [regexp {^sg13g2_(buf|inv)} $master]} {
+                        set next [[lindex [lmap pin [$cell getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getNet]
+                        incr flips [string match sg13g2_inv* $master]
                     }
                 }
                 if {$next eq ""} {
@@ -228,6 +231,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
             set port [lindex [$output getBTerms] 0]
             if {$port eq "" || [$port getName] ne "scan_out\[$chain\]"} {
                 lappend chain_faults "chain $chain ends at the wrong port"
+            } elseif {$flips % 2} {
+                lappend chain_faults "chain $chain reaches its port inverted"
             }
             set gate_input [[$inst findITerm B] getNet]
             set from_scan_mode 0
