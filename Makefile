@@ -16,7 +16,7 @@ LANES ?=
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/dmu_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
-LATE_SCRIPTS := flow/post_cts.tcl flow/clock_report.tcl flow/route.tcl flow/report_final.tcl flow/power_sources.tcl flow/gds_vias.py \
+LATE_SCRIPTS := flow/post_cts.tcl flow/clock_report.tcl flow/route.tcl flow/eco.tcl flow/report_final.tcl flow/power_sources.tcl flow/gds_vias.py \
     flow/layout_image.tcl flow/corridor_nets.tcl $(wildcard flow/views*.tcl)
 FLOW_SCRIPTS := flow/config.mk $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard tools/hooks/*.tcl) tools/flow.mk
 
@@ -53,7 +53,9 @@ $(STAMPS)/cts.sha: $(STAMPS)/place.sha $(BUILD)/layout/placed.def flow/post_cts.
 	$(content_stamp)
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha $(FLOW_RESULTS)/4_cts.odb flow/route.tcl FORCE
 	$(content_stamp)
-$(STAMPS)/final.sha: $(STAMPS)/route.sha $(BUILD)/layout/final.def flow/report_final.tcl flow/gds_vias.py flow/power_sources.tcl FORCE
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha $(BUILD)/layout/route.odb flow/eco.tcl flow/spef_scale.py FORCE
+	$(content_stamp)
+$(STAMPS)/final.sha: $(STAMPS)/eco.sha $(BUILD)/layout/final.def flow/report_final.tcl flow/gds_vias.py flow/power_sources.tcl FORCE
 	$(content_stamp)
 
 # Synthesis
@@ -106,11 +108,18 @@ $(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	done | tee $(BUILD)/layout/clock_cts.txt | grep "skew\|port registers from\|scan_en"
 
 # Global route, repair, antennas, fill and detailed route
-route: $(BUILD)/layout/final.def
-$(BUILD)/layout/final.def: $(STAMPS)/route.sha
+route: $(BUILD)/layout/route.odb
+$(BUILD)/layout/route.odb: $(STAMPS)/route.sha
 	RESULTS=$(FLOW_RESULTS) OUT=$(BUILD)/layout $(LAYOUT_CMD) flow/route.tcl > $(BUILD)/layout/route.log 2>&1 \
 	    || (tail -20 $(BUILD)/layout/route.log; exit 1)
 	@grep -h "^route:\|GRT-0018\|DRT-0199\|violations" $(BUILD)/layout/route.log | tail -12
+
+# Timing and electrical repair on the routed database, where extraction still finds a miss
+.PHONY: eco
+eco: $(BUILD)/layout/final.def
+$(BUILD)/layout/final.def: $(STAMPS)/eco.sha
+	OUT=$(BUILD)/layout $(LAYOUT_CMD) flow/eco.tcl > $(BUILD)/layout/eco.log 2>&1 || (tail -20 $(BUILD)/layout/eco.log; exit 1)
+	@grep -h "^eco:\|DRT-0199" $(BUILD)/layout/eco.log | tail -8
 
 # GDS, extracted timing, clock report and picture of the routed layout
 final: $(BUILD)/layout/final.gds
@@ -119,15 +128,15 @@ $(BUILD)/layout/final.gds: $(STAMPS)/final.sha
 	$(ORFS) do-gds > $(BUILD)/layout/gds.log 2>&1 || (tail -20 $(BUILD)/layout/gds.log; exit 1)
 	klayout -b -r flow/gds_vias.py -rd gds=$(FLOW_RESULTS)/6_final.gds | tee $(BUILD)/layout/gds_vias.txt
 	for mode in func bist shift capture; do \
-	    MODE=$$mode ODB_FILE=$(BUILD)/layout/route.odb OUT=$(BUILD)/layout $(LAYOUT_CMD) flow/report_final.tcl > $(BUILD)/layout/report_final_$$mode.log 2>&1 \
+	    MODE=$$mode ODB_FILE=$(BUILD)/layout/final.odb OUT=$(BUILD)/layout $(LAYOUT_CMD) flow/report_final.tcl > $(BUILD)/layout/report_final_$$mode.log 2>&1 \
 	        || { tail -20 $(BUILD)/layout/report_final_$$mode.log; exit 1; }; \
 	    grep -h "^final:" $(BUILD)/layout/report_final_$$mode.log; \
 	done
 	for corner in slow fast; do \
-	    ODB_FILE=$(BUILD)/layout/route.odb SPEF_FILE=$(BUILD)/layout/final.spef CORNER=$$corner MODE=func \
+	    ODB_FILE=$(BUILD)/layout/final.odb SPEF_FILE=$(BUILD)/layout/final.spef CORNER=$$corner MODE=func \
 	        $(LAYOUT_CMD) flow/clock_report.tcl 2>&1 | grep "^clock:"; \
 	done | tee $(BUILD)/layout/clock_final.txt | grep "skew\|port registers from"
-	ODB_FILE=$(BUILD)/layout/route.odb $(LAYOUT_CMD) flow/power_sources.tcl 2>&1 | grep "^power:\|^sources" > $(BUILD)/layout/power_sources.txt
+	ODB_FILE=$(BUILD)/layout/final.odb $(LAYOUT_CMD) flow/power_sources.tcl 2>&1 | grep "^power:\|^sources" > $(BUILD)/layout/power_sources.txt
 	DEF_FILE=$(BUILD)/layout/final.def IMAGE_FILE=$(BUILD)/layout/routed.png IMAGE_RESOLUTION=5.5 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/layout_image.tcl > $(BUILD)/layout/image_routed.log 2>&1
 	cp $(FLOW_RESULTS)/6_final.gds $@
@@ -220,7 +229,8 @@ include scripts/power/power.mk
 include flow/views.mk
 
 # Continuous integration
-CI_THREADS ?= 4
+# CI_THREADS is the total for the steps that run side by side, and scripts/ci.sh shares it out.
+CI_THREADS ?= 15
 ci:
 	MAKE="$(MAKE)" BUILD=$(BUILD) CI_THREADS=$(CI_THREADS) scripts/ci.sh
 

@@ -53,11 +53,13 @@ set core_height [expr {[$core dy] / double($dbu)}]
 
 # Keep the south-west corner free for the process monitor
 # The square reaches out to the die corner, so no wire passes between it and the die edge either.
-# Its edges are rounded up onto the manufacturing grid, so the supply wires cut there end on it.
+# The side counts from the die corner and is rounded up onto the manufacturing grid, so the square stays square
+# although the core starts at different margins in x and y, and the supply wires cut at its edges end on the grid.
 set keepout [expr {$core_height / 5}]
 set grid [$tech getManufacturingGrid]
-set keepout_x [expr {int(ceil(($core_x + $keepout) * $dbu / $grid)) * $grid}]
-set keepout_y [expr {int(ceil(($core_y + $keepout) * $dbu / $grid)) * $grid}]
+set keepout_side [expr {int(ceil((max($core_x, $core_y) + $keepout) * $dbu / $grid)) * $grid}]
+set keepout_x $keepout_side
+set keepout_y $keepout_side
 odb::dbBlockage_create $block 0 0 $keepout_x $keepout_y
 foreach layer [$tech getLayers] {
     if {[$layer getType] eq "ROUTING"} {

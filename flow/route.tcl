@@ -90,8 +90,6 @@ check_placement
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
 check_antennas -report_file $out/antenna.txt
 
-# Write the routed layout before extraction
+# Write the routed layout for the change stage
 write_db $out/route.odb
-write_def $out/final.def
-write_verilog $out/final.v
-puts "route: wrote $out/route.odb and $out/final.def"
+puts "route: wrote $out/route.odb"

@@ -1,0 +1,107 @@
+# dmu engineering change on the routed layout
+
+set out $::env(OUT)
+set platform $::env(PLATFORM_DIR)
+set sram $::env(SRAM_DIR)
+set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+
+# Hold is repaired to this margin at the fast corner, where the sign-off read hold some 30 ps below this flow's own
+# routed report.
+set hold_margin 0.05
+
+# Read both corners and the routed design
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro $macros {
+    read_liberty -corner slow $sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+read_db $out/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/dmu_func.sdc
+source $platform/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/fastroute.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Extract the routed wires at both corners as the sign-off does
+# The kit's extraction rules are nominal only, and the sign-off takes their capacitance times 1.12 at the slow corner
+# and 0.88 at the fast one. Extraction in a session of two corners annotates only the first, so each corner's wires
+# are written and read back.
+proc extract {name} {
+    set platform $::env(PLATFORM_DIR)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $name.spef
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        puts [exec python3 $::env(PROJECT_ROOT)/flow/spef_scale.py $name.spef ${name}_$corner.spef $factor]
+        read_spef -corner $corner ${name}_$corner.spef
+    }
+}
+
+# Count what the change must mend
+proc misses {hold_margin} {
+    set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+    set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    set fanout [sta::max_fanout_violation_count]
+    puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance and %d fanout violations" \
+        $setup $hold $slew $capacitance $fanout]
+    expr {($setup < 0) + ($hold < $hold_margin) + $slew + $capacitance + $fanout}
+}
+
+extract $out/eco_before
+set count [misses $hold_margin]
+
+# Repair on the routed database only where something is missed
+if {$count == 0} {
+    puts "eco: nothing to repair"
+} else {
+    set block [ord::get_db_block]
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+    }
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement
+
+    # Take the detailed wires off every net whose pins were added, resized or moved
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getMaster] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: rerouting [dict size $touched] nets"
+    global_route -end_incremental
+    filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+    global_connect
+    check_placement
+    detailed_route -output_drc $out/eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
+    check_antennas -report_file $out/eco_antenna.txt
+    extract $out/eco_after
+    set count [misses $hold_margin]
+    puts "eco: $count misses left after repair"
+}
+
+# Write the final layout
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
+puts "eco: wrote $out/final.odb and $out/final.def"
