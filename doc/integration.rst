@@ -2,184 +2,362 @@
 Integration notes
 =================
 
-``dmu`` is one flat hard block in IHP SG13G2 with a power grid up to
-TopMetal1. The chip owns TopMetal2, the supply taps, the clocks and resets, and
-the process monitor that sits in the block's keep-out. These notes tell you
-what the chip must provide and what the block hands over. The port behaviour
-is in the Interface and the floorplan in the Specification.
-
-Status
-------
-
-The block has been synthesized, placed and globally routed at 12 lanes
-(First placement and global route, under runs/). The clock tree, detailed
-routing, the GDS and the whole sign-off are in progress, and the README's table
-will carry their figures against all targets. Until sign-off, treat the
-outline, the pin positions and the timing views as preliminary. Figures that
-rest on an abstract or typical-only SRAM model are estimates.
+``dmu`` is the temporal stereo matcher of the speckle-projection 3D scanner,
+hardened as one flat block in IHP SG13G2 with 13 SRAM macros and a power grid
+up to TopMetal1. It takes pixel stacks from the frame-store DMA on its west
+edge, returns depth results to the point-cloud unit on its east edge and is
+configured over a register port on its north edge. The chip owns TopMetal2,
+the supply feeds, the clocks, the resets, the mode pins and the process
+monitor that sits in the block's keep-out. This guide tells you what the chip
+must provide and how the hand-off views were made and checked. The port
+behaviour is in the Interface, and the design in the Specification.
 
 Outline and pins
 ----------------
 
-The outline is a 1.3:1 rectangle sized from the synthesized netlist at 52%
-utilization. At 12 lanes the core is 2,179 x 1,678 um in the first placement
-(First placement and global route, under runs/, and Specification, section
-Outline). It is fixed at RTL freeze.
+The block is a rectangle with its origin at the south-west corner. The
+outline, the keep-out and the scan flops are read from the routed layout and
+its netlist.
 
-==============  ======  ===========================================  =========================
-Interface       Edge    Ports                                        Budget each way
-==============  ======  ===========================================  =========================
-Stack in        West    ``stk_valid``, ``stk_ready``, ``stk_data``,  3.7 ns on ``clk``
-                        ``stk_camera``, ``stk_reread``
-Depth out       East    ``dep_valid``, ``dep_ready``, ``dep_data``   3.3 ns on ``clk``
-Register port   North   ``reg_*``                                    15 ns on ``cfg_clk``
-                                                                     (``clk`` in scan)
-Scan            North   ``scan_mode``, ``scan_en``, ``scan_in``,     16 ns on ``clk``
-                        ``scan_out``
-BIST            North   ``bist_mode``, ``bist_done``, ``bist_fail``  Static
-Clocks, resets  North   ``clk``, ``rst_n``, ``cfg_clk``,
-                        ``cfg_rst_n``
-==============  ======  ===========================================  =========================
+==========  ============================
+Item        Value
+==========  ============================
+Die         2209.44 x 1708.56 um
+Keep-out    351.02 x 351.02 um at (0, 0)
+Scan flops  6416 in 8 chains of 802
+==========  ============================
 
-The north pins sit in the north-east corner of the block. Each budget is the
-part of the clock period that the chip may use outside the block, counted from
-the mean clock arrival at the block's registers. Inputs are assumed driven by
-``sg13g2_buf_4``, and outputs see 25 fF. Every port except the mode pins has a
-register at the pin. ``bist_done`` and ``bist_fail`` are static levels with their path
-inside the block bounded to 8.333 ns and no budget outside. ``scan_out`` is 0
-outside the scan modes.
+Every signal pin is a 0.2 x 0.72 um shape on the die edge, on Metal2 on the
+north edge and on Metal3 on the west and east edges. The south edge has no
+pins. The bits of a bus lie in the order of their index between the two
+positions given, at a nearly even pitch on the routing tracks. The table gives the centre of each shape along its edge,
+measured from the south-west corner.
+
+=====  =====================  ======  ===============================
+Edge   Pins                   Layer   Centre along the edge (um)
+=====  =====================  ======  ===============================
+West   ``stk_valid``          Metal3  384.30
+West   ``stk_ready``          Metal3  398.16
+West   ``stk_camera``         Metal3  412.02
+West   ``stk_reread``         Metal3  425.46
+West   ``stk_data[*]`` (64)   Metal3  439.32 ([0]) to 1302.00 ([63])
+North  ``clk``                Metal2  1708.80
+North  ``rst_n``              Metal2  1713.60
+North  ``cfg_clk``            Metal2  1718.40
+North  ``cfg_rst_n``          Metal2  1722.72
+North  ``reg_req``            Metal2  1727.52
+North  ``reg_ack``            Metal2  1732.32
+North  ``reg_write``          Metal2  1736.64
+North  ``reg_addr[*]`` (8)    Metal2  1741.44 ([0]) to 1774.08 ([7])
+North  ``reg_wdata[*]`` (32)  Metal2  1778.88 ([0]) to 1922.88 ([31])
+North  ``reg_rdata[*]`` (32)  Metal2  1927.68 ([0]) to 2071.68 ([31])
+North  ``scan_mode``          Metal2  2076.48
+North  ``scan_en``            Metal2  2081.28
+North  ``scan_in[*]`` (8)     Metal2  2085.60 ([0]) to 2118.24 ([7])
+North  ``scan_out[*]`` (8)    Metal2  2123.04 ([0]) to 2155.68 ([7])
+North  ``bist_mode``          Metal2  2160.00
+North  ``bist_done``          Metal2  2164.80
+North  ``bist_fail``          Metal2  2169.60
+East   ``dep_valid``          Metal3  859.74
+East   ``dep_ready``          Metal3  863.52
+East   ``dep_data[*]`` (32)   Metal3  867.30 ([0]) to 987.84 ([31])
+=====  =====================  ======  ===============================
+
+The LEF pins carry the antenna gate and diffusion areas of the block's side
+of each net, so that the chip's router can repair the nets that it adds.
+Check the merged chip GDS with the kit's antenna deck all the same, because
+the LEF cannot describe the block's own wiring.
+
+Keep-out
+--------
+
+The square at the south-west corner is kept free for the chip's process
+monitor. The block has no cell, macro, pin, wire or power strap in it on any
+layer, and the LEF has no obstruction in it. You can place the monitor there
+and reach it from the west or south edge or from TopMetal2.
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS`` at 1.2 V. Metal1 rails carry the
+rows, Metal5 straps run east to west over the logic and the macros, and
+TopMetal1 straps run north to south over the whole die outside the keep-out.
+The block draws nothing on TopMetal2, which belongs to the chip.
+
+The chip feeds each rail at five tap points, three on the north edge at the
+quarter points of the die width W and two on the south edge at its thirds.
+The grid centres a pair of TopMetal1 straps on each tap point, ``VDD`` to the
+west and ``VSS`` to the east, each 8 um wide and 2 um apart. You must bring a TopMetal2 feed of each rail over its strap at
+all ten points and drop TopVia2 arrays onto the strap there. The table gives
+each tap point and, for each rail, the point on its strap 2 um inside the die
+edge, which is where the sign-off drop analysis feeds the grid.
+
+=====  ====  ==========  ================  ================
+Edge   Tap   Tap x (um)  VDD strap (x, y)  VSS strap (x, y)
+=====  ====  ==========  ================  ================
+North  W/4   552.36      547.36, 1706.56   557.36, 1706.56
+North  W/2   1104.72     1099.72, 1706.56  1109.72, 1706.56
+North  3W/4  1657.08     1652.08, 1706.56  1662.08, 1706.56
+South  W/3   736.48      731.48, 2.00      741.48, 2.00
+South  2W/3  1472.96     1467.96, 2.00     1477.96, 2.00
+=====  ====  ==========  ================  ================
+
+The block's share of the static drop is at most 1.6% per rail (19.2 mV) at
+the power-virus power, which is 2% at 1.25 times that power, because static
+drop is linear in current. The measured drop and the virus power are in the
+README, section Targets and measured results. A rail carries the virus power
+divided by 1.2 V, and each tap about a fifth of that. The chip's own drop from
+its supply down to the tap points adds to the block's share, so the chip's
+budget for its grid and bumps must leave the block its 1.6%.
 
 Clocks
 ------
 
-===========  ==========================  ==========================================
-Clock        Frequency                   Source and relation
-===========  ==========================  ==========================================
-``clk``      120 MHz                     The frame-store DDR2 clock divided by two
-``clk``      25 MHz in shift, capture    The tester, through the same pin
-``cfg_clk``  30 MHz                      The register host, asynchronous to ``clk``
-===========  ==========================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
 
-The frame-store DMA and the point-cloud unit must run on ``clk`` itself, or on
-its phase, at the block boundary, because the stack and depth ports have no
-crossing. The register host runs on ``cfg_clk``. Inside the block the skew
-within ``clk`` is to be held to 0.6 ns. The clock tree is in progress, and a
-trial tree on the 16-lane netlist gave 718 ps (First placement and global
-route, under runs/). In the scan modes the ``cfg_clk`` registers run on
-``clk`` and ``cfg_clk`` is not used.
+   * - Clock
+     - Frequency
+     - Source
+   * - ``clk``
+     - 120 MHz (8.333 ns)
+     - The frame-store DDR2 clock divided by two. The stack and depth ports
+       have no crossing, so the frame-store DMA and the point-cloud unit must
+       run on ``clk`` or on a clock in fixed phase with it at the block
+       boundary.
+   * - ``cfg_clk``
+     - 30 MHz (33.333 ns)
+     - The register host, asynchronous to ``clk``. The register port crosses
+       to ``clk`` through two-stage synchronizers inside the block.
+   * - ``clk`` in scan
+     - 25 MHz (40 ns)
+     - The tester, through the ``clk`` pin, in shift and in capture.
+       ``cfg_clk`` is not used in the scan modes.
+
+The block's constraints allow 0.25 ns of setup and 0.05 ns of hold
+uncertainty on every clock and derate cell and wire delays by 5% either way.
+The clock trees inside the block are built, and their latency from the clock
+pins is carried in the Liberty views.
+
+Port budgets
+------------
+
+Each budget is the part of the clock period that the chip may use outside the
+block, on the way in and on the way out. It is counted from the mean clock
+arrival at the block's registers, which is the clock pin plus the latency in
+the Liberty views. Balance the chip's clock tree so that the block's
+registers and the chip's registers see the same arrival, and the budgets hold
+as given. The block's constraints assume inputs driven by ``sg13g2_buf_4``
+and outputs loaded with 25 fF. Every port of the stack, depth and register
+interfaces has a register at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 23 23
+
+   * - Ports
+     - Interface
+     - Functional and BIST
+     - Shift and capture
+   * - ``stk_*``
+     - Stack in, west
+     - 3.7 ns on ``clk``
+     - 3.7 ns on ``clk``
+   * - ``dep_*``
+     - Depth out, east
+     - 3.3 ns on ``clk``
+     - 3.3 ns on ``clk``
+   * - ``reg_*``
+     - Register port, north
+     - 15 ns on ``cfg_clk``
+     - 15 ns on ``clk``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - Scan, north
+     - held by the mode (see below)
+     - 16 ns on ``clk``
+   * - ``scan_mode``, ``bist_mode``
+     - Mode pins, north
+     - static
+     - static
+   * - ``bist_done``, ``bist_fail``
+     - BIST status, north
+     - static levels, bounded to 8.333 ns inside the block
+     - 0, as ``bist_mode`` is 0
+   * - ``rst_n``, ``cfg_rst_n``
+     - Resets, north
+     - asynchronous, bounded to 8.333 ns inside the block
+     - driven by the tester, bounded to 8.333 ns inside the block
+
+In the functional and BIST modes the constraints hold ``scan_mode``,
+``scan_en`` and ``scan_in`` at 0 by case analysis, so the chip must hold them
+low there. ``scan_out`` is 0 outside the scan modes.
 
 Resets
 ------
 
-``rst_n`` resets the matcher and ``cfg_rst_n`` the register front end. Both are
-active low, assert asynchronously and are released through two-stage
-synchronizers, so the clock of each must run for at least two edges after
-release before the reset has ended inside. You can assert either alone, and
-the Interface, section Resets, gives what each does.
+Both resets are active low, assert asynchronously and are released through
+two-stage synchronizers inside the block. The clock of each reset's domain
+must run for at least two edges after the release before the reset has ended
+inside. An access in the first cycle after the release works.
 
-At power-up, hold both resets low with the clocks running and the mode pins at
-their functional values, then release them in any order. An access in the
-first cycle after release works. Change ``bist_mode`` only while ``rst_n`` is
-low. In the scan modes the synchronizers are bypassed and the resets act
-straight from the pins, so the tester controls them.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - What it does alone
+   * - ``rst_n``
+     - Resets the ``clk`` domain: registers, the stream, counters and the BIST
+       state. Beats and results in flight are lost, ``stk_ready`` and
+       ``dep_valid`` are 0, and ``reg_ack`` stays 0. A register request that
+       is pending is repeated after release with the values after reset.
+   * - ``cfg_rst_n``
+     - Resets the ``cfg_clk`` front end of the register port, so ``reg_ack``
+       and ``reg_rdata`` are 0. The matcher runs on and the registers keep
+       their values. A write in flight is applied whole or not at all. Lower
+       ``reg_req`` while ``cfg_rst_n`` is asserted.
+
+The Interface, section Resets, gives the full behaviour. At power-up, hold
+both resets low with both clocks running and the mode pins at their
+functional values, then release them in any order.
+
+Modes
+-----
+
+The mode is set by three pins. ``scan_mode`` and ``bist_mode`` are static,
+and ``scan_en`` selects shift or capture within scan.
+
+============  =============  =============  ============================
+Mode          ``scan_mode``  ``bist_mode``  ``scan_en``
+============  =============  =============  ============================
+Functional    0              0              0
+Memory BIST   0              1              0
+Scan shift    1              0              1
+Scan capture  1              0              0 at the capture edge
+============  =============  =============  ============================
+
+Set the mode pins in this order:
+
+1. Assert ``rst_n``.
+2. Set ``scan_mode`` and ``bist_mode`` to the new mode, with ``scan_en`` at 0.
+3. Release ``rst_n`` with the clocks running.
+
+Never change ``bist_mode`` or ``scan_mode`` while ``rst_n`` is released. In
+the scan modes the synchronizers are bypassed and both resets act straight
+from the pins, so the tester controls them.
+
+Scan
+----
+
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
+stitched by place in the layout flow. Their lengths are in the outline table
+above, and the chain order comes with the final netlist. All scan flops run on
+``clk`` in the scan modes, including the ``cfg_clk`` registers, so no lockup
+latch is needed between chains. Shift at 25 MHz with ``scan_en`` at 1, and
+capture with one ``clk`` edge at ``scan_en`` 0, which is timed as a 16 ns
+input. The macros are bypassed by registers in their wrappers, so scan tests
+the logic around them and the BIST tests the macros. Keep ``bist_mode`` at 0
+in scan.
 
 Memory BIST
 -----------
 
-The BIST runs at core clock on all 13 macros at once.
+The BIST runs March C- at core clock on all 13 macros at once.
 
 1. Hold ``rst_n`` low, set ``bist_mode`` to 1 and keep ``scan_mode`` and
    ``scan_en`` at 0.
 2. Release ``rst_n`` with ``clk`` at 120 MHz.
 3. Wait for ``bist_done``, about 10,240 cycles (85 us) later (Specification,
    section BIST time).
-4. Read ``bist_fail``. For a failing macro and address, read ``BIST_STATUS``
-   over the register port, which works in BIST mode.
+4. Read ``bist_fail``. For the first failing macro and address, read
+   ``BIST_STATUS`` over the register port, which works in BIST mode.
 5. To leave BIST mode, assert ``rst_n``, set ``bist_mode`` to 0 and release
    ``rst_n``.
 
 During BIST ``stk_ready`` and ``dep_valid`` stay 0, so the DMA and the
 point-cloud unit may stay connected.
 
-Scan
-----
-
-The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, of
-802 flops each in the first placement (First placement and global route, under
-runs/). They are stitched by location in the layout flow, so the chain order
-comes with the final netlist.
-
-=========  =============  ===============  ===================================
-Mode       ``scan_mode``  ``scan_en``      Clock on ``clk``
-=========  =============  ===============  ===================================
-Shift      1              1                40 ns
-Capture    1              0 at the         40 ns, ``scan_en`` timed as a 16 ns
-                          capture edge     input
-=========  =============  ===============  ===================================
-
-In the scan modes all scan flops run on ``clk``, so no lockup latch is
-needed between chains. The macros are bypassed by registers in their wrappers,
-so the logic around them is tested by scan and the macros themselves only by
-the BIST. Keep ``bist_mode`` at 0 in scan.
-
-Outside the scan modes you must hold ``scan_in`` low. The functional and BIST
-constraints fix it at 0 by case analysis, so the block's timing views are valid
-only with ``scan_in`` at 0.
-
-Power
------
-
-The supply nets are ``VDD`` and ``VSS``. The block's grid uses Metal5 and
-TopMetal1 and draws nothing on TopMetal2, so the chip may route TopMetal2 over
-the block. Each rail takes five taps from TopMetal2 onto TopMetal1:
-
-* three on the north edge at x = W/4, W/2 and 3W/4,
-* two on the south edge at x = W/3 and 2W/3,
-
-where W is the core width. A ``VDD`` and a ``VSS`` strap pass side by side
-under each tap point, and the chip places its vias onto them there.
-
-The block's limit is a static IR drop of 2% per rail at 1.25 times the
-power-virus power, from these ten taps. The chip's own drop down to the taps
-adds to it, so the chip's share of the supply budget must leave the block its
-2%. The virus power is estimated at 100 to 200 mW until the placed figure
-replaces it.
-
-Keep-out
---------
-
-The process monitor goes in a square at the block's south-west corner, with
-sides of one fifth of the core height (336 um in the first placement). The
-block has no cells, macros, routing or power straps in it, on any layer from
-Metal1 to TopMetal1. The LEF must leave the square free of
-obstructions, so that the chip can place the monitor there and reach it from
-the west or south edge or from TopMetal2.
-
 Hand-off views
 --------------
 
-The Makefile builds all views from a clean checkout (``make views`` into
-``build/views/``, and ``make power-ir`` for the IR maps).
+``make views`` writes the views from the routed layout into
+``build/views/`` and then checks them. A failed check stops the target with
+``views: N failed``, and the results stand in ``build/views/check.txt``.
 
-==============  ================================================================
-View            Content
-==============  ================================================================
-GDS             Full layout, merged with the kit's cell and macro layouts
-LEF             Abstract with outline, pins, obstructions and the free keep-out
-Liberty         Timing views of the block at the slow, typical and fast corners
-Netlist         Final Verilog netlist with the scan chains
-SPEF            Parasitics extracted from the routed block
-SDC             Constraints for each mode (func, bist, shift, capture)
-IR maps         Static IR drop of ``VDD`` and ``VSS`` under the power virus
-==============  ================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
 
-Protect the block's pins against antenna faults at the chip level. Put an
-antenna diode beside each chip net that drives a block input and beside each
-gate that a block output drives, because a check that reads only the LEF
-abstract cannot see the gate area behind a pin.
+   * - View
+     - Made by
+     - Checked for
+   * - ``dmu.gds``
+     - The layout flow's KLayout merge of the routed DEF with the kit's cell
+       and macro layouts.
+     - One top cell ``dmu`` with the die as outline, a layout for every
+       master and macro of the DEF, a label on every pin shape, no shape in
+       the keep-out and none on TopMetal2.
+   * - ``dmu.lef``
+     - The router's abstract writer, with its obstructions replaced by two
+       rectangles a layer, Metal1 to TopMetal1, that cover the die around
+       the keep-out.
+     - Size, pin count, each pin's layer, shape and direction against the DEF,
+       the edge of each interface, supply pins on TopMetal1 only,
+       obstructions that cover the die outside the keep-out, none in it and
+       none on TopMetal2.
+   * - ``dmu_slow.lib``, ``dmu_typ.lib``, ``dmu_fast.lib``
+     - The router's timing model writer on the routed layout and its SPEF,
+       one corner a session, in the functional mode, from the constraints
+       without their ``set_driving_cell`` line.
+     - The corner's voltage and temperature, pins and directions as in the
+       LEF, both clocks, the input checks and clock-to-output arcs, and
+       clock-to-output delays that fall from slow to fast.
+   * - ``dmu.v``
+     - The routed netlist with the scan chains.
+     - Ports as in the LEF, and every mode and corner timed from it with the
+       SPEF and the SDC (below).
+   * - ``dmu.spef``
+     - One nominal extraction of the routed layout.
+     - Ports as in the LEF, and every net with a load annotated.
+   * - ``sdc/dmu_{func,bist,shift,capture}.sdc``, ``sdc/dmu_common.sdc``
+     - The block's own constraints. Each mode file sources
+       ``dmu_common.sdc`` from its own folder.
+     - Each mode read on the netlist and SPEF at the slow and fast corners
+       (functional also at typical), with the expected clocks, setup and hold
+       met, and the functional slack equal to the routed layout's within
+       1 ps at all three corners.
 
-The timing views leave out the exceptions that end on a pin (the 8.333 ns
-bound on ``bist_done`` and ``bist_fail`` and the ``clk`` to ``cfg_clk``
-crossing bounds), so they are tighter than the block. The three views share
-one nominal extraction. The hand-off SDC sources ``dmu_common.sdc`` and the
-sign-off helper for the mean clock arrival, so keep both beside it.
+The same target also writes ``build/views/tables.rst`` with the outline, pin
+and tap tables from the routed layout, and checks that this guide carries
+them unchanged. ``make views-faults`` shows the check failing on an abstract
+with a pin moved 5 um off the west edge and on one with a Metal3 obstruction
+in the keep-out.
+
+To time the block from its views, set ``::clock_tree_built`` to 1 before you
+read a mode's SDC, because the constraints propagate the clocks only then.
+``dmu_common.sdc`` sources the sign-off command's helper
+(``/opt/signoff/sdc.tcl``) for the mean clock arrival, so the SDC needs that
+helper installed.
+
+Limits of the views
+-------------------
+
+* The Liberty views describe the functional mode only. ``scan_mode``,
+  ``scan_en``, ``scan_in``, ``bist_mode`` and ``scan_out`` have no arcs in
+  them, because the functional constraints hold the mode pins by case
+  analysis. Time the scan and BIST modes at the chip from the netlist, the
+  SPEF and the mode's SDC.
+* The model writer leaves out exceptions that end on a pin or a clock. In
+  this block those are the 8.333 ns bound on ``bist_done`` and ``bist_fail``
+  and the bounds on the crossings between ``clk`` and ``cfg_clk``. The check
+  writes each model again without these exceptions and finds it unchanged,
+  so no arc is affected. The views still do not say that the two BIST status
+  outputs are static, so you must declare that at the chip, for example
+  ``set_false_path -through [get_pins u_dmu/bist_done]`` and the same for
+  ``bist_fail``.
+* The resets appear in the models as setup (recovery) checks against
+  ``clk`` and ``cfg_clk`` with no hold check, which is tighter than the
+  block needs, since both are released through synchronizers.
+* The three corners share one nominal extraction, because the layout flow's
+  extraction rules give one nominal set.

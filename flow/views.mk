@@ -2,19 +2,30 @@
 
 VIEWS := $(BUILD)/views
 VIEWS_WORK := $(VIEWS)/work
-VIEWS_LAYOUT := $(BUILD)/layout
+VIEWS_LAYOUT ?= $(BUILD)/layout
 VIEWS_CORNERS := slow typ fast
+VIEWS_MODES := func bist shift capture
 VIEWS_TOP_LAYER := TopMetal1
+VIEWS_OBS_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+VIEWS_TAP_OFFSET ?= 0.5
+VIEWS_THREADS ?= 1
+VIEWS_DOC := doc/integration.rst
+
 VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/dmu_$(corner).lib)
+VIEWS_BARE_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/bare/dmu_$(corner).lib)
 VIEWS_SDC := $(patsubst constraints/%,$(VIEWS)/sdc/%,$(SDC_FILES))
+VIEWS_SESSIONS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/netlist_$(mode)_slow.log $(VIEWS_WORK)/netlist_$(mode)_fast.log) \
+    $(VIEWS_WORK)/netlist_func_typ.log
 VIEW_FILES := $(VIEWS)/dmu.gds $(VIEWS)/dmu.lef $(VIEWS_LIBS) $(VIEWS)/dmu.v $(VIEWS)/dmu.spef $(VIEWS_SDC)
+VIEWS_CHECK = VIEWS_DIR=$(VIEWS) DEF_FILE=$(VIEWS_LAYOUT)/final.def TOP_LAYER=$(VIEWS_TOP_LAYER) \
+    OBS_LAYERS="$(VIEWS_OBS_LAYERS)" CORNERS="$(VIEWS_CORNERS)" MODES="$(VIEWS_MODES)" TAP_OFFSET=$(VIEWS_TAP_OFFSET) \
+    DOC_FILE=$(VIEWS_DOC) tclsh flow/views_check.tcl
 
-.PHONY: views
-views: $(VIEW_FILES)
-	VIEWS_DIR=$(VIEWS) DEF_FILE=$(VIEWS_LAYOUT)/final.def TOP_LAYER=$(VIEWS_TOP_LAYER) CORNERS="$(VIEWS_CORNERS)" \
-	    tclsh flow/views_check.tcl
+.PHONY: views views-faults
+views: $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/gds.log $(VIEWS)/tables.rst
+	$(VIEWS_CHECK) | tee $(VIEWS)/check.txt
 
-$(VIEW_FILES): LAYOUT_THREADS = 3
+$(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/power_sources.txt: LAYOUT_THREADS = $(VIEWS_THREADS)
 
 # Copy layout, netlist and parasitics
 # Every view waits for the GDS, because the final stage writes it after the netlist and parasitics.
@@ -29,14 +40,15 @@ $(VIEWS)/dmu.spef: $(VIEWS_LAYOUT)/final.gds
 	cp $(VIEWS_LAYOUT)/final.spef $@
 
 # Copy the constraints of every mode
+# Each mode file sources the common file from its own folder, so the set can be read from anywhere.
 $(VIEWS)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
-	cp $< $@
+	sed 's|^source constraints/dmu_common.sdc$$|source [file join [file dirname [info script]] dmu_common.sdc]|' $< > $@
 
 # Write the abstract
 $(VIEWS)/dmu.lef: $(VIEWS_LAYOUT)/final.gds flow/views_lef.tcl
 	@mkdir -p $(VIEWS_WORK)
-	ODB_FILE=$(VIEWS_LAYOUT)/route.odb TOP_LAYER=$(VIEWS_TOP_LAYER) OUT=$(VIEWS) $(LAYOUT_CMD) flow/views_lef.tcl \
+	ODB_FILE=$(VIEWS_LAYOUT)/final.odb TOP_LAYER=$(VIEWS_TOP_LAYER) OUT=$(VIEWS) $(LAYOUT_CMD) flow/views_lef.tcl \
 	    > $(VIEWS_WORK)/lef.log 2>&1 || { tail -20 $(VIEWS_WORK)/lef.log; exit 1; }
 	@grep -h "^views:" $(VIEWS_WORK)/lef.log
 
@@ -49,11 +61,53 @@ $(VIEWS_WORK)/dmu_func.sdc: constraints/dmu_func.sdc constraints/dmu_common.sdc
 	@grep -q "^source $(@D)/dmu_common.sdc" $@ || { echo "FAIL views: $@ does not source the stripped copy"; exit 1; }
 	@echo "views: model constraints drop $$(grep -c "^ *set_driving_cell" constraints/dmu_common.sdc) set_driving_cell lines"
 
+# Strip also the exceptions that the model writer leaves out, for comparison
+$(VIEWS_WORK)/bare/dmu_func.sdc: $(VIEWS_WORK)/dmu_func.sdc
+	@mkdir -p $(@D)
+	grep -v "^ *set_max_delay.* -to \|^ *set_false_path.* -to " $(VIEWS_WORK)/dmu_common.sdc > $(@D)/dmu_common.sdc
+	sed "s|constraints/dmu_common.sdc|$(@D)/dmu_common.sdc|" constraints/dmu_func.sdc > $@
+	@echo "views: comparison constraints drop $$(grep -c "^ *set_max_delay.* -to \|^ *set_false_path.* -to " $(VIEWS_WORK)/dmu_common.sdc) exceptions"
+
 # Write one timing model a session
-$(VIEWS_LIBS) &: $(VIEWS_LAYOUT)/final.gds $(VIEWS_WORK)/dmu_func.sdc flow/views.tcl
-	for corner in $(VIEWS_CORNERS); do \
-	    CORNER=$$corner ODB_FILE=$(VIEWS_LAYOUT)/route.odb SPEF_FILE=$(VIEWS_LAYOUT)/final.spef SDC_FILE=$(VIEWS_WORK)/dmu_func.sdc OUT=$(VIEWS) \
-	        $(LAYOUT_CMD) flow/views.tcl > $(VIEWS_WORK)/model_$$corner.log 2>&1 \
-	        || { tail -20 $(VIEWS_WORK)/model_$$corner.log; exit 1; }; \
-	    grep -h "^views:\|WARNING" $(VIEWS_WORK)/model_$$corner.log; \
-	done
+$(VIEWS)/dmu_%.lib: $(VIEWS_LAYOUT)/final.gds $(VIEWS_WORK)/dmu_func.sdc flow/views.tcl
+	CORNER=$* ODB_FILE=$(VIEWS_LAYOUT)/final.odb SPEF_FILE=$(VIEWS_LAYOUT)/final.spef SDC_FILE=$(VIEWS_WORK)/dmu_func.sdc \
+	    DRIVER_SDC=constraints/dmu_common.sdc LIB_FILE=$@ $(LAYOUT_CMD) flow/views.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/model_$*.log; exit 1; }
+	@grep -h "^views:" $(VIEWS_WORK)/model_$*.log
+$(VIEWS_WORK)/bare/dmu_%.lib: $(VIEWS_LAYOUT)/final.gds $(VIEWS_WORK)/bare/dmu_func.sdc flow/views.tcl
+	CORNER=$* ODB_FILE=$(VIEWS_LAYOUT)/final.odb SPEF_FILE=$(VIEWS_LAYOUT)/final.spef SDC_FILE=$(VIEWS_WORK)/bare/dmu_func.sdc \
+	    LIB_FILE=$@ $(LAYOUT_CMD) flow/views.tcl > $(VIEWS_WORK)/bare/model_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/bare/model_$*.log; exit 1; }
+
+# Time the netlist with its parasitics and the hand-off constraints, one mode and corner a session
+$(VIEWS_WORK)/netlist_%.log: $(VIEWS)/dmu.v $(VIEWS)/dmu.spef $(VIEWS_SDC) flow/views_netlist.tcl
+	@mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) VIEWS_DIR=$(VIEWS) $(LAYOUT_CMD) flow/views_netlist.tcl \
+	    > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	@grep -h "^views: netlist .* \(setup\|hold\|unannotated\)" $@.part
+	mv $@.part $@
+
+# Check the GDS
+$(VIEWS_WORK)/gds.log: $(VIEWS)/dmu.gds $(VIEWS_LAYOUT)/final.def tests/views_gds.py
+	@mkdir -p $(@D)
+	python3 tests/views_gds.py $(VIEWS)/dmu.gds $(VIEWS_LAYOUT)/final.def > $@ 2>&1 || true
+	@grep -h "^views_gds: .* failed" $@ || tail -5 $@
+
+# Tabulate outline, pins and tap points for the integration notes
+$(VIEWS_WORK)/power_sources.txt: $(VIEWS_LAYOUT)/final.gds flow/power_sources.tcl
+	@mkdir -p $(@D)
+	ODB_FILE=$(VIEWS_LAYOUT)/final.odb $(LAYOUT_CMD) flow/power_sources.tcl 2>&1 | grep "^power:\|^sources" > $@
+$(VIEWS)/tables.rst: $(VIEWS_LAYOUT)/final.def $(VIEWS_WORK)/power_sources.txt $(VIEWS)/dmu.v flow/views_figures.tcl
+	DEF_FILE=$(VIEWS_LAYOUT)/final.def SOURCES_FILE=$(VIEWS_WORK)/power_sources.txt NETLIST_FILE=$(VIEWS)/dmu.v OUT_FILE=$@ \
+	    tclsh flow/views_figures.tcl
+
+# Show the view check failing on a pin moved off its edge and on an obstruction in the keep-out
+VIEWS_FAULTS := $(VIEWS)/faults
+views-faults: $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/gds.log $(VIEWS)/tables.rst
+	@rm -rf $(VIEWS_FAULTS) && mkdir -p $(VIEWS_FAULTS)
+	tests/views_fault.sh $(VIEWS) $(VIEWS_FAULTS)/moved_pin moved_pin
+	tests/expect_fault.sh $(VIEWS_FAULTS)/moved_pin.log "^FAIL dmu.lef: pins on their layers and edges" \
+	    env $(subst VIEWS_DIR=$(VIEWS),VIEWS_DIR=$(VIEWS_FAULTS)/moved_pin,$(VIEWS_CHECK))
+	tests/views_fault.sh $(VIEWS) $(VIEWS_FAULTS)/blocked_keepout blocked_keepout
+	tests/expect_fault.sh $(VIEWS_FAULTS)/blocked_keepout.log "^FAIL dmu.lef: keep-out free of obstructions (blocked on Metal3)" \
+	    env $(subst VIEWS_DIR=$(VIEWS),VIEWS_DIR=$(VIEWS_FAULTS)/blocked_keepout,$(VIEWS_CHECK))

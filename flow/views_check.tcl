@@ -1,8 +1,12 @@
 # dmu hand-off view checks
 
 set views $::env(VIEWS_DIR)
+set work $views/work
 set top_layer $::env(TOP_LAYER)
+set obstruction_layers $::env(OBS_LAYERS)
 set corners $::env(CORNERS)
+set modes $::env(MODES)
+set tap_offset $::env(TAP_OFFSET)
 set failures 0
 
 proc check {condition message} {
@@ -14,105 +18,224 @@ proc check {condition message} {
     }
 }
 
+proc read_file {name} {
+    if {![file exists $name]} {
+        return ""
+    }
+    set channel [open $name]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
 proc overlaps {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
     expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
 }
 
-# Read outline, pin count and keep-out from the routed DEF
+# Area covered by a set of boxes, on a grid of their own edges
+proc union_area {boxes} {
+    set xs [lsort -real -unique [concat {*}[lmap box $boxes {list [lindex $box 0] [lindex $box 2]}]]]
+    set ys [lsort -real -unique [concat {*}[lmap box $boxes {list [lindex $box 1] [lindex $box 3]}]]]
+    set area 0.0
+    foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+        foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
+            foreach box $boxes {
+                if {[overlaps [list $x0 $y0 $x1 $y1] $box]} {
+                    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+                    break
+                }
+            }
+        }
+    }
+    return $area
+}
+
+proc microns {value} {
+    expr {round($value * 1000) / 1000.0}
+}
+
+# Read die, pins and keep-out from the routed DEF
 set channel [open $::env(DEF_FILE)]
-set keepout {}
+set def_pins {}
+set section ""
 while {[gets $channel line] >= 0} {
     if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> dbu]} {
         continue
     }
     if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
-        set die_width [expr {($x1 - $x0) / double($dbu)}]
-        set die_height [expr {($y1 - $y0) / double($dbu)}]
-    } elseif {[regexp {^PINS (\d+)} $line -> def_pins]} {
+        set die [lmap value [list $x0 $y0 $x1 $y1] {expr {$value / double($dbu)}}]
+    } elseif {[regexp {^(PINS|BLOCKAGES) } $line -> section]} {
         continue
-    } elseif {[regexp {^\s*- LAYER \S+ RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
-        set box [lmap value [list $x0 $y0 $x1 $y1] {expr {$value / double($dbu)}}]
-        if {$keepout eq {}} {
-            set keepout $box
+    } elseif {[regexp {^END (PINS|BLOCKAGES)} $line]} {
+        if {$section eq "BLOCKAGES"} {
+            break
         }
-    } elseif {[string match "SPECIALNETS *" $line]} {
-        break
+        set section ""
+    } elseif {$section eq "PINS" && [regexp {^\s*- (\S+) \+ NET \S+ .*DIRECTION (\S+)} $line -> pin direction]} {
+        continue
+    } elseif {$section eq "PINS" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+        set shape [list $layer $x0 $y0 $x1 $y1]
+    } elseif {$section eq "PINS" && [regexp {\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient] && $pin ni {VDD VSS}} {
+        lassign $shape layer x0 y0 x1 y1
+        set box [lmap value [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] {expr {$value / double($dbu)}}]
+        dict set def_pins $pin [list $layer $box $direction $orient]
+    } elseif {$section eq "BLOCKAGES" && ![info exists keepout] \
+        && [regexp {^\s*- LAYER \S+ RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+        set keepout [lmap value [list $x0 $y0 $x1 $y1] {expr {$value / double($dbu)}}]
     }
 }
 close $channel
-puts [format "views: layout has %d pins, die %.2f x %.2f um, keep-out %.3f x %.3f um" \
-    $def_pins $die_width $die_height [lindex $keepout 2] [lindex $keepout 3]]
+if {![info exists die] || ![info exists keepout] || ![dict size $def_pins]} {
+    puts "FAIL views: $::env(DEF_FILE) lacks a die, a keep-out blockage or pins"
+    exit 1
+}
+lassign $die die_x0 die_y0 die_x1 die_y1
+puts [format "views: layout has %d signal pins, die %.2f x %.2f um, keep-out %.3f x %.3f um" \
+    [dict size $def_pins] [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [lindex $keepout 2] [lindex $keepout 3]]
 
 # Read the LEF
-set channel [open $views/dmu.lef]
 set lef_pins {}
-set supply {}
 set obstructions {}
 set section ""
-while {[gets $channel line] >= 0} {
+set width ""
+set height ""
+foreach line [split [read_file $views/dmu.lef] "\n"] {
     set line [string trim $line]
     if {[regexp {^SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
         continue
     }
     if {[regexp {^PIN (\S+)} $line -> pin]} {
         set section pin
-        dict set lef_pins $pin {}
+        dict set lef_pins $pin {use "" direction "" shapes {}}
     } elseif {$line eq "OBS"} {
         set section obs
-    } elseif {[regexp {^USE (\S+) ;} $line -> use] && $section eq "pin"} {
-        dict set lef_pins $pin $use
+    } elseif {$section eq "pin" && [regexp {^(USE|DIRECTION) (\S+) ;} $line -> key value]} {
+        dict set lef_pins $pin [string tolower $key] $value
     } elseif {[regexp {^LAYER (\S+) ;} $line -> layer]} {
-        if {$section eq "pin" && [dict get $lef_pins $pin] in {POWER GROUND}} {
-            dict lappend supply $pin $layer
+        continue
+    } elseif {[regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+        if {$section eq "obs"} {
+            dict lappend obstructions $layer [list $x0 $y0 $x1 $y1]
+        } elseif {$section eq "pin"} {
+            dict with lef_pins $pin {
+                lappend shapes [list $layer $x0 $y0 $x1 $y1]
+            }
         }
-    } elseif {[regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1] && $section eq "obs"} {
-        dict lappend obstructions $layer [list $x0 $y0 $x1 $y1]
     }
 }
-close $channel
+check {$width ne "" && abs($width - ($die_x1 - $die_x0)) < 0.001 && abs($height - ($die_y1 - $die_y0)) < 0.001} \
+    "dmu.lef: size $width x $height um as the die"
+set signal_pins [lsort [dict keys [dict filter $lef_pins script {pin data} {expr {[dict get $data use] ni {POWER GROUND}}}]]]
+check {$signal_pins eq [lsort [dict keys $def_pins]]} "dmu.lef: [llength $signal_pins] signal pins, layout has [dict size $def_pins]"
 
-# Check pins and outline of the LEF
-check {[dict size $lef_pins] == $def_pins} "dmu.lef: [dict size $lef_pins] pins, layout has $def_pins"
-check {abs($width - $die_width) < 0.001 && abs($height - $die_height) < 0.001} "dmu.lef: size $width x $height um"
-foreach {pin use} {VDD POWER VSS GROUND} {
-    set layers [lsort -unique [expr {[dict exists $supply $pin] ? [dict get $supply $pin] : {}}]]
-    check {[dict exists $lef_pins $pin] && [dict get $lef_pins $pin] eq $use && $layers eq $top_layer} \
-        "dmu.lef: supply pin $pin, use [expr {[dict exists $lef_pins $pin] ? [dict get $lef_pins $pin] : {none}}], on [join $layers {, }]"
+# Check each pin's layer, shape, direction and edge against the layout
+# The interfaces lie on fixed edges: the stack port west, the depth port east, all others north.
+set misplaced {}
+set edge_counts {}
+foreach pin $signal_pins {
+    if {![dict exists $def_pins $pin]} {
+        continue
+    }
+    lassign [dict get $def_pins $pin] def_layer def_box def_direction
+    set shapes [dict get $lef_pins $pin shapes]
+    lassign [lindex $shapes 0] layer x0 y0 x1 y1
+    set box [list $x0 $y0 $x1 $y1]
+    if {[string match stk_* $pin]} {
+        set edge west
+    } elseif {[string match dep_* $pin]} {
+        set edge east
+    } else {
+        set edge north
+    }
+    set touches [dict create west [expr {$x0 == $die_x0}] east [expr {$x1 == $die_x1}] \
+        north [expr {$y1 == $die_y1}] south [expr {$y0 == $die_y0}]]
+    set problems {}
+    if {[llength $shapes] != 1 || $layer ne $def_layer} {
+        lappend problems "on [join [lsort -unique [lmap shape $shapes {lindex $shape 0}]] {, }] where the layout has $def_layer"
+    }
+    if {[lmap value $box {microns $value}] ne [lmap value $def_box {microns $value}]} {
+        lappend problems "at ($x0 $y0 $x1 $y1) where the layout has ([join $def_box { }])"
+    }
+    if {![dict get $touches $edge]} {
+        lappend problems "off the $edge edge"
+    }
+    if {[dict get $lef_pins $pin direction] ne $def_direction} {
+        lappend problems "[dict get $lef_pins $pin direction] where the layout has $def_direction"
+    }
+    if {[overlaps $box $keepout]} {
+        lappend problems "in the keep-out"
+    }
+    if {[llength $problems]} {
+        lappend misplaced "$pin [join $problems {, }]"
+    } else {
+        dict incr edge_counts $edge
+    }
+}
+check {[llength $misplaced] == 0} \
+    "dmu.lef: pins on their layers and edges as in the layout ([join [lmap {edge count} $edge_counts {list $count $edge}] {, }])"
+foreach problem [lrange $misplaced 0 9] {
+    puts "    $problem"
 }
 
-# Check the obstructions of the LEF
-set obstruction_layers [dict keys $obstructions]
-check {[lindex $obstruction_layers end] eq $top_layer} "dmu.lef: obstructions on [join $obstruction_layers {, }]"
-set in_keepout {}
+# Check the supply pins
+foreach {pin use} {VDD POWER VSS GROUND} {
+    set layers [expr {[dict exists $lef_pins $pin] ? [lsort -unique [lmap shape [dict get $lef_pins $pin shapes] {lindex $shape 0}]] : {}}]
+    set actual [expr {[dict exists $lef_pins $pin] ? [dict get $lef_pins $pin use] : "none"}]
+    check {$actual eq $use && $layers eq $top_layer} "dmu.lef: supply pin $pin, use $actual, on [join $layers {, }]"
+}
+
+# Check that the obstructions cover the die but the keep-out, and leave the chip's layers free
+set free_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0) - ([lindex $keepout 2] - [lindex $keepout 0]) * ([lindex $keepout 3] - [lindex $keepout 1])}]
+check {[dict keys $obstructions] eq $obstruction_layers} \
+    "dmu.lef: obstructions on [join [dict keys $obstructions] {, }], expected [join $obstruction_layers {, }]"
+set uncovered {}
+set blocked {}
 dict for {layer boxes} $obstructions {
+    if {abs([union_area $boxes] - $free_area) > 1.0} {
+        lappend uncovered $layer
+    }
     foreach box $boxes {
         if {[overlaps $box $keepout]} {
-            lappend in_keepout $layer
+            lappend blocked $layer
         }
     }
 }
-check {[llength $in_keepout] == 0} "dmu.lef: keep-out free of obstructions[expr {[llength $in_keepout] ? " (blocked on [join [lsort -unique $in_keepout] {, }])" : ""}]"
+check {[llength $uncovered] == 0} \
+    "dmu.lef: obstructions cover the die outside the keep-out[expr {[llength $uncovered] ? " (not on [join $uncovered {, }])" : ""}]"
+check {[llength $blocked] == 0} \
+    "dmu.lef: keep-out free of obstructions[expr {[llength $blocked] ? " (blocked on [join [lsort -unique $blocked] {, }])" : ""}]"
 
-# Read each timing model and its clock-to-output delays from clk
-set signal_pins [lsort [dict keys [dict filter $lef_pins script {pin use} {expr {$use ni {POWER GROUND}}}]]]
+# Read each timing model
+set corner_conditions {slow {1.08 125.0} typ {1.20 25.0} fast {1.32 -40.0}}
 foreach corner $corners {
-    set channel [open $views/dmu_$corner.lib]
+    set text [read_file $views/dmu_$corner.lib]
     set pins {}
-    set supplies {}
     set clock_pins {}
     set related ""
     set type ""
     set arcs 0
+    set checks 0
     set worst 0.0
     set table ""
-    while {[gets $channel line] >= 0} {
+    set bus ""
+    set buses {}
+    set voltage ""
+    set temperature ""
+    foreach line [split $text "\n"] {
         set line [string trim $line]
-        if {[regexp {^pg_pin\("([^"]+)"\)} $line -> pin]} {
-            lappend supplies $pin
+        if {[regexp {^nom_voltage : (\S+);} $line -> voltage]} {
+            continue
+        } elseif {[regexp {^nom_temperature : (\S+);} $line -> temperature]} {
+            continue
+        } elseif {[regexp {^bus\("([^"]+)"\)} $line -> pin]} {
+            set bus $pin
+            lappend buses $bus
         } elseif {[regexp {^pin\("([^"]+)"\)} $line -> pin]} {
-            lappend pins $pin
+            dict set pins $pin [expr {[string match "$bus\\\[*" $pin] ? [dict get $pins $bus] : ""}]
+        } elseif {[regexp {^direction : (\S+);} $line -> direction]} {
+            dict set pins $pin [string toupper $direction]
         } elseif {$line eq "clock : true;"} {
             lappend clock_pins $pin
         } elseif {$line eq "timing() \{"} {
@@ -123,6 +246,8 @@ foreach corner $corners {
         } elseif {[regexp {^timing_type : (\S+);} $line -> type]} {
             if {$related eq "clk" && $type eq "rising_edge"} {
                 incr arcs
+            } elseif {[string match setup_* $type] || [string match hold_* $type]} {
+                incr checks
             }
         } elseif {[regexp {^cell_(rise|fall)\(} $line]} {
             set table [expr {$related eq "clk" && $type eq "rising_edge"}]
@@ -134,32 +259,162 @@ foreach corner $corners {
             set table ""
         }
     }
-    close $channel
+    foreach bus $buses {
+        dict unset pins $bus
+    }
     dict set clock_to_output $corner $worst
+    lassign [dict get $corner_conditions $corner] nominal_voltage nominal_temperature
+    check {$voltage ne "" && $voltage == $nominal_voltage && $temperature == $nominal_temperature} \
+        "dmu_$corner.lib: one corner loaded, $voltage V and $temperature C"
+    set mismatched [lmap pin $signal_pins {
+        expr {[dict exists $pins $pin] && [dict get $pins $pin] eq [dict get $lef_pins $pin direction] ? [continue] : $pin}
+    }]
+    check {[dict size $pins] == [llength $signal_pins] && [llength $mismatched] == 0} \
+        "dmu_$corner.lib: [dict size $pins] pins with the LEF's directions[expr {[llength $mismatched] ? " (not [join [lrange $mismatched 0 4] {, }])" : ""}]"
+    check {[lsort $clock_pins] eq {cfg_clk clk} && $arcs > 0 && $checks > 0} \
+        "dmu_$corner.lib: clock pins [join $clock_pins {, }], $checks input checks, $arcs clock-to-output arcs from clk, longest [format %.3f $worst] ns"
 
-    check {[lsort $pins] eq $signal_pins && [lsort $supplies] eq {VDD VSS}} \
-        "dmu_$corner.lib: [llength $pins] signal pins as in the LEF, supplies [join $supplies {, }]"
-    check {"clk" in $clock_pins && $arcs > 0} \
-        "dmu_$corner.lib: clock pins [join $clock_pins {, }], $arcs clock-to-output arcs from clk, longest [format %.3f $worst] ns"
+    # Compare with the model written without the exceptions that it leaves out
+    set bare [read_file $work/bare/dmu_$corner.lib]
+    set strip {apply {{text} {regsub -all -line {^(/\* generated-by|library \().*$} $text {}}}}
+    check {$bare ne "" && [{*}$strip $text] eq [{*}$strip $bare]} \
+        "dmu_$corner.lib: unchanged when written without the exceptions that end on a pin or clock"
 }
 
 # Check that the corners order the clock-to-output delays
-if {[dict exists $clock_to_output slow] && [dict exists $clock_to_output fast]} {
-    set slow [dict get $clock_to_output slow]
-    set fast [dict get $clock_to_output fast]
-    set ordered [expr {$fast < $slow}]
-    if {[dict exists $clock_to_output typ]} {
-        set typ [dict get $clock_to_output typ]
-        set ordered [expr {$ordered && $fast < $typ && $typ < $slow}]
+set delays [join [lmap corner $corners {format "%s %.3f" $corner [dict get $clock_to_output $corner]}] {, }]
+set ordered 1
+foreach faster [lrange $corners 1 end] slower [lrange $corners 0 end-1] {
+    if {[dict get $clock_to_output $faster] >= [dict get $clock_to_output $slower]} {
+        set ordered 0
     }
-    set delays [join [lmap corner $corners {format "%s %.3f" $corner [dict get $clock_to_output $corner]}] {, }]
-    check $ordered "clock to output from clk in ns: $delays"
 }
+check {$ordered} "clock to output from clk falls from slow to fast: $delays ns"
 
-# Check the copied views
-foreach file [list dmu.gds dmu.v dmu.spef {*}[lmap sdc [glob -directory $views/sdc *.sdc] {file join sdc [file tail $sdc]}]] {
-    check {[file size $views/$file] > 0} "$file: [file size $views/$file] bytes"
+# Check the netlist's ports
+set text [read_file $views/dmu.v]
+set ports {}
+if {[regexp {module dmu\s*\(([^;]*)\);} $text -> header]} {
+    set body [string range $text [string first $header $text] [string first endmodule $text]]
+    foreach {match direction range name} [regexp -all -inline {\n\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+)\s*;} $body] {
+        if {[regexp {\[(\d+):(\d+)\]} $range -> high low]} {
+            for {set bit $low} {$bit <= $high} {incr bit} {
+                dict set ports "$name\[$bit\]" [string toupper $direction]
+            }
+        } else {
+            dict set ports $name [string toupper $direction]
+        }
+    }
 }
+set wrong [lmap pin $signal_pins {
+    expr {[dict exists $ports $pin] && [dict get $ports $pin] eq [dict get $lef_pins $pin direction] ? [continue] : $pin}
+}]
+check {[dict size $ports] == [llength $signal_pins] && [llength $wrong] == 0} \
+    "dmu.v: module dmu with [dict size $ports] ports as in the LEF[expr {[llength $wrong] ? " (not [join [lrange $wrong 0 4] {, }])" : ""}]"
+
+# Check the parasitics header
+set channel [open $views/dmu.spef]
+set design none
+set spef_ports {}
+set section ""
+while {[gets $channel line] >= 0} {
+    if {[regexp {^\*DESIGN "([^"]+)"} $line -> design]} {
+        continue
+    } elseif {[string match "\*D_NET *" $line]} {
+        break
+    } elseif {[string match "\*PORTS*" $line]} {
+        set section ports
+    } elseif {$section eq "ports" && [regexp {^(\S+) [IOB]} $line -> port]} {
+        lappend spef_ports $port
+    } elseif {$line eq ""} {
+        set section ""
+    }
+}
+close $channel
+check {$design eq "dmu" && [lsort $spef_ports] eq $signal_pins} "dmu.spef: design $design, [llength $spef_ports] ports as in the LEF"
+
+# Check the netlist and parasitics sessions in every mode
+set layout_slack {}
+foreach corner $corners {
+    foreach line [split [read_file $work/model_$corner.log] "\n"] {
+        if {[regexp {^views: layout func (\S+) (setup|hold) (\S+)} $line -> at kind slack]} {
+            dict set layout_slack $at $kind $slack
+        }
+    }
+}
+foreach log [lsort [glob -nocomplain $work/netlist_*.log]] {
+    regexp {netlist_(\w+)_(\w+)\.log$} $log -> mode corner
+    set text [read_file $log]
+    set slack {}
+    foreach {match kind value} [regexp -all -inline -line {^views: netlist \S+ \S+ (setup|hold) (\S+)} $text] {
+        dict set slack $kind $value
+    }
+    set unannotated [expr {[regexp -line {unannotated nets (\d+)} $text -> count] ? $count : "unknown"}]
+    set clocks [expr {[regexp -line {^views: netlist \S+ \S+ clocks (.*)$} $text -> names] ? $names : "none"}]
+    set expected [expr {$mode in {shift capture} ? "clk" : "cfg_clk clk"}]
+    set met [expr {[dict size $slack] == 2 && [string is double [dict get $slack setup]] && [dict get $slack setup] >= 0
+        && [string is double [dict get $slack hold]] && [dict get $slack hold] >= 0}]
+    check {$unannotated eq "0" && $clocks eq $expected && $met} \
+        "dmu.v, dmu.spef and sdc/dmu_$mode.sdc at $corner: clocks $clocks, $unannotated unannotated nets, setup [expr {[dict exists $slack setup] ? [dict get $slack setup] : "none"}] ns, hold [expr {[dict exists $slack hold] ? [dict get $slack hold] : "none"}] ns"
+    lappend timed $mode
+    if {$mode eq "func"} {
+        set same [expr {[dict exists $layout_slack $corner] && [dict size $slack] == 2}]
+        foreach kind {setup hold} {
+            if {$same && abs([dict get $layout_slack $corner $kind] - [dict get $slack $kind]) > 0.001} {
+                set same 0
+            }
+        }
+        check {$same} "dmu.v and dmu.spef at $corner give the routed layout's slack ([expr {[dict exists $layout_slack $corner] ? [dict get $layout_slack $corner] : "none"}])"
+    }
+}
+check {[lsort -unique $timed] eq [lsort $modes]} "netlist sessions in the modes [join [lsort -unique $timed] {, }]"
+
+# Check the constraint views
+foreach mode $modes {
+    set text [read_file $views/sdc/dmu_$mode.sdc]
+    check {[string first "\nset dmu_mode $mode\n" $text] >= 0
+        && [string first "\nsource \[file join \[file dirname \[info script\]\] dmu_common.sdc\]\n" $text] >= 0} \
+        "sdc/dmu_$mode.sdc: mode $mode, sources dmu_common.sdc beside it"
+}
+set common [read_file $views/sdc/dmu_common.sdc]
+set model [read_file $work/dmu_common.sdc]
+set drivers [regexp -all -line {^\s*set_driving_cell} $common]
+check {$drivers > 0 && [regexp -all -line {^\s*set_driving_cell} $model] == 0 && [string length $model] > 0} \
+    "sdc/dmu_common.sdc keeps $drivers set_driving_cell lines, the models' copy none"
+
+# Check the GDS
+set text [read_file $work/gds.log]
+check {[regexp -line {^views_gds: 0 failed$} $text] && ![regexp -line {^FAIL} $text]} \
+    "dmu.gds: [regexp -all -line {^PASS} $text] checks passed ($work/gds.log)"
+
+# Check that each tap point lies between its VDD and VSS straps
+set text [read_file $work/power_sources.txt]
+set offsets {}
+foreach {match net tap edge strap_x0 strap_x1} [regexp -all -inline -line {^power: (\S+) tap at (\S+) on the (\S+) edge, strap (\S+) to (\S+) um wide} $text] {
+    dict set centres "$edge $tap" $net [expr {($strap_x0 + $strap_x1) / 2}]
+}
+set worst_offset ""
+if {[info exists centres]} {
+    dict for {tap nets} $centres {
+        set offset [expr {[dict size $nets] == 2 ? abs(([dict get $nets VDD] + [dict get $nets VSS]) / 2 - [lindex $tap 1]) : 1e9}]
+        if {$worst_offset eq "" || $offset > $worst_offset} {
+            set worst_offset $offset
+        }
+    }
+}
+check {$worst_offset ne "" && [dict size $centres] == 5 && $worst_offset <= $tap_offset} \
+    "taps: [expr {[info exists centres] ? [dict size $centres] : 0}] tap points, strap pairs centred within [expr {$worst_offset eq "" ? "none" : [format %.2f $worst_offset]}] um (limit $tap_offset)"
+
+# Check that the document carries the layout's tables
+set document [read_file $::env(DOC_FILE)]
+set tables [lmap block [split [string map {"\n\n" "\f"} [read_file $views/tables.rst]] "\f"] {
+    expr {[string trim $block] eq "" ? [continue] : "[string trim $block]\n"}
+}]
+set stale [lmap table $tables {
+    expr {[string first $table $document] >= 0 ? [continue] : [lindex [split $table "\n"] 1]}
+}]
+check {[llength $tables] == 3 && [llength $stale] == 0} \
+    "[file tail $::env(DOC_FILE)]: [expr {[llength $tables] - [llength $stale]}] of [llength $tables] tables as in $views/tables.rst"
 
 puts "views: $failures failed"
 exit [expr {$failures > 0}]
