@@ -3,19 +3,31 @@
 set -uo pipefail
 
 build=${BUILD:-build}
-threads=${CI_THREADS:-4}
 logs=$build/ci
+rm -rf "$logs"
 mkdir -p "$logs"
-rm -f "$logs/summary.txt"
-make_args=(--no-print-directory BUILD="$build" SYNTH_THREADS="$threads" LAYOUT_THREADS="$threads" EQUIV_THREADS="$threads")
+
+# Share the threads
+# The functional checks and the layout steps run side by side. Each testbench build spends most of its time
+# compiling one large function on one core, so the three builds get few threads and the mutant runs the rest.
+threads=${CI_THREADS:-15}
+layout_threads=4
+bench_threads=2
+coverage_threads=2
+mutants_threads=$((threads - layout_threads - bench_threads - coverage_threads))
+if [ "$mutants_threads" -lt 2 ]; then
+    mutants_threads=2
+fi
+echo "ci: $threads threads: layout $layout_threads, bench $bench_threads, coverage $coverage_threads, mutants $mutants_threads"
+
+make_args=(--no-print-directory BUILD="$build" SYNTH_THREADS="$layout_threads" LAYOUT_THREADS="$layout_threads"
+    EQUIV_THREADS="$layout_threads")
 synth_netlist=$build/synth/dmu.v
 floorplan_db=$build/flow/results/ihp-sg13g2/dmu/base/2_floorplan.odb
 placed_def=$build/layout/placed.def
-passed=0
-failed=0
-summary=()
 
-# Run one step with a time limit and count its verdict
+# Run one step with a time limit and record its verdict
+# Steps run in parallel groups, so each writes its summary line to a file of its own.
 run_step() {
     local name=$1 minutes=$2
     shift 2
@@ -26,22 +38,21 @@ run_step() {
     verdict=PASS
     if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
         verdict=FAIL
-        echo "ci: $name timed out after $minutes minutes" | tee -a "$log"
+        echo "ci: $name timed out after $minutes minutes" >> "$log"
     elif [ "$status" -ne 0 ]; then
         verdict=FAIL
     elif [ "${signoff_step:-0}" -eq 1 ] && ! tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'; then
         verdict=FAIL
-        echo "ci: $name ended without a verdict of PARTIAL or better" | tee -a "$log"
+        echo "ci: $name ended without a verdict of PARTIAL or better" >> "$log"
     fi
     local elapsed=$((SECONDS - start))
+    printf '%-22s %s %4d s\n' "$name" "$verdict" "$elapsed" > "$logs/$name.result"
     if [ "$verdict" = PASS ]; then
-        passed=$((passed + 1))
+        echo "PASS $name ($elapsed s, exit $status, log $log)"
     else
-        failed=$((failed + 1))
-        tail -n 15 "$log" | sed 's/^/    /'
+        printf 'FAIL %s (%d s, exit %d, log %s)\n%s\n' "$name" "$elapsed" "$status" "$log" \
+            "$(tail -n 15 "$log" | sed 's/^/    /')"
     fi
-    summary+=("$(printf '%-22s %s %4d s' "$name" "$verdict" "$elapsed")")
-    echo "$verdict $name ($elapsed s, exit $status, log $log)"
 }
 
 # Judge a sign-off run by its exit code and its last line
@@ -49,28 +60,61 @@ run_signoff() {
     signoff_step=1 run_step "$@"
 }
 
-# Run the functional checks
-run_signoff function 45 signoff run signoff/dmu.toml --only lock,design,bench,coverage,mutants \
-    -j "$threads" --out "$build/signoff/ci"
+# Functional checks
+# Each sign-off run builds its own testbench, so the three runs compile at the same time.
+function_checks() {
+    run_signoff bench 45 signoff run signoff/dmu.toml --only lock,design,bench \
+        -j "$bench_threads" --out "$build/signoff/ci_bench" &
+    run_signoff coverage 45 signoff run signoff/dmu.toml --only coverage \
+        -j "$coverage_threads" --out "$build/signoff/ci_coverage" &
+    run_signoff mutants 45 signoff run signoff/dmu.toml --only mutants \
+        -j "$mutants_threads" --out "$build/signoff/ci_mutants" &
+    wait
+}
 
-# Build the layout through placement
+# Layout through placement and its checks
 # Each stage is built once. The steps after it are told not to remake its result (make -o), so a failed stage
 # fails the steps that need it instead of running again in each of them.
-run_step synthesis 10 "${MAKE:-make}" "${make_args[@]}" synth
-run_step floorplan 15 "${MAKE:-make}" "${make_args[@]}" -o "$synth_netlist" floorplan
-rm -f "$placed_def"
-run_step placement 20 "${MAKE:-make}" "${make_args[@]}" -o "$synth_netlist" -o "$floorplan_db" place
+layout_checks() {
+    run_step synthesis 10 "${MAKE:-make}" "${make_args[@]}" synth
+    run_step floorplan 15 "${MAKE:-make}" "${make_args[@]}" -o "$synth_netlist" floorplan
+    rm -f "$placed_def"
+    run_step placement 20 "${MAKE:-make}" "${make_args[@]}" -o "$synth_netlist" -o "$floorplan_db" place
 
-# Check the placed design
-done_files=(-o "$synth_netlist" -o "$floorplan_db" -o "$placed_def")
-run_step equivalence 35 "${MAKE:-make}" "${make_args[@]}" "${done_files[@]}" equiv-place
-run_signoff early 15 signoff run signoff/dmu.toml --early "$placed_def" -j "$threads" --out "$build/signoff/ci_early"
-run_step check-floorplan 5 "${MAKE:-make}" "${make_args[@]}" "${done_files[@]}" check-floorplan
-run_step check-floorplan-fault 10 "${MAKE:-make}" "${make_args[@]}" "${done_files[@]}" check-floorplan-fault
-run_step check-flow-faults 10 "${MAKE:-make}" "${make_args[@]}" "${done_files[@]}" check-flow-faults
+    local done_files=(-o "$synth_netlist" -o "$floorplan_db" -o "$placed_def")
+    run_step equivalence 35 "${MAKE:-make}" "${make_args[@]}" "${done_files[@]}" equiv-place
+    run_signoff early 15 signoff run signoff/dmu.toml --early "$placed_def" -j "$layout_threads" \
+        --out "$build/signoff/ci_early"
+    run_step check-floorplan 5 "${MAKE:-make}" "${make_args[@]}" "${done_files[@]}" check-floorplan
+    run_step check-floorplan-fault 10 "${MAKE:-make}" "${make_args[@]}" "${done_files[@]}" check-floorplan-fault
+    run_step check-flow-faults 10 "${MAKE:-make}" "${make_args[@]}" "${done_files[@]}" check-flow-faults
+}
+
+# Run both groups
+function_checks &
+layout_checks &
+wait
 
 # Print the summary
+# A step that left no result never ran, and counts as failed.
+passed=0
+failed=0
+summary=()
+for name in bench coverage mutants synthesis floorplan placement equivalence early check-floorplan \
+    check-floorplan-fault check-flow-faults; do
+    if [ -f "$logs/$name.result" ]; then
+        line=$(< "$logs/$name.result")
+    else
+        line=$(printf '%-22s FAIL (no result)' "$name")
+    fi
+    case $line in
+        *" PASS "*) passed=$((passed + 1)) ;;
+        *) failed=$((failed + 1)) ;;
+    esac
+    summary+=("$line")
+done
 echo
+echo "ci: all steps took $SECONDS s"
 printf '%s\n' "${summary[@]}" | tee "$logs/summary.txt"
 echo "$passed passed, $failed failed" | tee -a "$logs/summary.txt"
 [ "$failed" -eq 0 ]
