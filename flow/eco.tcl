@@ -39,13 +39,27 @@ proc extract {name} {
     }
 }
 
+# Lift and set again the mode pins' constants
+# The sign-off holds slew, capacitance and fanout on every net, also those that a mode holds constant, such as
+# bist_mode's net to the macros' BIST enables. The electrical counts and repair therefore run with the constants
+# lifted, and timing runs with the functional mode's values.
+set mode_pins [get_ports {scan_mode bist_mode scan_en scan_in[*]}]
+proc lift_constants {} {
+    unset_case_analysis $::mode_pins
+}
+proc set_constants {} {
+    set_case_analysis 0 $::mode_pins
+}
+
 # Count what the change must mend
 proc misses {hold_margin} {
     set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
     set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+    lift_constants
     set slew [sta::max_slew_violation_count]
     set capacitance [sta::max_capacitance_violation_count]
     set fanout [sta::max_fanout_violation_count]
+    set_constants
     puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance and %d fanout violations" \
         $setup $hold $slew $capacitance $fanout]
     expr {($setup < 0) + ($hold < $hold_margin) + $slew + $capacitance + $fanout}
@@ -65,7 +79,9 @@ if {$count == 0} {
     }
     remove_fillers
     global_route -start_incremental
+    lift_constants
     repair_design
+    set_constants
     repair_timing -setup -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
