@@ -512,18 +512,37 @@ Power grid
 ----------
 
 The supply nets are ``VDD`` and ``VSS``. Metal1 follow-pins carry the rows.
-Metal5 straps run east to west, over all macros, to cross the macros' Metal4
-supply pins. TopMetal1 straps run north to south over the whole die outside
-the keep-out. TopMetal2 belongs to the chip, and the block draws nothing on it.
+Metal5 straps run east to west across the whole core, over the cell area and
+the channels, and each macro has Metal5 straps of its own (3 um on a 15 um
+pitch) that cross its Metal4 supply pins. TopMetal1 straps run north to south
+over the whole die outside the keep-out and are the block's supply pins.
+TopMetal2 belongs to the chip, and the block draws nothing on it.
 
 Each rail is fed at five taps on TopMetal1, three at the quarter points of the
 north edge and two at the thirds of the south edge. A ``VDD`` and a ``VSS``
-strap pass side by side under each tap point. Most of the drop is spreading
-from the ten taps, so the TopMetal1 straps are wide and dense. The lanes and
-code macros switch every cycle and form the hot spot, so the Metal5 straps over
-the lanes are closer together than elsewhere and the clock buffers there are
-spread. Each added Metal5 strap or via stack takes tracks from the densest
-logic, so the first placed virus power sets the strap pitch.
+strap are centred on each tap point, 2 um apart, and the other pairs stand on a
+regular pitch, at least 48 um from a tap pair.
+
+=========  ==========  =======================  =================================
+Layer      Width       Pitch of a pair          Share of the layer
+=========  ==========  =======================  =================================
+TopMetal1  8 um        64 um                    25% of the area
+Metal5     2.5 um      12 rows (45.36 um),      13% of the tracks, 26% in the
+                       6 rows in the hot band   hot band
+Metal1     0.44 um     every row boundary       follow-pins
+=========  ==========  =======================  =================================
+
+A Metal5 strap lies in the middle of a row, clear of both rails. The rails and
+the Metal5 straps meet the TopMetal1 straps at every crossing, the rails through
+via stacks two cuts wide, which pass beside the Metal5 straps and block few
+Metal2 to Metal4 tracks. Rows are cut back to the keep-out and to the macro
+halos, where no cell may sit, so no rail ends where no strap reaches it.
+
+The lanes, the window and the selection tree sit west of the accumulators
+between the two code banks, and they switch every cycle. In that hot band the
+Metal5 pitch is halved, and the clock buffers are kept two sites clear of
+their neighbours. The derivation of the widths and pitches is in the section
+IR budget below.
 
 Test
 ----
@@ -669,11 +688,42 @@ IR budget
 
 The limit of 2% per rail at 1.25 times the virus power is 1.6% at the virus
 power, because static drop is linear in current. That is 19.2 mV of the
-nominal 1.2 V. The macros draw about 25 mW at the planned access rates, and the
-whole virus is estimated at 100 to 200 mW. At 200 mW each rail carries
-167 mA, 33 mA a tap, and the grid must stay below about 0.12 ohm from the taps
-to the worst point. These power figures are estimates until the first placed
-virus power replaces them.
+nominal 1.2 V. The virus draws 84.1 mW at the typical corner (whole sign-off
+run at commit e7a4845), so each rail carries 70 mA and each tap 14 mA, and the
+cells draw about 18.5 mA/mm² on average.
+
+The grid behaves as a sheet that conducts differently in the two directions.
+Per rail, the TopMetal1 straps give 0.021 ohm/sq x 64 um / 8 um = 0.168 ohm/sq
+north to south, and the Metal5 straps 0.103 ohm/sq x 45.36 um / 2.5 um =
+1.87 ohm/sq east to west (half that in the hot band). The drop has four parts:
+
+=================================  =========================================  ===========
+Part                               Derivation                                 Drop
+=================================  =========================================  ===========
+Spreading from a tap               14 mA / pi x sqrt(0.168 x 1.87) ohm, about   7 mV
+                                   three factors of e from the tap strap to
+                                   the area a tap feeds
+Along the straps to mid-height     0.168 ohm/sq x 18.5 mA/mm² x (0.854 mm)²/2   1.1 mV
+Via stacks                         2 cuts of 20 ohm on four levels, 42 ohm,     0.2 mV
+                                   for 64 um of one rail (about 5 uA)
+Rails between stacks               0.31 ohm/um over 32 um                       0.02 mV
+Total                                                                           about 8.5 mV
+=================================  =========================================  ===========
+
+The estimate uses half the budget, and the router's analysis of the placed
+grid reads 8.7 mV on the 71.5 mW of virus cell powers that it could match,
+about 10 mV at the full power (Grid on Metal5 and TopMetal1, under runs/). The
+rest of the budget is kept because the chip's drop to the taps adds to the
+block's, and because the sign-off's analysis reads a network that joins the
+cell pins along the rails (Supply drop of the old grid, under runs/).
+
+TopMetal1 is the only vertical routing layer over the code banks, whose macros
+block Metal1 to Metal4, so its straps are kept as narrow as the budget allows.
+At placement, 10 um straps on a 48 um pitch read 7.3 mV but left 265 global
+route edges over their adjusted capacity, and 8 um on a 64 um pitch reads
+8.6 mV with 20. Halving the Metal5 pitch in the hot band lowers the drop
+there by only 0.1 mV, because most of it is spreading from the taps, and costs
+no congestion.
 
 Outline
 ~~~~~~~
@@ -707,12 +757,8 @@ that is 10,240 operations, about 85 us at one operation a cycle.
 Status
 ------
 
-The measured figures in this document come from the first synthesis and the
-first placement with global routing (First synthesis of the full RTL, First
-placement and global route, both under runs/). The clock tree, detailed
-routing, extraction, power and IR drop, the GDS and the whole sign-off are in
-progress, and the README's table will carry their figures. A trial clock tree
-on the 16-lane netlist gave a skew of 718 ps on ``clk``, above the 0.6 ns
-target, so the tree stage needs a skew bound before it joins the flow. Until
-these runs exist, the clock derate in the read budget, the virus power and the
-IR drop are estimates.
+The measured figures in this document come from the run records under runs/
+(First synthesis of the full RTL, First placement and global route, Supply drop
+of the old grid, Grid on Metal5 and TopMetal1) and from the whole sign-off runs
+that the README names. The README's table of targets carries the figures of
+the last whole run.
