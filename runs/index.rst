@@ -109,3 +109,30 @@ netlist's cell area before placement.
      - none
      - 0 (extra rules left out)
      - 3.775 mm2
+   * - ir_reconcile.rst
+     - e7a4845 (layout), e70efd3 (scripts)
+     - drop of the routed layout by three analyses
+     -
+     -
+     -
+     -
+     -
+     - VDD 9.58 mV (sign-off), 14.70 mV (router), same powers
+   * - grid_metal5.rst, trials at placement
+     - work tree before 04a697e
+     - global route on regridded placements
+     -
+     -
+     -
+     - 20 to 265 edges over the adjusted capacity
+     -
+     - drop 5.4 to 9.4 mV on 71.8 mW
+   * - grid_metal5.rst, routed with the Metal5 grid
+     - 6176c33
+     - change stage and the sign-off's layout checks
+     - +0.627 (own report)
+     - 0
+     - +0.098 (fast, own report)
+     - 68 edges over the adjusted capacity, all with free tracks
+     - 0 router markers
+     - 3.775 mm2, drop 10.40 mV (router)
