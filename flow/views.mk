@@ -10,19 +10,22 @@ VIEWS_OBS_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 VIEWS_TAP_OFFSET ?= 0.5
 VIEWS_THREADS ?= 1
 VIEWS_DOC := doc/integration.rst
+VIEWS_IR_SOURCE ?= $(BUILD)/power/ir
 
 VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/dmu_$(corner).lib)
 VIEWS_BARE_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/bare/dmu_$(corner).lib)
 VIEWS_SDC := $(patsubst constraints/%,$(VIEWS)/sdc/%,$(SDC_FILES))
 VIEWS_SESSIONS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/netlist_$(mode)_slow.log $(VIEWS_WORK)/netlist_$(mode)_fast.log) \
     $(VIEWS_WORK)/netlist_func_typ.log
+VIEWS_IR_FILES := $(foreach net,VDD VSS,$(foreach map,pins Metal5 TopMetal1,$(net)_$(map).png) $(net)_drop.csv)
+VIEWS_IR := $(addprefix $(VIEWS)/ir/,$(VIEWS_IR_FILES))
 VIEW_FILES := $(VIEWS)/dmu.gds $(VIEWS)/dmu.lef $(VIEWS_LIBS) $(VIEWS)/dmu.v $(VIEWS)/dmu.spef $(VIEWS_SDC)
 VIEWS_CHECK = VIEWS_DIR=$(VIEWS) DEF_FILE=$(VIEWS_LAYOUT)/final.def TOP_LAYER=$(VIEWS_TOP_LAYER) \
     OBS_LAYERS="$(VIEWS_OBS_LAYERS)" CORNERS="$(VIEWS_CORNERS)" MODES="$(VIEWS_MODES)" TAP_OFFSET=$(VIEWS_TAP_OFFSET) \
-    DOC_FILE=$(VIEWS_DOC) tclsh flow/views_check.tcl
+    DOC_FILE=$(VIEWS_DOC) IR_FILES="$(VIEWS_IR_FILES)" tclsh flow/views_check.tcl
 
 .PHONY: views views-faults
-views: $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/gds.log $(VIEWS)/tables.rst
+views: $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/gds.log $(VIEWS)/tables.rst $(VIEWS_IR)
 	$(VIEWS_CHECK) | tee $(VIEWS)/check.txt
 
 $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/power_sources.txt: LAYOUT_THREADS = $(VIEWS_THREADS)
@@ -101,9 +104,16 @@ $(VIEWS)/tables.rst: $(VIEWS_LAYOUT)/final.def $(VIEWS_WORK)/power_sources.txt $
 	DEF_FILE=$(VIEWS_LAYOUT)/final.def SOURCES_FILE=$(VIEWS_WORK)/power_sources.txt NETLIST_FILE=$(VIEWS)/dmu.v OUT_FILE=$@ \
 	    tclsh flow/views_figures.tcl
 
-# Show the view check failing on a pin moved off its edge and on an obstruction in the keep-out
+# Copy the supply drop maps and their tables from the last drop run
+# The drop run takes about 17 minutes, so the views never start it and stop instead on a missing map or table.
+$(VIEWS)/ir/%: FORCE
+	@test -f $(VIEWS_IR_SOURCE)/$* || { echo "FAIL views: $(VIEWS_IR_SOURCE)/$* is missing, make power-ir writes it"; exit 1; }
+	@mkdir -p $(@D)
+	cp $(VIEWS_IR_SOURCE)/$* $@
+
+# Show the view check failing on a pin moved off its edge, on an obstruction in the keep-out and on a missing drop map
 VIEWS_FAULTS := $(VIEWS)/faults
-views-faults: $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/gds.log $(VIEWS)/tables.rst
+views-faults: $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/gds.log $(VIEWS)/tables.rst $(VIEWS_IR)
 	@rm -rf $(VIEWS_FAULTS) && mkdir -p $(VIEWS_FAULTS)
 	tests/views_fault.sh $(VIEWS) $(VIEWS_FAULTS)/moved_pin moved_pin
 	tests/expect_fault.sh $(VIEWS_FAULTS)/moved_pin.log "^FAIL dmu.lef: pins on their layers and edges" \
@@ -111,3 +121,6 @@ views-faults: $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/g
 	tests/views_fault.sh $(VIEWS) $(VIEWS_FAULTS)/blocked_keepout blocked_keepout
 	tests/expect_fault.sh $(VIEWS_FAULTS)/blocked_keepout.log "^FAIL dmu.lef: keep-out free of obstructions (blocked on Metal3)" \
 	    env $(subst VIEWS_DIR=$(VIEWS),VIEWS_DIR=$(VIEWS_FAULTS)/blocked_keepout,$(VIEWS_CHECK))
+	tests/maps_fault.sh $(VIEWS) $(VIEWS_FAULTS)/missing_map VDD_Metal5.png
+	tests/expect_fault.sh $(VIEWS_FAULTS)/missing_map.log "^FAIL ir: .*missing VDD_Metal5.png" \
+	    env $(subst VIEWS_DIR=$(VIEWS),VIEWS_DIR=$(VIEWS_FAULTS)/missing_map,$(VIEWS_CHECK))

@@ -416,5 +416,67 @@ set stale [lmap table $tables {
 check {[llength $tables] == 3 && [llength $stale] == 0} \
     "[file tail $::env(DOC_FILE)]: [expr {[llength $tables] - [llength $stale]}] of [llength $tables] tables as in $views/tables.rst"
 
+# Check the drop maps and their tables
+# Each map keeps its title in a PNG text chunk and each table names its run on its first line, so both can be compared.
+proc png_title {name} {
+    set channel [open $name rb]
+    set title ""
+    if {[read $channel 8] eq "\x89PNG\r\n\x1a\n"} {
+        while {[binary scan [read $channel 8] Ia4 length kind] == 2 && $kind ne "IEND"} {
+            if {$kind eq "tEXt"} {
+                lassign [split [read $channel $length] "\0"] keyword text
+                if {$keyword eq "Title"} {
+                    set title $text
+                }
+                seek $channel 4 current
+            } else {
+                seek $channel [expr {$length + 4}] current
+            }
+        }
+    }
+    close $channel
+    return $title
+}
+
+set ir_missing {}
+set ir_wrong {}
+set ir_runs {}
+set ir_counts {png 0 csv 0}
+foreach name $::env(IR_FILES) {
+    set path $views/ir/$name
+    regexp {^(VDD|VSS)_(\w+)\.(png|csv)$} $name -> net map type
+    if {![file exists $path]} {
+        lappend ir_missing $name
+        continue
+    }
+    dict incr ir_counts $type
+    set rows 0
+    if {$type eq "png"} {
+        set title [png_title $path]
+        set layer [dict get {pins {Metal1 cell pins} Metal5 Metal5 TopMetal1 TopMetal1} $map]
+        set pattern "^dmu $net drop on $layer at (\\S+ mW) virus power, run (.+)\$"
+    } else {
+        set channel [open $path]
+        gets $channel title
+        gets $channel columns
+        set rows [expr {[gets $channel row] > 0 && $columns eq "Kind,Layer,X (um),Y (um),Drop (mV),Instance"}]
+        close $channel
+        set pattern "^# dmu $net drop at (\\S+ mW) virus power, run (.+)\$"
+    }
+    if {[regexp $pattern $title -> power run] && ($type eq "png" || $rows)} {
+        dict lappend ir_runs "$power, run $run" $name
+    } else {
+        lappend ir_wrong $name
+    }
+}
+set ir_pngs [llength [lsearch -all $::env(IR_FILES) *.png]]
+set ir_tables [llength [lsearch -all $::env(IR_FILES) *.csv]]
+check {[llength $ir_missing] == 0 && [dict get $ir_counts png] == $ir_pngs && [dict get $ir_counts csv] == $ir_tables} \
+    "ir: [dict get $ir_counts png] of $ir_pngs maps and [dict get $ir_counts csv] of $ir_tables tables in $views/ir[expr {[llength $ir_missing] ? " (missing [join $ir_missing {, }])" : ""}]"
+set ir_run [expr {[dict size $ir_runs] == 1 ? [lindex [dict keys $ir_runs] 0] : "none"}]
+set ir_def [file tail $::env(DEF_FILE)]
+check {[llength $ir_wrong] == 0 && [dict size $ir_runs] == 1 && [lindex $ir_run end] eq $ir_def} \
+    "ir: maps and tables titled with one run ([expr {[dict size $ir_runs] > 1 ? [join [dict keys $ir_runs] {; }] : $ir_run}]) of the layout's $ir_def[expr {[llength $ir_wrong] ? ", not [join $ir_wrong {, }]" : ""}]"
+
 puts "views: $failures failed"
 exit [expr {$failures > 0}]
