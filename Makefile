@@ -197,8 +197,10 @@ check-flow-faults: $(BUILD)/layout/placed.def
 signoff-early: $(BUILD)/layout/placed.def
 	signoff run signoff/dmu.toml --early $(BUILD)/layout/placed.def --out $(BUILD)/signoff/early
 
+# SIGNOFF_FLAGS takes --record or --release for the run that is recorded or released.
+SIGNOFF_FLAGS ?=
 signoff: final
-	signoff run signoff/dmu.toml --out $(BUILD)/signoff/full
+	signoff run signoff/dmu.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory own-checks
 
 # Targets that the sign-off command does not measure, on the routed layout
@@ -208,7 +210,10 @@ own-checks: final
 	$(MAKE) --no-print-directory sim-reset-x-netlist NETLIST=$(BUILD)/layout/final.v
 	$(MAKE) --no-print-directory sim-scan SCAN_NETLIST=$(BUILD)/layout/final.v
 	$(MAKE) --no-print-directory -j2 power-ratio power-ir
-	cat $(BUILD)/layout/clock_final.txt
+	scripts/check_skew.sh $(BUILD)/layout/clock_final.txt 0.6
+	sed 's/^clock: clk slow skew [0-9.]*/clock: clk slow skew 0.650/' $(BUILD)/layout/clock_final.txt > $(BUILD)/layout/clock_skewed.txt
+	tests/expect_fault.sh $(BUILD)/layout/clock_skewed.log "^FAIL skew: clk slow skew 0.650 ns above 0.6 ns" \
+	    scripts/check_skew.sh $(BUILD)/layout/clock_skewed.txt 0.6
 
 # Run the testbench through the runs of design.json
 bench:
