@@ -191,8 +191,8 @@ Further findings
 ----------------
 
 F1 to F11 are gaps in the port behaviour, and F12 to F14 are faults of the
-plan. The Interface marks the open ones, and each needs one decision written
-into the Interface, the reference model and the testbench together.
+plan. Each decision on a gap is written into the Interface, the reference
+model and the testbench together.
 
 .. list-table::
    :header-rows: 1
@@ -238,32 +238,35 @@ into the Interface, the reference model and the testbench together.
        is pending. ``ENABLE`` is defined only as the condition for ``START``,
        so the RTL and the model may differ on whether anything is cancelled.
      - Low
-     - Open. The proposal is no effect on the running frame or the pending
-       start, which is what the RTL does.
-     - None (open)
+     - No effect on the running frame or the pending start, so a write that
+       only changes ``FORCE_FOUR`` needs no care. ``ENABLE`` only qualifies a
+       ``START`` written with it. The RTL does the same.
+     - frame_start (``ENABLE`` cleared in a frame, and with a start pending
+       in the fill and in the drain)
    * - F5
      - A write of 1 to ``ERROR.TAG`` lands in the cycle in which a new tag
        error sets it. The same race is defined for counters but not for the
        sticky flags.
      - Low
-     - Open. The proposal is that the new error wins, so no error is lost,
-       which is what the RTL does. The cycle cannot be aligned from the
-       register port.
-     - None (open)
+     - The new error wins, so no error is lost. The RTL does the same.
+     - None. The cycle cannot be aligned from the register port. bad_tag
+       checks the clears before and after each error.
    * - F6
      - One stuck bit at the same address and bit in ``u_acc0`` and
        ``u_acc1``. Both compares fail in the same cycle, and "the first
        failing macro" has two values.
      - Low
-     - Open. The proposal is the lower index, which is what the RTL does.
-     - bist_fault injects one fault only (open)
+     - The lower index is reported. Across cycles the first failing read
+       wins, whatever the index. The RTL does the same.
+     - bist_fault (word 333 of both accumulators, and word 40 of
+       ``u_code_r3`` against word 7 of ``u_cand0``)
    * - F7
      - ``SLOT_COUNT`` and ``RESULT_COUNT`` have no rule at overflow. With
        ``FORCE_FOUR`` at 16 lanes ``SLOT_COUNT`` overflows after about 72 s.
      - Low
-     - Open. The proposal is to wrap, because only ``HOLD_COUNT`` is said to
-       saturate. The RTL wraps.
-     - None (open)
+     - Both wrap to 0, because only ``HOLD_COUNT`` is said to saturate and
+       software can take differences modulo 2^32. The RTL wraps.
+     - None. No run can count to 2^32, and a write only clears.
    * - F8
      - The register fields are given, but not the bits between them. After a
        write of all ones, a read of ``CTRL`` is undefined.
@@ -275,23 +278,29 @@ into the Interface, the reference model and the testbench together.
        0, so an accepted frame cannot progress and ``STATUS.BUSY`` may stay
        high until reset.
      - Low
-     - Open. Harmless, because only ``rst_n`` ends BIST mode. The testbench
-       does not check ``STATUS`` after such a write.
-     - None (open)
+     - The ``START`` is ignored with no error, as without ``ENABLE``. Only
+       ``rst_n`` ends BIST mode and it drops any start, so a start that stays
+       pending could never run and would only mislead software that polls
+       ``STATUS``. The RTL differs: the start stays pending and a second one
+       sets ``START_LOST``.
+     - bist, which fails on the RTL (Verification plan, section Misses)
    * - F10
      - The host keeps ``reg_req`` high through ``cfg_rst_n`` and its release.
        Whether the block takes it as a new request is not defined.
      - Low
-     - Open. The Interface asks you to lower ``reg_req`` during the reset.
-     - reset_cfg covers the lowered request only (open)
+     - Taken as a new request after the release, as a request pending over
+       ``rst_n`` is. It is acknowledged, a write takes effect again and a read
+       returns the register's value. The RTL does the same.
+     - reset_cfg (writes and reads held through the reset from 0 to 3
+       ``cfg_clk`` cycles in and from after the acknowledge)
    * - F11
      - A ``START`` arrives in the cycle in which the pending start is
        accepted. "A start while one is pending is dropped" does not say which
        side of that cycle counts.
      - Low
-     - The Interface makes the order free. The RTL takes it as the next
-       pending start. The cycle cannot be aligned from the register port.
-     - None (open)
+     - The order is free, and a testbench must accept both outcomes. The RTL
+       takes it as the next pending start.
+     - None. The cycle cannot be aligned from the register port.
    * - F12
      - The plan gives an absent slot under ``FORCE_FOUR`` "a clamped valid
        disparity", but pixel 0 has no valid disparity.

@@ -141,7 +141,9 @@ Address  Name              Access  Reset         Fields
 =======  ================  ======  ============  ============================================
 
 RO registers ignore writes. The ``ERROR`` flags are sticky, and writing 1 to a
-flag clears it. ``ID`` reads 0x444D550C at the default of 12 lanes.
+flag clears it. ``SLOT_COUNT`` and ``RESULT_COUNT`` wrap to 0 after
+2^32 - 1 and go on counting. ``ID`` reads 0x444D550C at the default of 12
+lanes.
 
 ``MARGIN`` and ``FORCE_FOUR`` are sampled when the refinement of a row begins,
 at the period boundary, and a row in refinement keeps the values it started
@@ -207,7 +209,9 @@ is released works.
        write in flight is applied whole or not at all, never in part, because
        the crossing registers for address, data and write flag have no reset
        and are loaded only for a new request. A read in flight is not
-       acknowledged.
+       acknowledged if you lower ``reg_req`` during the reset. A request that
+       you keep high is taken as a new request after the release (section
+       Where requests meet).
 
 After ``rst_n`` is released, ``stk_ready`` stays low until you start a frame
 and its first period begins.
@@ -220,17 +224,18 @@ the controller runs March C- once on all 13 macros after ``rst_n`` is
 released (Specification, section Test). ``bist_done`` rises about 10,240
 cycles later and stays high, and ``bist_fail`` is sticky. The first failing
 macro and address are in ``BIST_STATUS``, and the same done and fail bits are
-in ``STATUS``. In BIST mode ``stk_ready`` and ``dep_valid`` stay 0, and the
-register port works. With
-``bist_mode`` at 0, ``bist_done`` and ``bist_fail`` are 0.
+in ``STATUS``. The first failure is the first read in the March order that
+returns a wrong word. In BIST mode ``stk_ready`` and ``dep_valid`` stay 0,
+and the register port works. With ``bist_mode`` at 0, ``bist_done`` and
+``bist_fail`` are 0.
 
 Where requests meet
 -------------------
 
 The table gives the outcome wherever two requests can meet on one address or
 resource. Where the order is free, either outcome is correct and a testbench
-must accept both. Items marked open are listed in the Design review and have no
-defined outcome yet.
+must accept both. The Design review gives the reasons for the items that name
+a finding.
 
 .. list-table::
    :header-rows: 1
@@ -247,14 +252,15 @@ defined outcome yet.
        row or the next one, and the order is free.
    * - ``CTRL`` written with ``ENABLE`` at 0 while a frame runs or a start is
        pending
-     - Open (F4). ``ENABLE`` is defined only as the condition for ``START``.
+     - No effect on the running frame or the pending start. ``ENABLE`` only
+       qualifies a ``START`` written with it (F4).
    * - Read of a counter while it counts
      - The value of one ``clk`` cycle between the rise of ``reg_req`` and the
        rise of ``reg_ack``, with all 32 bits from that cycle.
    * - Counter write in the same cycle as an increment
      - The counter reads 0 afterwards, and the increment is lost.
    * - ``ERROR`` write of 1 in the same cycle as a new error of that flag
-     - Open (F5).
+     - The new error wins and the flag stays 1, so no error is lost (F5).
    * - ``START`` while the stream is idle
      - The start becomes pending and is accepted at once. ``STATUS.BUSY``
        rises.
@@ -279,22 +285,23 @@ defined outcome yet.
    * - ``START`` with ``ENABLE`` at 0 in the same write
      - Ignored, with no error.
    * - ``START`` in BIST mode
-     - Open (F9). The stream takes no beats, and the reset that ends BIST mode
-       clears it.
+     - Ignored, with no error. ``STATUS.BUSY``, ``STATUS.START_PENDING`` and
+       ``ERROR.START_LOST`` stay 0 (F9).
    * - ``bist_mode`` changed while ``rst_n`` is released, including during
        traffic
      - Not allowed. The result is undefined.
    * - Two macros failing in the same BIST cycle
-     - Open (F6). The fail is set, and the index reported is not defined.
+     - The lower index is reported, with the address of that cycle (F6).
    * - ``rst_n`` during a register access
      - ``reg_ack`` stays 0, and the access is repeated after release with the
        values after reset. A write that took effect before the reset takes
        effect twice, so a repeated write to ``START``, a counter clear or an
        ``ERROR`` clear acts again after release.
    * - ``cfg_rst_n`` during a write
-     - The write is applied whole or not at all. A request that you keep high
-       through the reset is open (F10), so lower ``reg_req`` while
-       ``cfg_rst_n`` is asserted.
+     - The write is applied whole or not at all.
+   * - ``reg_req`` held high through ``cfg_rst_n`` and its release
+     - Taken as a new request after the release. It is acknowledged, a write
+       takes effect again and a read returns the register's value (F10).
    * - ``dep_ready`` held low
      - The result on ``dep_data`` stays stable, the stream backs up and
        ``stk_ready`` falls. The last pass may hold and ``HOLD_COUNT`` may count.
@@ -302,4 +309,4 @@ defined outcome yet.
    * - Beat with a wrong tag
      - Taken as the expected beat, with the flags and marks given above.
    * - ``SLOT_COUNT`` or ``RESULT_COUNT`` past 2^32 - 1
-     - Open (F7).
+     - Wraps to 0 and goes on counting (F7).

@@ -31,6 +31,12 @@ fixed by the Specification, and the runs reach each of them:
 * a negative offset borrows from the disparity,
 * the mark of a re-read error starts at the beat's column.
 
+The package also holds the register and BIST rules that the Design review
+settled (F4 to F7 and F9 to F11): which ``CTRL`` writes make a start, that a
+new error wins over a clear, that the counters wrap, and the ``BIST_STATUS``
+word for any set of stuck bits. The testbench takes its expected values from
+these functions.
+
 Testbench
 ---------
 
@@ -45,6 +51,14 @@ mismatch. In each cycle it also checks the port rules:
 * ``reg_ack`` and ``reg_rdata`` are 0 during ``cfg_rst_n``,
 * ``scan_out`` is 0, and ``bist_done`` and ``bist_fail`` are 0 outside BIST.
 
+The macros are simulated with the testbench's behavioural models (Gate-level
+runs). You can stick one bit at 1 with the plusarg
+``+sram_fault=NAME:ADDR:BIT``, and the testbench can replace that fault at run
+time through ``dmu_sram_fault_pkg``, which the models declare. Each model
+takes every fault whose ``NAME`` is part of its own instance path, so the same
+names (``u_acc0``) work on the RTL and on the netlists, where the paths
+differ.
+
 The scenes have a piecewise disparity that reaches both ends of the range (0,
 1, 2, 126 and 127) with noise on the right camera. Uncorrelated stacks, flat
 stacks (a zero variance) and dark stacks appear at random. The re-read stacks
@@ -52,7 +66,7 @@ are the new ones, noisy copies or unrelated. ``cfg_clk`` drifts slowly against
 ``clk`` so that the crossings see all phases. A watchdog ends a run that stops
 making progress, and each run prints its progress row by row and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. The twelve runs must finish within 40 s
-together, so frames are 1 to 5 rows high.
+together, so frames are 1 to 6 rows high.
 
 Runs
 ----
@@ -88,9 +102,13 @@ Runs
    * - reset_cfg
      - ``cfg_rst_n`` at six points in a ``FRAME_ROWS`` write and once under an
        acknowledged read, during a frame. A read in the first cycle after
-       release
+       release. Three writes and three reads with ``reg_req`` held high
+       through ``cfg_rst_n``, from 0 to 3 cycles in and from after the
+       acknowledge
      - Each write applied whole or not at all, ``reg_ack`` and ``reg_rdata``
-       cleared, the frame's results unharmed
+       cleared, the frame's results unharmed. Each held request acknowledged
+       after the release, with the write applied and the read value right
+       (F10)
    * - reset_race
      - ``rst_n`` asserted 1, 2 and 3 ``cfg_clk`` cycles into a read
      - No ``reg_ack`` during reset, the read completes after release with the
@@ -104,19 +122,30 @@ Runs
        ``ERROR`` and the counters, the sampling of ``MARGIN`` and
        ``FORCE_FOUR`` by row
    * - bist
-     - ``bist_mode`` at 1 with a beat offered
+     - ``bist_mode`` at 1 with a beat offered, ``rst_n`` halfway through a
+       second run, then ``START`` with ``ENABLE`` written twice
      - ``bist_done`` rises after about 10,240 cycles and stays high, no fail,
-       ``BIST_STATUS`` and
-       ``STATUS``, no beat taken, the register port works
+       ``BIST_STATUS`` and ``STATUS``, no beat taken, the register port works,
+       a run after the reset as long as the first. ``START`` leaves
+       ``STATUS`` and ``ERROR`` at their values (F9)
    * - bist_fault
-     - As bist, with bit 5 of word 77 of ``u_cand1`` stuck at 1
-     - ``bist_fail`` sticky, macro index 12 and address 77 in ``BIST_STATUS``
+     - As bist up to the second run, with bit 5 of word 77 of ``u_cand1``
+       stuck at 1 from the plusarg. Then 16 more runs, each after a reset: one
+       stuck bit in each of the 13 macros in turn, the same bit of word 333 in
+       ``u_acc0`` and ``u_acc1``, word 40 of ``u_code_r3`` with word 7 of
+       ``u_cand0``, and no fault
+     - ``bist_fail`` sticky, the macro index and address of each fault in
+       ``BIST_STATUS``, the lower index for a shared cycle (F6), the lower
+       address first, ``BIST_STATUS`` cleared by each reset, every run equally
+       long
    * - bad_tag
-     - A frame of 5 rows with a mistagged new right beat (row 2, column 517)
-       and a mistagged re-read right beat (row 4, column 600), then a clean
-       frame joined back to back
-     - 1,024 results per row, marks on rows 1 to 3 and on pixels 600 to 1,023
-       of row 4, ``ERROR.TAG`` set and cleared, the next frame unmarked
+     - A frame of 6 rows with one mistagged beat of each kind: new left (row
+       0, column 10), re-read left (row 2, column 300), re-read right (row 3,
+       column 600) and new right (row 5, column 517). A clean frame of 2 rows
+       joined back to back
+     - 1,024 results per row, marks on rows 0, 1, 4 and 5, on pixels 300 to
+       1,023 of row 2 and 600 to 1,023 of row 3, ``ERROR.TAG`` set by each
+       error and cleared between them, the next frame unmarked
    * - backpressure
      - Two frames of 2 rows with long and short ``dep_ready`` stalls and gaps
        in ``stk_valid``
@@ -128,9 +157,10 @@ Runs
        a third frame during an overlap
    * - frame_start
      - A start in the last fill period, a start in the drain, a start from
-       idle after a gap
+       idle after a gap. ``CTRL`` written with ``ENABLE`` at 0 in the frame
+       and each time a start is pending
      - ``STATUS`` with a start pending, the join back to back, the wait until
-       idle, all results
+       idle, all results. Clearing ``ENABLE`` cancels nothing (F4)
 
 Assertions
 ----------
@@ -168,17 +198,64 @@ proved with ``scan_en`` held at 0 and the scan outputs left out.
 Status
 ------
 
-The whole sign-off run on the routed layout passes the bench, coverage,
-mutant, gate-level and equivalence checks. The twelve runs pass on the RTL,
-on the synthesized netlist and on the final netlist, from three random starts
-and from all ones, so BIST passes on the final netlist with and without the
-injected fault. The workload run measures 11.018 cycles per pixel against
-11.11, and ``HOLD_COUNT`` reads 0 in the workload and the virus run. Coverage
-reaches 99.8% of lines and 99.0% of branches. The README's table names the run
-and commit of each figure.
+The whole sign-off run on the routed layout passed the bench, coverage,
+mutant, gate-level and equivalence checks with the testbench as it stood
+before the findings F4 to F7 and F9 to F11 were settled. The twelve runs
+passed on the RTL, on the synthesized netlist and on the final netlist, from
+three random starts and from all ones, so BIST passed on the final netlist
+with and without the injected fault. The README's table names the run and
+commit of each figure.
 
-Four mutants of the last draw survive. None can be caught by a test that keeps
-to the Specification:
+The testbench with the settled findings was run with the sign-off command's
+checks lock, design, bench, coverage and mutants as run tb_dev, on the frozen
+RTL. Eleven runs pass and bist fails on F9 (section Misses), and ``make
+bench`` on the kept testbench gives the same result. The coverage and
+mutant checks need every run to pass, so they stopped with an error. They
+were measured in a second run tb_dev, in which the bist run printed the
+``STATUS`` and ``ERROR`` values after the F9 writes instead of comparing
+them. That copy of the testbench is not kept. The gate-level runs were not
+repeated with the new testbench. The bist_fault run now lasts about 193,000
+cycles against 26,000 before, close to reset_core (200,000 cycles), which was
+the longest gate-level run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Whole run, earlier testbench
+     - Run tb_dev
+   * - Runs passing on the RTL
+     - 12 of 12
+     - 11 of 12 (bist fails on F9)
+   * - RTL simulation of the twelve runs
+     - 12.4 s
+     - 16.2 s, and 18.2 s in the second run
+   * - Cycles per pixel (workload)
+     - 11.018
+     - 11.018
+   * - Lines
+     - 99.8% (1,041 of 1,043)
+     - 99.8% (1,043 of 1,045)
+   * - Branches
+     - 99.0% (398 of 402)
+     - 99.0% (398 of 402)
+   * - Mutants, all modules
+     - 27 of 30
+     - 27 of 30
+   * - Mutants, control logic
+     - 19 of 20
+     - 19 of 20
+
+``HOLD_COUNT`` reads 0 in the workload and the virus run. The lines and
+branches not reached are the saturation of ``HOLD_COUNT``
+(``rtl/dmu_regs.sv``, lines 128 and 129), which needs 65,535 held cycles, the
+else branch of the configuration write at line 69, whose clock gate opens
+only for a write or in reset, and the clamp of V in the refinement
+(``rtl/dmu_refine.sv``, line 784), which cannot act.
+
+The same four mutants of the draw survive in the second run tb_dev. None can
+be caught by a test that keeps to the Specification:
 
 * ``u_mbist.bist_addr`` without reset. In functional and BIST mode the reset
   synchronizer always gives a clock edge inside reset with the BIST clock gate
@@ -210,17 +287,43 @@ The own simulations run on the final netlist with ``make own-checks``:
   reset. ``dep_data`` is judged only while ``dep_valid`` is 1, because its
   output queue holds no reset.
 
+Misses
+------
+
+A test that fails on the RTL stays in the testbench and is listed here until
+the RTL or the Interface changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Run
+     - Check
+     - Seen on the RTL
+   * - bist
+     - After ``START`` with ``ENABLE`` is written twice in BIST mode,
+       ``STATUS`` reads 0x4 and ``ERROR`` reads 0, because a start in BIST
+       mode is ignored (Interface, section Where requests meet, F9)
+     - ``STATUS`` reads 0x6 and ``ERROR`` reads 0x2. The first start stays
+       pending and is never accepted, and the second is dropped with
+       ``START_LOST``
+
 What is not covered
 -------------------
 
-* The findings without an outcome (Design review, F4 to F7 and F9 to F11) are
-  not tested.
-* Only the new right and re-read right beats are mistagged. A wrong tag on a
-  left beat is not exercised.
-* The fault injection covers one fault in one macro per run. The other twelve
-  macros and two faults at once are not exercised.
-* Frames are at most 5 rows high, so ``FRAME_ROWS`` near 4,095 is tested only
-  as a register value. The counters are not driven to overflow.
+* A new tag error in the cycle of an ``ERROR`` clear (F5) and a ``START`` in
+  the cycle in which the pending start is accepted (F11) cannot be aligned
+  from the register port, so their outcomes are not tested.
+* The counters are not driven to their wrap (F7), which takes at least 2^32
+  slots, and no write can preset them.
+* Frames are at most 6 rows high, so ``FRAME_ROWS`` near 4,095 is tested only
+  as a register value.
+* The writes that reset_cfg holds through ``cfg_rst_n`` store the same
+  value twice, so a write that takes effect twice is not told apart from one
+  that takes effect once.
+* The macro models stick bits at 1 only, so every injected fault fails in the
+  first read element of March C-. Faults that only later elements find
+  (stuck at 0, coupling) are not injected.
 * The crossings are checked by the sign-off command's crossing check and, in
   simulation, only at the phases that the drifting ``cfg_clk`` visits.
 * The macros themselves are represented by behavioural models and by the

@@ -245,4 +245,63 @@ package dmu_model_pkg;
     return force_four ? 4 * WIDTH : present_slots;
   endfunction
 
+  // Register and BIST rules
+
+  // A write of CTRL makes a start only with START and ENABLE set together and outside BIST mode (F9).
+  // A write with ENABLE at 0 cancels neither the running frame nor a pending start (F4).
+  function automatic bit start_written(logic [31:0] ctrl, bit bist_mode);
+    return ctrl[0] && ctrl[1] && !bist_mode;
+  endfunction
+
+  // A new error in the cycle of a write of 1 to its flag wins, so no error is lost (F5)
+  function automatic bit error_after(bit flag, bit raised, bit cleared);
+    return raised || (flag && !cleared);
+  endfunction
+
+  // SLOT_COUNT and RESULT_COUNT wrap to 0 after 2^32 - 1 (F7)
+  function automatic logic [31:0] count_after(longint events);
+    return 32'(events);
+  endfunction
+
+  // A request held high through cfg_rst_n is taken as a new request after the release, so it is
+  // acknowledged, a write takes effect again and a read returns the register's value (F10).
+  // A START in the cycle in which the pending start is accepted either becomes the next pending
+  // start or is dropped with START_LOST, and the order is free (F11).
+
+  // Macros in the order of the BIST_STATUS index, with their word counts
+  localparam int MACROS = 13;
+  localparam string MACRO_NAMES[MACROS] = '{"u_code_l0", "u_code_l1", "u_code_l2", "u_code_l3",
+                                            "u_code_r0", "u_code_r1", "u_code_r2", "u_code_r3",
+                                            "u_rstack", "u_acc0", "u_acc1", "u_cand0", "u_cand1"};
+  localparam int MACRO_WORDS[MACROS] = '{256, 256, 256, 256, 256, 256, 256, 256, 256, 512, 512, 512, 512};
+
+  function automatic int macro_index(string name);
+    for (int i = 0; i < MACROS; i++)
+      if (MACRO_NAMES[i] == name) return i;
+    return -1;
+  endfunction
+
+  // One stuck-at-1 bit of one macro
+  typedef struct {
+    int macro;
+    int address;
+  } stuck_bit_t;
+
+  // BIST_STATUS after a whole BIST run with these faults. March C- reads the solid background of 0
+  // upwards in its second element, so every stuck-at-1 bit fails at its first read there and the
+  // lowest address fails first. Macros that fail in the same cycle report the lowest index (F6).
+  function automatic logic [31:0] bist_status(stuck_bit_t faults[$]);
+    int macro, address;
+    macro = MACROS;
+    address = 512;
+    foreach (faults[i])
+      if (faults[i].address < MACRO_WORDS[faults[i].macro] &&
+          (faults[i].address < address || (faults[i].address == address && faults[i].macro < macro))) begin
+        macro = faults[i].macro;
+        address = faults[i].address;
+      end
+    if (macro == MACROS) return 32'h1;
+    return 32'h3 | (32'(macro) << 4) | (32'(address) << 8);
+  endfunction
+
 endpackage

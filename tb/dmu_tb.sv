@@ -109,8 +109,10 @@ module dmu_tb;
     int r;
     int margin = 8;
     bit force_four = 0;
-    int flip_new_column = -1;
-    int flip_reread_column = -1;
+    int flip_new_left_column = -1;
+    int flip_new_right_column = -1;
+    int flip_reread_right_column = -1;
+    int flip_reread_left_column = -1;
     function new(dmu_frame frame, int r);
       this.frame = frame;
       this.r = r;
@@ -491,19 +493,20 @@ module dmu_tb;
         if (fill_row != null) begin
           int i;
           i = fill_row.r * WIDTH + x;
-          send_beat(fill_row.frame.new_left[i], 0, 0, aborted);
+          send_beat(fill_row.frame.new_left[i], 0, x == fill_row.flip_new_left_column, aborted);
           if (aborted) return;
           if (x == 0) drive_period = n;
-          send_beat(fill_row.frame.new_right[i], x != fill_row.flip_new_column, 0, aborted);
+          send_beat(fill_row.frame.new_right[i], x != fill_row.flip_new_right_column, 0, aborted);
           if (aborted) return;
         end
         if (refine_row != null) begin
           int i;
           i = refine_row.r * WIDTH + x;
-          send_beat(refine_row.frame.reread_right[i], 1, x != refine_row.flip_reread_column, aborted);
+          send_beat(refine_row.frame.reread_right[i], 1, x != refine_row.flip_reread_right_column, aborted);
           if (aborted) return;
           if (x == 0 && fill_row == null) drive_period = n;
-          send_beat(refine_row.frame.reread_left[i], 0, 1, aborted);
+          send_beat(refine_row.frame.reread_left[i], x == refine_row.flip_reread_left_column,
+                    x != refine_row.flip_reread_left_column, aborted);
           if (aborted) return;
         end
       end
@@ -716,8 +719,8 @@ module dmu_tb;
       if (value[1:0] == 0) break;
     end
     if (value[1:0] != 0) fail($sformatf("STATUS 0x%0h still busy after the last result", value));
-    reg_expect(RESULT_COUNT, 32'(results_received), "RESULT_COUNT");
-    reg_expect(SLOT_COUNT, 32'(slots_expected), "SLOT_COUNT");
+    reg_expect(RESULT_COUNT, count_after(results_received), "RESULT_COUNT");
+    reg_expect(SLOT_COUNT, count_after(slots_expected), "SLOT_COUNT");
     reg_rd(HOLD_COUNT, value);
     note($sformatf("%0d results, %0d slots, HOLD_COUNT %0d", results_received, slots_expected, value));
     if (value[31:16] != 0) fail("HOLD_COUNT bits 31:16 set");
@@ -1029,7 +1032,65 @@ module dmu_tb;
     #5;
     cfg_rst_n = 1;
     reg_expect(MARGIN, 12, "MARGIN after front-end resets");
+
+    // Keep the request high through the reset, which must take it as a new request
+    for (int k = 0; k < 6; k++) begin
+      int delay;
+      delay = (k < 4) ? k : -1;
+      if (k % 2 == 0) begin
+        current = 32'(patterns[k] ^ 12'h0F0);
+        hold_through_cfg_reset(1, FRAME_ROWS, current, delay, value);
+        reg_expect(FRAME_ROWS, current, "FRAME_ROWS after a write held through cfg_rst_n");
+      end
+      else begin
+        hold_through_cfg_reset(0, FRAME_ROWS, '0, delay, value);
+        if (value !== current)
+          fail($sformatf("FRAME_ROWS read held through cfg_rst_n returned 0x%0h, expected 0x%0h", value, current));
+      end
+    end
+    note("requests held through cfg_rst_n acknowledged after the release");
     finish_stream();
+  endtask
+
+  // Raise a request and assert cfg_rst_n under it after delay cfg_clk cycles, or after the
+  // acknowledge for a negative delay. The request stays high until the block acknowledges it.
+  task automatic hold_through_cfg_reset(bit write, logic [7:0] address, logic [31:0] data, int delay,
+                                        output logic [31:0] rdata);
+    string access;
+    int waited;
+    if (write) access = "write";
+    else access = "read";
+    access = $sformatf("%s of 0x%02h held through cfg_rst_n", access, address);
+    if (delay >= 0) access = $sformatf("%s from %0d cycles in", access, delay);
+    else access = $sformatf("%s from after the acknowledge", access);
+    while (reg_ack === 1'b1) @(negedge cfg_clk);
+    @(negedge cfg_clk);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1;
+    if (delay < 0) do @(negedge cfg_clk); while (reg_ack !== 1'b1);
+    else repeat (delay) @(negedge cfg_clk);
+    #($urandom_range(1, 30) * 1.0);
+    cfg_rst_n = 0;
+    repeat (3) @(posedge cfg_clk);
+    #($urandom_range(1, 30) * 1.0);
+    cfg_rst_n = 1;
+
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 200);
+    rdata = reg_rdata;
+    reg_req = 0;
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("%s not acknowledged after the release", access));
+      repeat (200) @(negedge cfg_clk);
+      return;
+    end
+    do @(negedge cfg_clk); while (reg_ack === 1'b1);
+    note($sformatf("%s acknowledged %0d cycles after the release", access, waited));
   endtask
 
   task automatic run_reset_race();
@@ -1209,12 +1270,41 @@ module dmu_tb;
     rst_n = 1;
   endtask
 
-  task automatic run_bist(bit expect_fail);
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part) return 1;
+    return 0;
+  endfunction
+
+  // Expect the fault of +sram_fault=NAME:ADDR:BIT in every macro whose name contains NAME
+  function automatic logic [31:0] plusarg_bist_status();
+    string arg;
+    stuck_bit_t faults[$];
+    int colon;
+    if ($value$plusargs("sram_fault=%s", arg)) begin
+      colon = 0;
+      while (colon < arg.len() && arg[colon] != 8'h3A) colon++;
+      for (int i = 0; i < MACROS; i++)
+        if (colon > 0 && contains(MACRO_NAMES[i], arg.substr(0, colon - 1)))
+          faults.push_back('{i, arg.substr(colon + 1, arg.len() - 1).atoi()});
+      if (faults.size() == 0) fail($sformatf("+sram_fault=%s names no macro", arg));
+      foreach (faults[i])
+        if (faults[i].address >= MACRO_WORDS[faults[i].macro])
+          fail($sformatf("+sram_fault=%s lies beyond %s", arg, MACRO_NAMES[faults[i].macro]));
+      note($sformatf("+sram_fault=%s, %0d macros", arg, faults.size()));
+    end
+    return bist_status(faults);
+  endfunction
+
+  int bist_length = 0;
+
+  task automatic run_bist();
     logic [31:0] expected;
-    int waited, clean_length;
+    int waited;
     longint done_cycle;
     watchdog_limit = 2_000_000;
     phase = "BIST";
+    expected = plusarg_bist_status();
 
     // Offer a beat that must never be taken
     stk_valid = 1;
@@ -1231,59 +1321,135 @@ module dmu_tb;
     note_progress();
     repeat (100) @(posedge clk);
     if (bist_done !== 1'b1) fail("bist_done fell");
-
-    expected = expect_fail ? (32'h3 | (32'd12 << 4) | (32'd77 << 8)) : 32'h1;
-    if (bist_fail !== expect_fail) fail($sformatf("bist_fail %b, expected %b", bist_fail, expect_fail));
+    if (bist_fail !== expected[1]) fail($sformatf("bist_fail %b, expected %b", bist_fail, expected[1]));
     reg_expect(BIST_STATUS, expected, "BIST_STATUS of the first run");
-    clean_length = int'(done_cycle - release_cycle);
+    bist_length = int'(done_cycle - release_cycle);
 
     // Start BIST again and reset it halfway, which must send it back to the first element
     reset_in_bist();
-    repeat (clean_length / 2) @(posedge clk);
+    repeat (bist_length / 2) @(posedge clk);
     if (bist_done !== 1'b0) fail("bist_done high halfway through BIST");
-    reset_in_bist();
     note("rst_n asserted halfway through BIST");
-    reg_expect(BIST_STATUS, 0, "BIST_STATUS after the reset");
-    while (bist_done !== 1'b1 && cycle - release_cycle < 2 * clean_length) @(posedge clk);
-    done_cycle = cycle;
-    note_progress();
-    if (int'(done_cycle - release_cycle) != clean_length)
-      fail($sformatf("BIST after a reset took %0d cycles, a clean run %0d", done_cycle - release_cycle, clean_length));
-    else note($sformatf("BIST ran again in %0d cycles", clean_length));
-    repeat (100) @(posedge clk);
-    if (bist_fail !== expect_fail) fail($sformatf("bist_fail %b after the second run, expected %b", bist_fail, expect_fail));
-    reg_expect(BIST_STATUS, expected, "BIST_STATUS");
-    reg_expect(STATUS, expect_fail ? 32'hC : 32'h4, "STATUS in BIST mode");
+    bist_again(expected, expected[1] ? "the plusarg's fault" : "no fault");
     reg_wr(MARGIN, 33);
     reg_expect(MARGIN, 33, "MARGIN in BIST mode");
-    stk_valid = 0;
+  endtask
+
+  // Reset, run BIST to its end and check the outputs and BIST_STATUS
+  task automatic bist_again(logic [31:0] expected, string faults);
+    longint done_cycle;
+    reset_in_bist();
+    reg_expect(BIST_STATUS, 0, "BIST_STATUS after the reset");
+    while (bist_done !== 1'b1 && cycle - release_cycle < 2 * bist_length) @(posedge clk);
+    done_cycle = cycle;
+    note_progress();
+    if (int'(done_cycle - release_cycle) != bist_length)
+      fail($sformatf("BIST with %s took %0d cycles, the first run %0d", faults, done_cycle - release_cycle, bist_length));
+    repeat (100) @(posedge clk);
+    if (bist_done !== 1'b1 || bist_fail !== expected[1])
+      fail($sformatf("bist_done %b and bist_fail %b with %s, expected 1 and %b", bist_done, bist_fail, faults, expected[1]));
+    reg_expect(BIST_STATUS, expected, $sformatf("BIST_STATUS with %s", faults));
+    reg_expect(STATUS, expected[1] ? 32'hC : 32'h4, $sformatf("STATUS with %s", faults));
+    note($sformatf("BIST with %s: %0d cycles, BIST_STATUS 0x%05h", faults, done_cycle - release_cycle, expected));
+  endtask
+
+  // Write START with ENABLE twice in BIST mode, which must neither start a frame nor lose one (F9)
+  task automatic start_in_bist();
+    bit started;
+    started = start_written(ENABLE | START, bist_mode);
+    reg_wr(CTRL, ENABLE | START);
+    reg_wr(CTRL, ENABLE | START);
+    reg_expect(CTRL, ENABLE, "CTRL after START in BIST mode");
+    reg_expect(STATUS, {28'd0, bist_fail, bist_done, started, 1'b0}, "STATUS after START in BIST mode");
+    reg_expect(ERROR, started ? 2 : 0, "ERROR after two STARTs in BIST mode");
+    repeat (1000) @(posedge clk);
+    note_progress();
+    note("START with ENABLE written twice in BIST mode");
+  endtask
+
+  // Stick one bit in each macro in turn, then in two macros at once, and end with no fault
+  task automatic run_fault_sweep();
+    int addresses[MACROS] = '{255, 1, 170, 85, 128, 64, 2, 200, 99, 511, 300, 256, 429};
+    int bits[MACROS] = '{63, 31, 7, 40, 1, 62, 17, 33, 50, 0, 31, 16, 9};
+    stuck_bit_t faults[$];
+
+    for (int i = 0; i < MACROS; i++) begin
+      dmu_sram_fault_pkg::clear();
+      dmu_sram_fault_pkg::add(MACRO_NAMES[i], addresses[i], bits[i]);
+      faults = '{'{i, addresses[i]}};
+      bist_again(bist_status(faults), $sformatf("bit %0d of word %0d of %s stuck", bits[i], addresses[i], MACRO_NAMES[i]));
+    end
+
+    // Both accumulators fail in the same cycle (F6)
+    dmu_sram_fault_pkg::clear();
+    dmu_sram_fault_pkg::add("u_acc0", 333, 12);
+    dmu_sram_fault_pkg::add("u_acc1", 333, 12);
+    faults = '{'{macro_index("u_acc0"), 333}, '{macro_index("u_acc1"), 333}};
+    bist_again(bist_status(faults), "bit 12 of word 333 of u_acc0 and u_acc1 stuck");
+
+    // The lower address fails first, whatever the index
+    dmu_sram_fault_pkg::clear();
+    dmu_sram_fault_pkg::add("u_code_r3", 40, 20);
+    dmu_sram_fault_pkg::add("u_cand0", 7, 30);
+    faults = '{'{macro_index("u_code_r3"), 40}, '{macro_index("u_cand0"), 7}};
+    bist_again(bist_status(faults), "words 40 of u_code_r3 and 7 of u_cand0 stuck");
+
+    dmu_sram_fault_pkg::clear();
+    faults.delete();
+    bist_again(bist_status(faults), "no fault");
   endtask
 
   task automatic run_bad_tag();
     dmu_frame bad, good;
     stream_burst b;
+    bit tag;
 
-    bad = make_frame(5, SCENE, REREAD_SAME);
+    // Mistag one beat of each kind, with the marks kept apart by row
+    bad = make_frame(6, SCENE, REREAD_SAME);
     good = make_frame(2, SCENE, REREAD_SAME);
-    bad.new_flag[2] = 1;
-    bad.reread_flag_column[4] = 600;
+    bad.new_flag[0] = 1;
+    bad.new_flag[5] = 1;
+    bad.reread_flag_column[2] = 300;
+    bad.reread_flag_column[3] = 600;
     b = new_burst();
     add_frame(b, bad);
-    b.rows[2].flip_new_column = 517;
-    b.rows[4].flip_reread_column = 600;
+    b.rows[0].flip_new_left_column = 10;
+    b.rows[5].flip_new_right_column = 517;
+    b.rows[2].flip_reread_left_column = 300;
+    b.rows[3].flip_reread_right_column = 600;
     launch(b, bad.rows);
-    note("frame of 5 rows with a flipped new right beat at row 2 column 517");
-    wait_period(b, 3);
-    reg_expect(ERROR, 1, "ERROR after the flipped new beat");
-    join_frame(b, good, 4);
+    note("frame of 6 rows, mistagged new left (row 0), new right (row 5), re-read left (row 2), re-read right (row 3)");
+
+    // Check and clear TAG after the new left beat of period 0
+    wait_period(b, 1);
+    tag = error_after(0, 1, 0);
+    reg_expect(ERROR, 32'(tag), "ERROR after the mistagged new left beat");
+    reg_wr(ERROR, 1);
+    tag = error_after(tag, 0, 1);
+    reg_expect(ERROR, 32'(tag), "ERROR after clearing TAG");
+    join_frame(b, good, 2);
     note("clean frame of 2 rows joined");
 
-    // Clear TAG after the flipped re-read beat of row 4
-    wait_period(b, 8);
-    reg_expect(ERROR, 1, "ERROR after the flipped re-read beat");
+    // Check that periods 1 to 4 raise no error
+    wait_period(b, 5);
+    reg_expect(ERROR, 32'(tag), "ERROR after four clean periods");
+
+    // Period 5 has the new right beat of row 5 and the re-read left beat of row 2
+    wait_period(b, 6);
+    tag = error_after(tag, 1, 0);
+    reg_expect(ERROR, 32'(tag), "ERROR after the mistagged new right and re-read left beats");
     reg_wr(ERROR, 1);
+    tag = error_after(tag, 0, 1);
+    reg_expect(ERROR, 32'(tag), "ERROR after clearing TAG");
+
+    // Period 6 has the re-read right beat of row 3
+    wait_period(b, 7);
+    tag = error_after(tag, 1, 0);
+    reg_expect(ERROR, 32'(tag), "ERROR after the mistagged re-read right beat");
+    reg_wr(ERROR, 1);
+    tag = error_after(tag, 0, 1);
     finish_stream();
-    reg_expect(ERROR, 0, "ERROR after the clean frame");
+    reg_expect(ERROR, 32'(tag), "ERROR after the clean frame");
   endtask
 
   task automatic run_backpressure();
@@ -1337,15 +1503,21 @@ module dmu_tb;
     idle_start = make_frame(1, UNCORRELATED, REREAD_SAME);
     start_frame(late, b);
 
-    // Write the start in the last fill period so it joins
+    // Clear ENABLE in the last fill period, which must leave the frame running
     wait_period(b, 1);
     hold = 1;
+    reg_wr(CTRL, 0);
+    reg_expect(STATUS, 1, "STATUS after ENABLE cleared in a frame");
+
+    // Write the start there so it joins, and clear ENABLE again with the start pending
     reg_wr(FRAME_ROWS, 1);
     reg_wr(CTRL, ENABLE | START);
     reg_expect(STATUS, 3, "STATUS with a start pending in the last fill row");
+    reg_wr(CTRL, 0);
+    reg_expect(STATUS, 3, "STATUS after ENABLE cleared with a start pending");
     add_frame(b, joined);
     hold = 0;
-    note("start written in the last fill row joins back to back");
+    note("start written in the last fill row joins back to back, ENABLE cleared twice");
 
     // Write a start in the drain, where it must wait until the stream is idle
     wait_period(b, 4);
@@ -1355,8 +1527,10 @@ module dmu_tb;
     bursts.push_back(next);
     reg_wr(CTRL, ENABLE | START);
     reg_expect(STATUS, 3, "STATUS with a start pending in the drain");
+    reg_wr(CTRL, 0);
+    reg_expect(STATUS, 3, "STATUS after ENABLE cleared with a start pending in the drain");
     hold = 0;
-    note("start written in the drain waits until idle");
+    note("start written in the drain waits until idle, ENABLE cleared");
     finish_stream();
 
     // Start from idle after a gap
@@ -1385,8 +1559,14 @@ module dmu_tb;
       "reset_cfg": run_reset_cfg();
       "reset_race": run_reset_race();
       "registers": run_registers();
-      "bist": run_bist(0);
-      "bist_fault": run_bist(1);
+      "bist": begin
+        run_bist();
+        start_in_bist();
+      end
+      "bist_fault": begin
+        run_bist();
+        run_fault_sweep();
+      end
       "bad_tag": run_bad_tag();
       "backpressure": run_backpressure();
       "borders": run_borders();

@@ -1,4 +1,32 @@
 // Two-port SRAM model, 512 x 32
+
+// The three models share this package, so the guard lets only the first file read declare it.
+`ifndef DMU_SRAM_FAULT_PKG
+`define DMU_SRAM_FAULT_PKG
+package dmu_sram_fault_pkg;
+    string names[$];
+    int addresses[$];
+    int bit_numbers[$];
+    int serial = 0;
+
+    // Drop every fault, the plusarg's included
+    function automatic void clear();
+        names.delete();
+        addresses.delete();
+        bit_numbers.delete();
+        serial++;
+    endfunction
+
+    // Stick a bit at 1 in every model whose instance path contains name
+    function automatic void add(string name, int address, int bit_number);
+        names.push_back(name);
+        addresses.push_back(address);
+        bit_numbers.push_back(bit_number);
+        serial++;
+    endfunction
+endpackage
+`endif
+
 module RM_IHPSG13_2P_512x32_c2_bm_bist (
     A_CLK,
     A_MEN,
@@ -76,69 +104,63 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
 
     reg [DW-1:0] memory [0:WORDS-1];
 
-    // Stuck-at-1 fault from +sram_fault=NAME:ADDR:BIT
+    // Stuck-at-1 fault from +sram_fault=NAME:ADDR:BIT or from dmu_sram_fault_pkg
     reg fault_on;
     integer fault_addr;
     integer fault_bit;
-    reg [8*128-1:0] fault_arg;
-    reg [8*128-1:0] fault_name;
-    reg [8*512-1:0] own_path;
-    integer arg_len;
-    integer name_len;
-    integer path_len;
-    integer field;
-    integer i;
-    integer j;
-    integer c;
-    reg match;
+    string own_path;
+    string fault_arg;
+    integer first_colon;
+    integer second_colon;
+
+    function automatic bit path_has(string name);
+        for (int i = 0; i + name.len() <= own_path.len(); i++)
+            if (name.len() > 0 && own_path.substr(i, i + name.len() - 1) == name)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    task automatic take_fault(string name, int address, int bit_number);
+        if (path_has(name) && address >= 0 && address < WORDS && bit_number >= 0 && bit_number < DW) begin
+            fault_on = 1'b1;
+            fault_addr = address;
+            fault_bit = bit_number;
+            $display("%s: bit %0d of word %0d stuck at 1", own_path, bit_number, address);
+        end
+    endtask
 
     initial begin
         fault_on = 1'b0;
         fault_addr = 0;
         fault_bit = 0;
+        own_path = $sformatf("%m");
         if ($value$plusargs("sram_fault=%s", fault_arg)) begin
             // Split the argument at the colons
-            arg_len = 0;
-            for (i = 0; i < 128; i = i + 1)
-                if (fault_arg[8*i +: 8] != 8'd0)
-                    arg_len = i + 1;
-            fault_name = 0;
-            name_len = 0;
-            field = 0;
-            for (i = arg_len - 1; i >= 0; i = i - 1) begin
-                c = {24'd0, fault_arg[8*i +: 8]};
-                if (c == 58)
-                    field = field + 1;
-                else if (field == 0) begin
-                    fault_name = {fault_name[8*127-1:0], c[7:0]};
-                    name_len = name_len + 1;
+            first_colon = -1;
+            second_colon = -1;
+            for (int i = 0; i < fault_arg.len(); i++)
+                if (fault_arg[i] == 8'h3A) begin
+                    if (first_colon < 0)
+                        first_colon = i;
+                    else if (second_colon < 0)
+                        second_colon = i;
                 end
-                else if (field == 1)
-                    fault_addr = fault_addr * 10 + c - 48;
-                else if (field == 2)
-                    fault_bit = fault_bit * 10 + c - 48;
-            end
-
-            // Look for the name in the instance path
-            $sformat(own_path, "%m");
-            path_len = 0;
-            for (i = 0; i < 512; i = i + 1)
-                if (own_path[8*i +: 8] != 8'd0)
-                    path_len = i + 1;
-            for (i = 0; i + name_len <= path_len; i = i + 1) begin
-                match = (name_len > 0);
-                for (j = 0; j < name_len; j = j + 1)
-                    if (own_path[8*(i+j) +: 8] != fault_name[8*j +: 8])
-                        match = 1'b0;
-                if (match)
-                    fault_on = 1'b1;
-            end
-            if (fault_addr >= WORDS || fault_bit >= DW)
-                fault_on = 1'b0;
-            if (fault_on)
-                $display("%m: bit %0d of word %0d stuck at 1", fault_bit, fault_addr);
+            if (first_colon > 0 && second_colon > first_colon + 1 && second_colon < fault_arg.len() - 1)
+                take_fault(fault_arg.substr(0, first_colon - 1),
+                           fault_arg.substr(first_colon + 1, second_colon - 1).atoi(),
+                           fault_arg.substr(second_colon + 1, fault_arg.len() - 1).atoi());
         end
     end
+
+    // Replace the fault each time the testbench changes the list.
+    // Some simulators run the block once at time 0, which must not drop the plusarg's fault.
+    always @(dmu_sram_fault_pkg::serial)
+        if (dmu_sram_fault_pkg::serial != 0) begin
+            fault_on = 1'b0;
+            foreach (dmu_sram_fault_pkg::names[k])
+                take_fault(dmu_sram_fault_pkg::names[k], dmu_sram_fault_pkg::addresses[k],
+                           dmu_sram_fault_pkg::bit_numbers[k]);
+        end
 
     // Select the port set of port A
     wire a_clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
