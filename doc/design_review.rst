@@ -281,9 +281,10 @@ model and the testbench together.
      - The ``START`` is ignored with no error, as without ``ENABLE``. Only
        ``rst_n`` ends BIST mode and it drops any start, so a start that stays
        pending could never run and would only mislead software that polls
-       ``STATUS``. The RTL differs: the start stays pending and a second one
-       sets ``START_LOST``.
-     - bist, which fails on the RTL (Verification plan, section Misses)
+       ``STATUS``. The frozen RTL kept the start pending and set
+       ``START_LOST`` on a second one, which the bist run showed, so the
+       scheduler now ignores a start while ``bist_mode`` is 1.
+     - bist
    * - F10
      - The host keeps ``reg_req`` high through ``cfg_rst_n`` and its release.
        Whether the block takes it as a new request is not defined.

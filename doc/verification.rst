@@ -295,18 +295,21 @@ the RTL or the Interface changes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 12 34 30 24
 
    * - Run
      - Check
      - Seen on the RTL
+     - Outcome
    * - bist
      - After ``START`` with ``ENABLE`` is written twice in BIST mode,
        ``STATUS`` reads 0x4 and ``ERROR`` reads 0, because a start in BIST
        mode is ignored (Interface, section Where requests meet, F9)
-     - ``STATUS`` reads 0x6 and ``ERROR`` reads 0x2. The first start stays
-       pending and is never accepted, and the second is dropped with
+     - ``STATUS`` read 0x6 and ``ERROR`` 0x2. The first start stayed pending
+       and was never accepted, and the second was dropped with
        ``START_LOST``
+     - Mended in the scheduler, which now ignores a start while
+       ``bist_mode`` is 1. The twelve runs pass.
 
 What is not covered
 -------------------

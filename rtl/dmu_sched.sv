@@ -76,6 +76,7 @@ module dmu_sched
     logic                  last_pass;
     logic                  hold;
     logic                  go;
+    logic                  start_taken;
     logic [4:0]            drain;
     logic [4:0]            delay;
 
@@ -89,6 +90,9 @@ module dmu_sched
     assign accept_start = boundary & ~run_filling & start_pending & ~block & (idle_after | last_row_filled);
     assign new_fill = run_filling | accept_start;
 
+    // Ignore a start in BIST mode
+    assign start_taken = start_req & ~block;
+
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             start_pending <= 1'b0;
@@ -96,8 +100,8 @@ module dmu_sched
             pending_height <= '0;
         end
         else begin
-            start_lost <= start_req & start_pending & ~accept_start;
-            if (start_req & (~start_pending | accept_start)) begin
+            start_lost <= start_taken & start_pending & ~accept_start;
+            if (start_taken & (~start_pending | accept_start)) begin
                 start_pending <= 1'b1;
                 pending_height <= frame_rows;
             end
