@@ -14,8 +14,8 @@ gds = "build/layout/final.gds"
 [power]
 mode = "func"
 corner = "typ_1p20V_25C"
-sources.VDD = [["TopMetal1", 547.36, 1706.56], ["TopMetal1", 1099.72, 1706.56], ["TopMetal1", 1652.08, 1706.56], ["TopMetal1", 731.48, 2.00], ["TopMetal1", 1467.96, 2.00]]
-sources.VSS = [["TopMetal1", 557.36, 1706.56], ["TopMetal1", 1109.72, 1706.56], ["TopMetal1", 1662.08, 1706.56], ["TopMetal1", 741.48, 2.00], ["TopMetal1", 1477.96, 2.00]]
+sources.VDD = [["TopMetal1", 547.00, 1706.56], ["TopMetal1", 1099.00, 1706.56], ["TopMetal1", 1651.00, 1706.56], ["TopMetal1", 731.00, 2.00], ["TopMetal1", 1467.00, 2.00]]
+sources.VSS = [["TopMetal1", 557.00, 1706.56], ["TopMetal1", 1109.00, 1706.56], ["TopMetal1", 1661.00, 1706.56], ["TopMetal1", 741.00, 2.00], ["TopMetal1", 1477.00, 2.00]]
 
 # Modes, the functional one first
 [[mode]]
