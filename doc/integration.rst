@@ -22,7 +22,7 @@ its netlist.
 ==========  ============================
 Item        Value
 ==========  ============================
-Die         2209.44 x 1708.56 um
+Die         2208.00 x 1708.56 um
 Keep-out    351.02 x 351.02 um at (0, 0)
 Scan flops  6416 in 8 chains of 802
 ==========  ============================
@@ -49,15 +49,15 @@ North  ``reg_req``            Metal2  1727.52
 North  ``reg_ack``            Metal2  1732.32
 North  ``reg_write``          Metal2  1736.64
 North  ``reg_addr[*]`` (8)    Metal2  1741.44 ([0]) to 1774.08 ([7])
-North  ``reg_wdata[*]`` (32)  Metal2  1778.88 ([0]) to 1922.88 ([31])
-North  ``reg_rdata[*]`` (32)  Metal2  1927.68 ([0]) to 2071.68 ([31])
-North  ``scan_mode``          Metal2  2076.48
-North  ``scan_en``            Metal2  2081.28
-North  ``scan_in[*]`` (8)     Metal2  2085.60 ([0]) to 2118.24 ([7])
-North  ``scan_out[*]`` (8)    Metal2  2123.04 ([0]) to 2155.68 ([7])
-North  ``bist_mode``          Metal2  2160.00
-North  ``bist_done``          Metal2  2164.80
-North  ``bist_fail``          Metal2  2169.60
+North  ``reg_wdata[*]`` (32)  Metal2  1778.40 ([0]) to 1922.40 ([31])
+North  ``reg_rdata[*]`` (32)  Metal2  1926.72 ([0]) to 2070.72 ([31])
+North  ``scan_mode``          Metal2  2075.04
+North  ``scan_en``            Metal2  2079.84
+North  ``scan_in[*]`` (8)     Metal2  2084.64 ([0]) to 2116.80 ([7])
+North  ``scan_out[*]`` (8)    Metal2  2121.60 ([0]) to 2154.24 ([7])
+North  ``bist_mode``          Metal2  2158.56
+North  ``bist_done``          Metal2  2163.36
+North  ``bist_fail``          Metal2  2168.16
 East   ``dep_valid``          Metal3  859.74
 East   ``dep_ready``          Metal3  863.52
 East   ``dep_data[*]`` (32)   Metal3  867.30 ([0]) to 987.84 ([31])
@@ -95,11 +95,11 @@ edge, which is where the sign-off drop analysis feeds the grid.
 =====  ====  ==========  ================  ================
 Edge   Tap   Tap x (um)  VDD strap (x, y)  VSS strap (x, y)
 =====  ====  ==========  ================  ================
-North  W/4   552.36      547.36, 1706.56   557.36, 1706.56
-North  W/2   1104.72     1099.72, 1706.56  1109.72, 1706.56
-North  3W/4  1657.08     1652.08, 1706.56  1662.08, 1706.56
-South  W/3   736.48      731.48, 2.00      741.48, 2.00
-South  2W/3  1472.96     1467.96, 2.00     1477.96, 2.00
+North  W/4   552.00      547.00, 1706.56   557.00, 1706.56
+North  W/2   1104.00     1099.00, 1706.56  1109.00, 1706.56
+North  3W/4  1656.00     1651.00, 1706.56  1661.00, 1706.56
+South  W/3   736.00      731.00, 2.00      741.00, 2.00
+South  2W/3  1472.00     1467.00, 2.00     1477.00, 2.00
 =====  ====  ==========  ================  ================
 
 The block's share of the static drop is at most 1.6% per rail (19.2 mV) at
