@@ -7,12 +7,12 @@ It takes the temporal stacks of eight samples per pixel from two rectified
 cameras and returns one disparity per left pixel over 128 disparities, with a
 fraction in sixteenths and a correlation score. At 120 MHz and 12 match lanes
 it returns one result about every 11 cycles, about 10.9 Mpixel/s. The block is
-hardened flat in IHP SG13G2 with 13 SRAM macros and 33,506 cells, buffers and
-ties aside (First placement and global route, under runs/).
+hardened flat in IHP SG13G2 with 13 SRAM macros and about 33,000 cells,
+buffers and ties aside.
 
-The block is not signed off yet. Synthesis, placement and global routing have
-been run, and the clock tree, detailed routing, the GDS and the whole sign-off
-are in progress. The README's table will carry their figures.
+The README gives the status of the sign-off and the table of targets against
+measured results, with the run and commit of every figure. The release notes
+list what release 1.0 delivers.
 
 Documents
 ---------
@@ -38,3 +38,7 @@ Verification plan
 Design review
    The faults found in the plan, in the port behaviour and at the first
    synthesis, each with its failing case, fix and covering test.
+
+Release notes
+   What release 1.0 delivers, the changes since the first routed layout, and
+   the misses with their figures.

@@ -198,52 +198,53 @@ proved with ``scan_en`` held at 0 and the scan outputs left out.
 Status
 ------
 
-The whole sign-off run on the routed layout passed the bench, coverage,
-mutant, gate-level and equivalence checks with the testbench as it stood
-before the findings F4 to F7 and F9 to F11 were settled. The twelve runs
-passed on the RTL, on the synthesized netlist and on the final netlist, from
-three random starts and from all ones, so BIST passed on the final netlist
-with and without the injected fault. The README's table names the run and
-commit of each figure.
-
-The testbench with the settled findings was run with the sign-off command's
-checks lock, design, bench, coverage and mutants as run tb_dev, on the frozen
-RTL. Eleven runs pass and bist fails on F9 (section Misses), and ``make
-bench`` on the kept testbench gives the same result. The coverage and
-mutant checks need every run to pass, so they stopped with an error. They
-were measured in a second run tb_dev, in which the bist run printed the
-``STATUS`` and ``ERROR`` values after the F9 writes instead of comparing
-them. That copy of the testbench is not kept. The gate-level runs were not
-repeated with the new testbench. The bist_fault run now lasts about 193,000
-cycles against 26,000 before, close to reset_core (200,000 cycles), which was
-the longest gate-level run so far.
+The whole sign-off run with ``--record`` in a fresh clone of commit d4cd918
+(runs/signoff_release.rst) ran the twelve runs on the RTL, on the synthesized
+netlist and on the final netlist, from three random starts and from all ones,
+and all passed, so BIST passed on the final netlist clean and with a stuck bit
+in each of the 13 macros. The same run measured the coverage and mutants
+below. The figures of the runs tb_dev, which came before the scheduler change
+of F9, are kept for comparison. In the first run tb_dev eleven runs passed and
+bist failed on F9 (section Misses), so the coverage and mutant checks stopped
+with an error, and they were measured in a second run tb_dev in which the bist
+run printed the ``STATUS`` and ``ERROR`` values after the F9 writes instead of
+comparing them. That copy of the testbench is not kept. The bist_fault run now
+lasts about 193,000 cycles against 26,000 before.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Figure
      - Whole run, earlier testbench
      - Run tb_dev
+     - Recorded run, d4cd918
    * - Runs passing on the RTL
      - 12 of 12
      - 11 of 12 (bist fails on F9)
+     - 12 of 12, and on both netlists
    * - RTL simulation of the twelve runs
      - 12.4 s
      - 16.2 s, and 18.2 s in the second run
+     - not measured apart
    * - Cycles per pixel (workload)
+     - 11.018
      - 11.018
      - 11.018
    * - Lines
      - 99.8% (1,041 of 1,043)
      - 99.8% (1,043 of 1,045)
+     - 99.8% (1,043 of 1,045)
    * - Branches
+     - 99.0% (398 of 402)
      - 99.0% (398 of 402)
      - 99.0% (398 of 402)
    * - Mutants, all modules
      - 27 of 30
      - 27 of 30
+     - 27 of 30
    * - Mutants, control logic
+     - 19 of 20
      - 19 of 20
      - 19 of 20
 
@@ -254,7 +255,7 @@ else branch of the configuration write at line 69, whose clock gate opens
 only for a write or in reset, and the clamp of V in the refinement
 (``rtl/dmu_refine.sv``, line 784), which cannot act.
 
-The same four mutants of the draw survive in the second run tb_dev. None can
+The same four mutants of the draw survive in the second run tb_dev and in the recorded run. None can
 be caught by a test that keeps to the Specification:
 
 * ``u_mbist.bist_addr`` without reset. In functional and BIST mode the reset
