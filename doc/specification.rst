@@ -697,18 +697,30 @@ Per rail, the TopMetal1 straps give 0.021 ohm/sq x 64 um / 8 um = 0.168 ohm/sq
 north to south, and the Metal5 straps 0.103 ohm/sq x 45.36 um / 2.5 um =
 1.87 ohm/sq east to west (half that in the hot band). The drop has four parts:
 
-=================================  =========================================  ===========
-Part                               Derivation                                 Drop
-=================================  =========================================  ===========
-Spreading from a tap               14 mA / pi x sqrt(0.168 x 1.87) ohm, about   7 mV
-                                   three factors of e from the tap strap to
-                                   the area a tap feeds
-Along the straps to mid-height     0.168 ohm/sq x 18.5 mA/mm² x (0.854 mm)²/2   1.1 mV
-Via stacks                         2 cuts of 20 ohm on four levels, 42 ohm,     0.2 mV
-                                   for 64 um of one rail (about 5 uA)
-Rails between stacks               0.31 ohm/um over 32 um                       0.02 mV
-Total                                                                           about 8.5 mV
-=================================  =========================================  ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Part
+     - Derivation
+     - Drop
+   * - Spreading from a tap
+     - 14 mA / pi x sqrt(0.168 x 1.87) ohm, about three factors of e from the
+       tap strap to the area that a tap feeds
+     - 7 mV
+   * - Along the straps to mid-height
+     - 0.168 ohm/sq x 18.5 mA/mm² x (0.854 mm)² / 2
+     - 1.1 mV
+   * - Via stacks
+     - 2 cuts of 20 ohm on four levels, 42 ohm, for 64 um of one rail (about
+       5 uA)
+     - 0.2 mV
+   * - Rails between stacks
+     - 0.31 ohm/um over 32 um
+     - 0.02 mV
+   * - Total
+     -
+     - about 8.5 mV
 
 The estimate uses half the budget, and the router's analysis of the placed
 grid reads 8.7 mV on the 71.5 mW of virus cell powers that it could match,

@@ -136,3 +136,21 @@ netlist's cell area before placement.
      - 68 edges over the adjusted capacity, all with free tracks
      - 0 router markers
      - 3.775 mm2, drop 10.40 mV (router)
+   * - signoff_release.rst, whole sign-off 5 with --record
+     - d4cd918, fresh clone
+     - sign-off, SIGNOFF PASS
+     - +0.573
+     - 0
+     - +0.052 (fast)
+     - none
+     - 0 (extra rules apart)
+     - 3.7725 mm2, drop 0.61% (sign-off), 0.90% (router)
+   * - signoff_release.rst, whole sign-off 6 with --release
+     - 3729c0e, same layout
+     - sign-off, SIGNOFF PASS
+     - +0.573
+     - 0
+     - +0.052 (fast)
+     - none
+     - 0 (extra rules apart)
+     - 3.7725 mm2

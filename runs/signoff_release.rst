@@ -74,7 +74,20 @@ Metal5 and TopMetal1 maps and the drop tables.
 Release run
 -----------
 
-@RELEASE@
+``signoff run signoff/dmu.toml --release --out build/signoff/release`` in the
+same fresh clone, pulled forward to 3729c0e, read the same layout and the
+recorded figures. The tap points moved by up to 1.44 um onto the released
+outline left the drop unchanged (0.60% and 0.61%).
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 992 s
+   PASS  slack        78 of 78 items passed, 1021 s
+   PASS  gatesim      24 of 24 items passed, 1673 s
+   PASS  drc          3 of 3 items passed, 1833 s
+   PASS  ir           2 of 2 items passed, 1932 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dmu: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 What was not checked
 --------------------
