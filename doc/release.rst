@@ -64,8 +64,8 @@ Misses and open points
   over 10,000 cells does. They ran once apart on the release layout: the well
   and n-buried-layer rules ended after 12 minutes with no marker, the
   front-end and back-end rules found nothing, and the kit's maximal deck,
-  which holds the remaining extra rules with the latch-up rules (LU.*), had
-  not finished after 93 minutes on one thread when this release was written,
+  which holds the remaining extra rules with the latch-up rules (LU.*), was
+  still running after 154 minutes on one thread when this release was written,
   so its outcome is open.
 * Density and metal fill are not checked.
 * The sign-off's drop check reads about a third below the router's analysis
