@@ -7,7 +7,7 @@ EQUIV_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with its inputs one level down.
 equiv: $(SYNTH_DIR)/dmu.v
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH_EXE) ref --top dmu $(if $(LANES),-G LANES=$(LANES)) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	$(SYNTH_EXE) ref --top dmu $(if $(LANES),-D DMU_LANES=$(LANES)) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	    -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
 	cp $(SYNTH_DIR)/dmu.v $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
@@ -23,7 +23,7 @@ EQUIV_THREADS ?= 8
 export EQUIV_THREADS
 equiv-place: $(BUILD)/layout/placed.def
 	@rm -rf $(EQUIV_PLACE_DIR) && mkdir -p $(EQUIV_PLACE_DIR)/in
-	$(SYNTH_EXE) ref --top dmu $(if $(LANES),-G LANES=$(LANES)) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+	$(SYNTH_EXE) ref --top dmu $(if $(LANES),-D DMU_LANES=$(LANES)) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
 	    -o $(EQUIV_PLACE_DIR)/in/ref.v --findings $(EQUIV_PLACE_DIR)/in/ref.findings $(RTL_FILES) > $(EQUIV_PLACE_DIR)/ref.log 2>&1
 	python3 scripts/remove_ports.py $(BUILD)/layout/placed.v $(EQUIV_PLACE_DIR)/in/net.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_PLACE_DIR)/in/stages

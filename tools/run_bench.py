@@ -7,7 +7,7 @@ import subprocess
 import sys
 
 build = pathlib.Path(sys.argv[1])
-design = json.load(open("design.json"))
+design = json.load(open(os.environ.get("DESIGN_FILE", "design.json")))
 bench = design["bench"]
 models = sorted(str(path) for path in pathlib.Path("tb/models").glob("*.v"))
 period = design["clocks"][0]["period_ns"]

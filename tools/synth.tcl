@@ -33,7 +33,7 @@ set_design_rules -same_polarity
 # Read the design
 set rtl_options [list -top dmu]
 if {[info exists env(LANES)] && $env(LANES) ne ""} {
-    lappend rtl_options -parameter LANES=$env(LANES)
+    lappend rtl_options -define DMU_LANES=$env(LANES)
 }
 read_rtl {*}$rtl_options {*}$env(RTL_FILES)
 set_reset_inputs {rst_n cfg_rst_n}
