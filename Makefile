@@ -11,9 +11,23 @@ export FLOW_HOME PDK_ROOT PLATFORM_DIR SRAM_DIR PROJECT_ROOT
 
 include tools/flow.mk
 
+# Grade
+# LANES=12 (the default) builds release 1.0 in build/; LANES=16 builds the full-rate grade dmu16 in build/dmu16.
+LANES ?= 12
+ifeq ($(LANES),12)
+GRADE := dmu
+DESIGN_FILE := design.json
 BUILD ?= build
-LANES ?=
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else ifeq ($(LANES),16)
+GRADE := dmu16
+DESIGN_FILE := designs/dmu16.json
+BUILD ?= build/dmu16
+else
+$(error LANES must be 12 or 16, the two grades)
+endif
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
+export LANES GRADE DESIGN_FILE
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 SDC_FUNC := constraints/dmu_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 LATE_SCRIPTS := flow/post_cts.tcl flow/clock_report.tcl flow/route.tcl flow/eco.tcl flow/report_final.tcl flow/power_sources.tcl flow/gds_vias.py \
@@ -62,7 +76,7 @@ $(STAMPS)/final.sha: $(STAMPS)/eco.sha $(BUILD)/layout/final.def flow/report_fin
 synth: $(SYNTH_DIR)/dmu.v
 $(SYNTH_DIR)/dmu.v: $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
-	@echo "synth: $(words $(RTL_FILES)) RTL files, LANES=$(if $(LANES),$(LANES),default)"
+	@echo "synth: $(words $(RTL_FILES)) RTL files, LANES=$(LANES)"
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SDC_FUNC) RTL_FILES="$(RTL_FILES)" LANES=$(LANES) \
 	    SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -h "FLOW-040\|^synthesis:" $(SYNTH_DIR)/synth.log
@@ -163,13 +177,16 @@ check-floorplan: $(BUILD)/layout/placed.def
 check-final: $(BUILD)/layout/final.gds
 	DEF_FILE=$(BUILD)/layout/final.def FLOW_CONFIG=flow/config.mk $(LAYOUT_CMD) scripts/check_floorplan.tcl 2>&1 | grep -v "^read \|^generated-by\|ORD-0030"
 
-# Show the floorplan check failing on a moved pin and on swapped scan outputs
+# Show the floorplan check failing on a moved pin, a small keep-out and swapped scan outputs
 # The chain fault runs on the routed layout when there is one, so that the port buffers are traced too.
 CHAIN_FAULT_DEF = $(if $(wildcard $(BUILD)/layout/final.def),$(BUILD)/layout/final.def,$(BUILD)/layout/placed.def)
 check-floorplan-fault: $(BUILD)/layout/placed.def
 	DEF_FILE=$(BUILD)/layout/placed.def FAULT_DEF=$(BUILD)/layout/moved_pin.def $(LAYOUT_CMD) tests/moved_pin.tcl
 	tests/expect_fault.sh $(BUILD)/layout/moved_pin.log "^FAIL pins lie on their edges" \
 	    env DEF_FILE=$(BUILD)/layout/moved_pin.def FLOW_CONFIG=flow/config.mk $(LAYOUT_CMD) scripts/check_floorplan.tcl
+	DEF_FILE=$(BUILD)/layout/placed.def FAULT_DEF=$(BUILD)/layout/small_keepout.def $(LAYOUT_CMD) tests/small_keepout.tcl
+	tests/expect_fault.sh $(BUILD)/layout/small_keepout.log "^FAIL the keep-out is drawn .*(short: placement 340.000 um" \
+	    env DEF_FILE=$(BUILD)/layout/small_keepout.def FLOW_CONFIG=flow/config.mk $(LAYOUT_CMD) scripts/check_floorplan.tcl
 	DEF_FILE=$(CHAIN_FAULT_DEF) FAULT_DEF=$(BUILD)/layout/swapped_chain.def $(LAYOUT_CMD) tests/swapped_chain.tcl
 	tests/expect_fault.sh $(BUILD)/layout/swapped_chain.log "^FAIL eight chains .*chain 0 ends at the wrong port" \
 	    env DEF_FILE=$(BUILD)/layout/swapped_chain.def FLOW_CONFIG=flow/config.mk $(LAYOUT_CMD) scripts/check_floorplan.tcl
@@ -195,12 +212,12 @@ check-flow-faults: $(BUILD)/layout/placed.def
 
 # Sign-off
 signoff-early: $(BUILD)/layout/placed.def
-	signoff run signoff/dmu.toml --early $(BUILD)/layout/placed.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/placed.def --out $(BUILD)/signoff/early
 
 # SIGNOFF_FLAGS takes --record or --release for the run that is recorded or released.
 SIGNOFF_FLAGS ?=
 signoff: final
-	signoff run signoff/dmu.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory own-checks
 
 # Targets that the sign-off command does not measure, on the routed layout

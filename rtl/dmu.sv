@@ -1,8 +1,15 @@
 // Depth matching unit
+
+// Lane count of the grade
+// The 12-lane grade is the default; the 16-lane grade is built with DMU_LANES=16.
+`ifndef DMU_LANES
+`define DMU_LANES 12
+`endif
+
 module dmu
     import dmu_pkg::*;
 #(
-    parameter int LANES = 12
+    parameter int LANES = `DMU_LANES
 ) (
     input  logic        clk,
     input  logic        rst_n,

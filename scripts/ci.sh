@@ -8,23 +8,17 @@ rm -rf "$logs"
 mkdir -p "$logs"
 
 # Share the threads
-# The functional checks and the layout steps run side by side. Each testbench build spends most of its time
-# compiling one large function on one core, so the three builds get few threads and the mutant runs the rest.
+# The functional checks and the layout steps of both grades run side by side. Each testbench build spends most of
+# its time compiling one large function on one core, so the three builds get few threads and the mutant runs the rest.
 threads=${CI_THREADS:-15}
 layout_threads=4
 bench_threads=2
 coverage_threads=2
-mutants_threads=$((threads - layout_threads - bench_threads - coverage_threads))
+mutants_threads=$((threads - 2 * layout_threads - bench_threads - coverage_threads))
 if [ "$mutants_threads" -lt 2 ]; then
     mutants_threads=2
 fi
-echo "ci: $threads threads: layout $layout_threads, bench $bench_threads, coverage $coverage_threads, mutants $mutants_threads"
-
-make_args=(--no-print-directory BUILD="$build" SYNTH_THREADS="$layout_threads" LAYOUT_THREADS="$layout_threads"
-    EQUIV_THREADS="$layout_threads")
-synth_netlist=$build/synth/dmu.v
-floorplan_db=$build/flow/results/ihp-sg13g2/dmu/base/2_floorplan.odb
-placed_def=$build/layout/placed.def
+echo "ci: $threads threads: layout $layout_threads for each grade, bench $bench_threads, coverage $coverage_threads, mutants $mutants_threads"
 
 # Run one step with a time limit and record its verdict
 # Steps run in parallel groups, so each writes its summary line to a file of its own.
@@ -72,27 +66,38 @@ function_checks() {
     wait
 }
 
-# Layout through placement and its checks
+# Layout through placement and its checks, for one grade
 # Each stage is built once. The steps after it are told not to remake its result (make -o), so a failed stage
-# fails the steps that need it instead of running again in each of them.
+# fails the steps that need it instead of running again in each of them. The 12-lane grade also shows its checks
+# failing on bad inputs.
 layout_checks() {
-    run_step synthesis 10 "${MAKE:-make}" "${make_args[@]}" synth
-    run_step floorplan 15 "${MAKE:-make}" "${make_args[@]}" -o "$synth_netlist" floorplan
+    local lanes=$1 suffix=$2 grade_build=$3 config=$4
+    local make_args=(--no-print-directory LANES="$lanes" BUILD="$grade_build" SYNTH_THREADS="$layout_threads"
+        LAYOUT_THREADS="$layout_threads" EQUIV_THREADS="$layout_threads")
+    local synth_netlist=$grade_build/synth/dmu.v
+    local floorplan_db=$grade_build/flow/results/ihp-sg13g2/dmu/base/2_floorplan.odb
+    local placed_def=$grade_build/layout/placed.def
+
+    run_step "synthesis$suffix" 10 "${MAKE:-make}" "${make_args[@]}" synth
+    run_step "floorplan$suffix" 15 "${MAKE:-make}" "${make_args[@]}" -o "$synth_netlist" floorplan
     rm -f "$placed_def"
-    run_step placement 20 "${MAKE:-make}" "${make_args[@]}" -o "$synth_netlist" -o "$floorplan_db" place
+    run_step "placement$suffix" 20 "${MAKE:-make}" "${make_args[@]}" -o "$synth_netlist" -o "$floorplan_db" place
 
     local done_files=(-o "$synth_netlist" -o "$floorplan_db" -o "$placed_def")
-    run_step equivalence 35 "${MAKE:-make}" "${make_args[@]}" "${done_files[@]}" equiv-place
-    run_signoff early 15 signoff run signoff/dmu.toml --early "$placed_def" -j "$layout_threads" \
-        --out "$build/signoff/ci_early"
-    run_step check-floorplan 5 "${MAKE:-make}" "${make_args[@]}" "${done_files[@]}" check-floorplan
-    run_step check-floorplan-fault 10 "${MAKE:-make}" "${make_args[@]}" "${done_files[@]}" check-floorplan-fault
-    run_step check-flow-faults 10 "${MAKE:-make}" "${make_args[@]}" "${done_files[@]}" check-flow-faults
+    run_step "equivalence$suffix" 35 "${MAKE:-make}" "${make_args[@]}" "${done_files[@]}" equiv-place
+    run_signoff "early$suffix" 15 signoff run "$config" --early "$placed_def" -j "$layout_threads" \
+        --out "$grade_build/signoff/ci_early"
+    run_step "check-floorplan$suffix" 5 "${MAKE:-make}" "${make_args[@]}" "${done_files[@]}" check-floorplan
+    if [ -z "$suffix" ]; then
+        run_step check-floorplan-fault 10 "${MAKE:-make}" "${make_args[@]}" "${done_files[@]}" check-floorplan-fault
+        run_step check-flow-faults 10 "${MAKE:-make}" "${make_args[@]}" "${done_files[@]}" check-flow-faults
+    fi
 }
 
-# Run both groups
+# Run the three groups
 function_checks &
-layout_checks &
+layout_checks 12 "" "$build" signoff/dmu.toml &
+layout_checks 16 -16 "$build/dmu16" signoff/dmu16.toml &
 wait
 
 # Print the summary
@@ -101,7 +106,8 @@ passed=0
 failed=0
 summary=()
 for name in bench coverage mutants synthesis floorplan placement equivalence early check-floorplan \
-    check-floorplan-fault check-flow-faults; do
+    check-floorplan-fault check-flow-faults synthesis-16 floorplan-16 placement-16 equivalence-16 early-16 \
+    check-floorplan-16; do
     if [ -f "$logs/$name.result" ]; then
         line=$(< "$logs/$name.result")
     else

@@ -7,8 +7,8 @@ POWER_ACTIVITY ?= $(POWER_OUT)/activity
 POWER_TESTS := workload virus
 POWER_NETLIST := $(BUILD)/layout/final.v
 POWER_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-POWER_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-POWER_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+POWER_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
+POWER_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 POWER_COMMIT = $(shell git describe --always --dirty)
 POWER_ENV = PROJECT_ROOT=$(PROJECT_ROOT) SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
 
@@ -60,20 +60,20 @@ power-faults: $(foreach test,$(POWER_TESTS),$(POWER_ACTIVITY)/$(test).vcd) $(POW
 	awk '/^Net *: VDD/ {vdd = 1} /^Net *: VSS/ {vdd = 0} vdd && /^Worstcase IR drop/ {$$0 = "Worstcase IR drop: 2.10e-02 V"} 1' \
 	    $(POWER_OUT)/ir/power_ir.log > $(POWER_FAULTS)/ir/power_ir.log
 	tests/expect_fault.sh $(POWER_FAULTS)/high_drop.log "FAIL power: VDD drop above 1.6 %" \
-	    python3 scripts/power/ir_map.py $(POWER_FAULTS)/ir signoff/dmu.toml $(BUILD)/layout/final.def "$(POWER_COMMIT)"
+	    python3 scripts/power/ir_map.py $(POWER_FAULTS)/ir $(SIGNOFF_CONFIG) $(BUILD)/layout/final.def "$(POWER_COMMIT)"
 	cp $(POWER_OUT)/ir/power_ir.log $(POWER_FAULTS)/ir/
 	cp $(POWER_OUT)/ir/VSS_grid.raw $(POWER_FAULTS)/ir/VDD_grid.raw
 	tests/expect_fault.sh $(POWER_FAULTS)/other_network.log "FAIL power: VDD network solved to" \
-	    python3 scripts/power/ir_map.py $(POWER_FAULTS)/ir signoff/dmu.toml $(BUILD)/layout/final.def "$(POWER_COMMIT)"
+	    python3 scripts/power/ir_map.py $(POWER_FAULTS)/ir $(SIGNOFF_CONFIG) $(BUILD)/layout/final.def "$(POWER_COMMIT)"
 	rm $(POWER_FAULTS)/ir/power_ir.log
 	tests/expect_fault.sh $(POWER_FAULTS)/no_log.log "FAIL power: .*power_ir.log is missing" \
-	    python3 scripts/power/ir_map.py $(POWER_FAULTS)/ir signoff/dmu.toml $(BUILD)/layout/final.def "$(POWER_COMMIT)"
+	    python3 scripts/power/ir_map.py $(POWER_FAULTS)/ir $(SIGNOFF_CONFIG) $(BUILD)/layout/final.def "$(POWER_COMMIT)"
 
 # Solve the static drop of both rails at the virus power, fed from the tap points of the sign-off file
 # The maps and tables are titled with the checkout's commit and the DEF's name, so a hand-off can be traced to its run.
 # Each rail's network is solved again in ngspice for the maps of the top layers, without the deck's own analysis lines, which ngspice does not take.
 power-ir: $(POWER_OUT)/ir/ir_drop.txt
-$(POWER_OUT)/ir/ir_drop.txt: $(POWER_ACTIVITY)/virus.vcd scripts/power/power_ir.tcl scripts/power/ir_map.py signoff/dmu.toml
+$(POWER_OUT)/ir/ir_drop.txt: $(POWER_ACTIVITY)/virus.vcd scripts/power/power_ir.tcl scripts/power/ir_map.py $(SIGNOFF_CONFIG)
 	@mkdir -p $(@D)
 	ACTIVITY_FILE=$< SIM_LOG=$(POWER_ACTIVITY)/virus.log OUT=$(@D) $(POWER_ENV) \
 	    $(LAYOUT_CMD) scripts/power/power_ir.tcl > $(@D)/power_ir.log 2>&1 || { tail -20 $(@D)/power_ir.log; exit 1; }
@@ -84,7 +84,7 @@ $(POWER_OUT)/ir/ir_drop.txt: $(POWER_ACTIVITY)/virus.vcd scripts/power/power_ir.
 	    echo "power: solving the $$net network again"; \
 	    ngspice -b $(@D)/$${net}_solve.sp > $(@D)/$${net}_solve.log 2>&1 & \
 	done; wait
-	python3 scripts/power/ir_map.py $(@D) signoff/dmu.toml $(BUILD)/layout/final.def "$(POWER_COMMIT)" | tee $@.part
+	python3 scripts/power/ir_map.py $(@D) $(SIGNOFF_CONFIG) $(BUILD)/layout/final.def "$(POWER_COMMIT)" | tee $@.part
 	mv $@.part $@
 
 # Solve the same drop on OpenROAD's own network, for comparison
