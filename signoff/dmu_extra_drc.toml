@@ -1,16 +1,21 @@
 # dmu sign-off with the kit's extra DRC rules
 
-# The same configuration as dmu.toml but for the decks, for a run of drc alone (--only drc). The extra rules took
-# over two hours on two of their six parts, so every tool's time-out is raised.
-patience = 8
+# The same configuration as dmu.toml but for the decks, for a run of drc alone (--only drc). The kit's maximal deck
+# runs on one thread and had not finished after 154 minutes at patience 8, so every tool's time-out is doubled again.
+patience = 16
 
 include = "signoff/dmu.limits.toml"
 design = "design.json"
 
-[files]
+# Layout to check; -D layout=FOLDER -D synth=FILE checks a copy of a released layout
+[vars]
+layout = "build/layout"
 synth = "build/synth/dmu.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+
+[files]
+synth = "$synth"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Static drop at the virus power, fed at the chip's taps on TopMetal1
 # Each strap pair is centred on its tap point, and each rail's point lies on its own strap, 2 um inside the die
