@@ -9,25 +9,39 @@ set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_I
 # routed report.
 set hold_margin 0.05
 
-# Read both corners and the routed design
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# Read both corners' libraries and the routed design
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach macro $macros {
-    read_liberty -corner slow $sram/lib/${macro}_slow_1p08V_125C.lib
-    read_liberty -corner fast $sram/lib/${macro}_fast_1p32V_m55C.lib
+    lappend slow_libs $sram/lib/${macro}_slow_1p08V_125C.lib
+    lappend fast_libs $sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+foreach lib [concat $slow_libs $fast_libs] {
+    read_liberty $lib
 }
 read_db $out/route.odb
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/dmu_func.sdc
+
+# Time every mode at both corners
+# Each mode has a slow and a fast scene, so counts and repairs see the scan and BIST paths as well as the functional
+# ones. The cell libraries repeat from corner to corner, and each scene takes its delays from the files it names.
+set modes {func bist shift capture}
+foreach mode $modes {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+}
+foreach mode $modes {
+    read_sdc -mode $mode $::env(PROJECT_ROOT)/constraints/dmu_$mode.sdc
+}
 source $platform/setRC.tcl
 source $::env(PROJECT_ROOT)/flow/fastroute.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Extract the routed wires at both corners as the sign-off does
 # The kit's extraction rules are nominal only, and the sign-off takes their capacitance times 1.12 at the slow corner
-# and 0.88 at the fast one. Extraction in a session of two corners annotates only the first, so each corner's wires
-# are written and read back.
+# and 0.88 at the fast one. Extraction in a session of several corners annotates only the first, so each corner's
+# wires are written and read back into every mode's scene.
 proc extract {name} {
     set platform $::env(PLATFORM_DIR)
     define_process_corner -ext_model_index 0 X
@@ -35,34 +49,43 @@ proc extract {name} {
     write_spef $name.spef
     foreach {corner factor} {slow 1.12 fast 0.88} {
         puts [exec python3 $::env(PROJECT_ROOT)/flow/spef_scale.py $name.spef ${name}_$corner.spef $factor]
-        read_spef -corner $corner ${name}_$corner.spef
+        foreach mode $::modes {
+            read_spef -corner ${mode}_$corner ${name}_$corner.spef
+        }
     }
 }
 
-# Lift and set again the mode pins' constants
+# Lift and set again the functional mode's constants
 # The sign-off holds slew, capacitance and fanout on every net, also those that a mode holds constant, such as
-# bist_mode's net to the macros' BIST enables. The electrical counts and repair therefore run with the constants
-# lifted, and timing runs with the functional mode's values.
+# bist_mode's net to the macros' BIST enables. The electrical counts and repair lift the functional constants, so the
+# functional scenes see every net, while the other modes keep theirs.
 set mode_pins [get_ports {scan_mode bist_mode scan_en scan_in[*]}]
 proc lift_constants {} {
+    set_mode func
     unset_case_analysis $::mode_pins
 }
 proc set_constants {} {
+    set_mode func
     set_case_analysis 0 $::mode_pins
 }
 
 # Count what the change must mend
+# Setup is read at the slow corner and hold at the fast one, in every mode.
 proc misses {hold_margin} {
-    set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
-    set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+    set count 0
+    foreach mode $::modes {
+        set setup [worst_slack -max -scene ${mode}_slow]
+        set hold [worst_slack -min -scene ${mode}_fast]
+        puts [format "eco: %-7s setup %.3f ns, hold %.3f ns" $mode $setup $hold]
+        incr count [expr {($setup < 0) + ($hold < $hold_margin)}]
+    }
     lift_constants
     set slew [sta::max_slew_violation_count]
     set capacitance [sta::max_capacitance_violation_count]
     set fanout [sta::max_fanout_violation_count]
     set_constants
-    puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance and %d fanout violations" \
-        $setup $hold $slew $capacitance $fanout]
-    expr {($setup < 0) + ($hold < $hold_margin) + $slew + $capacitance + $fanout}
+    puts "eco: $slew slew, $capacitance capacitance and $fanout fanout violations"
+    expr {$count + $slew + $capacitance + $fanout}
 }
 
 extract $out/eco_before
@@ -89,11 +112,13 @@ if {$count == 0} {
 
     # Take the detailed wires off every net whose pins were added, resized or moved
     set touched [dict create]
+    set changed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getMaster] [$inst getLocation]]} {
             continue
         }
+        incr changed
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -104,7 +129,7 @@ if {$count == 0} {
     dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
-    puts "eco: rerouting [dict size $touched] nets"
+    puts "eco: $changed cells added, resized or moved, rerouting [dict size $touched] nets"
     global_route -end_incremental
     filler_placement {sg13g2_fill_1 sg13g2_fill_2}
     global_connect

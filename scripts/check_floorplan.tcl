@@ -36,8 +36,6 @@ close $config
 # Rows are cut round the macros and the keep-out, so the core is the die less the flow's margin.
 set margin [expr {round([dict get $settings CORE_MARGIN] * $dbu)}]
 set die [$block getDieArea]
-set core_x [expr {[$die xMin] + $margin}]
-set core_y [expr {[$die yMin] + $margin}]
 set core_dx [expr {[$die dx] - 2 * $margin}]
 set core_dy [expr {[$die dy] - 2 * $margin}]
 set core_width [expr {$core_dx / double($dbu)}]
@@ -54,9 +52,11 @@ set utilization [expr {$used / ($core_dx * double($core_dy))}]
 check [expr {abs($core_width / $core_height - 1.3) < 0.02}] [format "core %.0f x %.0f um is 1.3 times as wide as high" $core_width $core_height]
 check [expr {$utilization > 0.50 && $utilization < 0.62}] [format "placed utilization %.1f%% lies near the 52%% start" [expr {100 * $utilization}]]
 
-# Check that the keep-out is empty and blocked on every routing layer
-set side [expr {round($core_dy / 5.0)}]
-set keepout [list 0 0 [expr {$core_x + $side}] [expr {$core_y + $side}]]
+# Check that the keep-out is empty
+# The square is a fifth of the die height on a side and starts at the die corner, not at the core's.
+set side [expr {round([$die dy] / 5.0)}]
+set side_um [expr {$side / double($dbu)}]
+set keepout [list [$die xMin] [$die yMin] [expr {[$die xMin] + $side}] [expr {[$die yMin] + $side}]]
 proc overlaps {box x0 y0 x1 y1} {
     lassign $box a0 b0 a1 b1
     expr {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1}
@@ -93,22 +93,46 @@ foreach net [$block getNets] {
 foreach name $intruder_names {
     puts "  in the keep-out: $name"
 }
-check [expr {$intruders == 0}] "nothing lies in the keep-out square of [expr {$side / $dbu}] um ($intruders found)"
-set blocked {}
+check [expr {$intruders == 0}] [format "nothing lies in the keep-out square of %.3f um (%d found)" $side_um $intruders]
+
+# Measure the drawn keep-out at the die corner
+# Each shape counts by the shorter of its two sides from the die corner, so a shape that misses the corner counts 0.
+proc corner_side {box} {
+    set die [[ord::get_db_block] getDieArea]
+    if {[$box xMin] > [$die xMin] || [$box yMin] > [$die yMin]} {
+        return 0
+    }
+    expr {min([$box xMax] - [$die xMin], [$box yMax] - [$die yMin])}
+}
+set drawn [dict create placement 0]
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        dict set drawn [$layer getName] 0
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+        dict set drawn placement [expr {max([dict get $drawn placement], [corner_side [$blockage getBBox]])}]
+    }
+}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box xMin] <= [lindex $keepout 0] && [$box yMin] <= [lindex $keepout 1] &&
-        [$box xMax] >= [lindex $keepout 2] && [$box yMax] >= [lindex $keepout 3]} {
-        lappend blocked [[$box getTechLayer] getName]
+    set layer [[$box getTechLayer] getName]
+    if {[dict exists $drawn $layer]} {
+        dict set drawn $layer [expr {max([dict get $drawn $layer], [corner_side $box])}]
     }
 }
-set open_layers {}
-foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$layer getName] ni $blocked} {
-        lappend open_layers [$layer getName]
+
+# Check that the placement blockage and every routing layer's obstruction cover the square
+set short {}
+dict for {name drawn_side} $drawn {
+    if {$drawn_side < $side} {
+        lappend short [format "%s %.3f um" $name [expr {$drawn_side / double($dbu)}]]
     }
 }
-check [expr {[llength $open_layers] == 0}] "the keep-out is blocked on every routing layer (open: $open_layers)"
+check [expr {[llength $short] == 0}] \
+    [format "the keep-out is drawn %.3f um or more on a side, for placement and on every routing layer (short: %s)" \
+    $side_um [join $short {, }]]
 
 # Check pin sides
 set die [$block getDieArea]
