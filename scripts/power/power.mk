@@ -10,7 +10,8 @@ POWER_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 POWER_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
 POWER_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 POWER_COMMIT = $(shell git describe --always --dirty)
-POWER_ENV = PROJECT_ROOT=$(PROJECT_ROOT) SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
+POWER_ENV = PROJECT_ROOT=$(PROJECT_ROOT) SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(abspath $(BUILD)/layout) \
+    SIGNOFF_CONFIG=$(SIGNOFF_CONFIG)
 
 .PHONY: power-activity power-ratio power-faults power-ir power-ir-openroad
 power-ratio power-faults power-ir: LAYOUT_THREADS = 4

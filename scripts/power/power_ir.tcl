@@ -3,12 +3,8 @@
 set out $::env(OUT)
 set root $::env(PROJECT_ROOT)
 
-# Read the layout of this build folder, two levels above the output (BUILD/power/ir)
-if {[info exists ::env(LAYOUT_DIR)]} {
-    set layout $::env(LAYOUT_DIR)
-} else {
-    set layout [file normalize $out/../../layout]
-}
+set layout $::env(LAYOUT_DIR)
+set config $root/$::env(SIGNOFF_CONFIG)
 
 set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
@@ -20,7 +16,7 @@ proc fail {message} {
     exit 1
 }
 
-foreach file [list $::env(ACTIVITY_FILE) $::env(SIM_LOG) $layout/final.def $layout/final.spef $root/signoff/dmu.toml] {
+foreach file [list $::env(ACTIVITY_FILE) $::env(SIM_LOG) $layout/final.def $layout/final.spef $config] {
     if {![file exists $file]} {
         fail "$file is missing"
     }
@@ -53,10 +49,10 @@ puts [read [open $out/virus_power.txt]]
 
 # Write the tap points of each rail as sources
 # Each tap is a 6 um square, narrower than the 8 um TopMetal1 strap, so it touches only its own strap.
-set toml [read [open $root/signoff/dmu.toml]]
+set toml [read [open $config]]
 foreach net {VDD VSS} {
     if {![regexp "\nsources\\.$net = \\\[(\[^\n\]*)\\\]\n" $toml -> list]} {
-        fail "no sources.$net in signoff/dmu.toml"
+        fail "no sources.$net in $::env(SIGNOFF_CONFIG)"
     }
     set points [regexp -all -inline {\["TopMetal1", ([0-9.]+), ([0-9.]+)\]} $list]
     if {[llength $points] != 15} {

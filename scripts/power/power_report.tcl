@@ -4,7 +4,7 @@ set name $::env(ACTIVITY_NAME)
 set activity $::env(ACTIVITY_FILE)
 set out $::env(OUT)
 set root $::env(PROJECT_ROOT)
-set layout $root/build/layout
+set layout $::env(LAYOUT_DIR)
 set sram $::env(SRAM_DIR)
 set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 set scope power_tb/bench/dut
