@@ -8,8 +8,9 @@ it and reported only faults they could show (R1 to R10). A second review of the
 fixed plan and the port behaviour found five more (S1 to S5). Writing the
 specification turned up further gaps in the port behaviour and the plan (F1 to
 F13), and the first synthesis showed the plan's cell estimates to be low (F14).
-Each row gives the failing case, the severity, the fix or the reason for none,
-and the test or run that covers it.
+The review of the full-rate grade found four more (G1 to G4). Each row gives
+the failing case, the severity, the fix or the reason for none, and the test
+or run that covers it.
 
 Tests are named by the testbench's run names. A flow run or script that does
 not exist yet is marked open, and so is a finding whose outcome is not yet
@@ -334,3 +335,63 @@ model and the testbench together.
        12-lane netlist as ``die_area_um2`` and ``die_aspect``.
      - First synthesis of the full RTL, workload (``FIGURE
        cycles_per_pixel`` 11.018)
+
+Review of the full-rate grade
+-----------------------------
+
+The 16-lane grade is built from the same RTL and testbench as release 1.0
+(Specification, section Grades). Its review found faults in the hand-off, in
+the plan's figures for scan and outline, and in the way RTL changes reach the
+released grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Both grades would hand off a cell named ``dmu``. The 16-lane die is
+       34 um wider and 23 um taller, and its north taps move by up to
+       25 um, so a chip that takes the 12-lane LEF with the 16-lane GDS
+       puts the feeds of the north taps off their straps.
+     - Medium
+     - The top module stays ``dmu`` for the testbench, and the 16-lane views
+       carry the cell name ``dmu16`` in their own folder. The Integration
+       notes name the grade of every view.
+     - ``make LANES=16 views``, which reads the cell name, outline and tap
+       points of the views against their own layout, and
+       ``make views-faults`` in either grade, which fails on a LEF with the
+       other grade's name
+   * - G2
+     - The plan gives about 700 flops a chain, and 875 at 16 lanes. The
+       two disagree with each other and with the 802 of the 12-lane
+       netlist.
+     - Low
+     - The chain length target comes from the netlist's flop count: 6,860
+       at 16 lanes, in chains of 857 or 858.
+     - The chain check (``scripts/check_floorplan.tcl``) and the scan
+       shift simulation on the 16-lane routed layout
+       (``make LANES=16 own-checks``)
+   * - G3
+     - The outline estimate counted only the lanes (0.06 mm²). The fourth
+       window group and the wider selection tree add about 0.02 mm², so a
+       floorplan from the estimate would start at 52.7%.
+     - Low
+     - The floorplan takes the area from the 16-lane netlist, and the
+       outline, keep-out and tap points follow from it.
+     - The 16-lane floorplan at 52% (core 2,211.36 x 1,701.00 um) and the
+       utilization check. The netlist adds 0.059 mm² of cells in all, lanes,
+       window and selection together (Synthesis of the 16-lane grade).
+   * - G4
+     - An RTL fix for the 16-lane grade changes the released 12-lane
+       netlist as well, because both grades share the RTL.
+     - Low
+     - Release 1.0 rebuilds from its commits, which the README names. A
+       shared RTL change lands only with a whole sign-off run of both
+       grades, and the 12-lane grade keeps its outline goals.
+     - Whole sign-off runs of both grades at the commit that lands the
+       change

@@ -12,12 +12,40 @@ monitor that sits in the block's keep-out. This guide tells you what the chip
 must provide and how the hand-off views were made and checked. The port
 behaviour is in the Interface, and the design in the Specification.
 
+Grades
+------
+
+The block comes in two grades built from the same RTL. They have the same
+ports on the same edges, the same clocks, port budgets, modes and procedures,
+and they differ in lane count, rate, outline and the cell name of their
+views. Release 1.0 is the 12-lane grade. The 16-lane grade is not released,
+and the README gives its status.
+
+=====================  =========  =================  =======================
+Grade                  Cell name  Rate               Views
+=====================  =========  =================  =======================
+12 lanes, release 1.0  ``dmu``    10.9 Mpixel/s      ``build/views``
+16 lanes, full rate    ``dmu16``  15 Mpixel/s        ``build/dmu16/views``
+=====================  =========  =================  =======================
+
+The views of the two grades must not be mixed. The 16-lane die is 33.6 um
+wider and 22.7 um taller, its keep-out is larger, its tap points lie up to
+25.2 um from those of the 12-lane grade and its pins sit at other places along
+the same edges. Every view carries the cell name of its grade in the GDS top
+cell, the LEF macro, the Liberty library and cell, the netlist module and the
+SPEF design. The RTL's top module is ``dmu`` in both grades, and only the
+16-lane views are renamed ``dmu16``, so a view of one grade does not bind to a
+cell of the other.
+
 Outline and pins
 ----------------
 
-The block is a rectangle with its origin at the south-west corner. The
-outline, the keep-out and the scan flops are read from the routed layout and
-its netlist.
+The block is a rectangle with its origin at the south-west corner. The tables
+of each grade are read from its routed layout and netlist, and the views
+check of that grade holds this guide to them (section Hand-off views). The
+16-lane tables are those of its first routed layout.
+
+.. rubric:: Outline of ``dmu``, the 12-lane grade
 
 ==========  ============================
 Item        Value
@@ -27,11 +55,23 @@ Keep-out    351.02 x 351.02 um at (0, 0)
 Scan flops  6416 in 8 chains of 802
 ==========  ============================
 
+.. rubric:: Outline of ``dmu16``, the 16-lane grade
+
+==========  ==============================
+Item        Value
+==========  ==============================
+Die         2241.60 x 1731.24 um
+Keep-out    355.56 x 355.56 um at (0, 0)
+Scan flops  6860 in 8 chains of 857 to 858
+==========  ==============================
+
 Every signal pin is a 0.2 x 0.72 um shape on the die edge, on Metal2 on the
 north edge and on Metal3 on the west and east edges. The south edge has no
 pins. The bits of a bus lie in the order of their index between the two
-positions given, at a nearly even pitch on the routing tracks. The table gives the centre of each shape along its edge,
-measured from the south-west corner.
+positions given, at a nearly even pitch on the routing tracks. The tables give
+the centre of each shape along its edge, measured from the south-west corner.
+
+.. rubric:: Signal pins of ``dmu``, the 12-lane grade
 
 =====  =====================  ======  ===============================
 Edge   Pins                   Layer   Centre along the edge (um)
@@ -63,6 +103,38 @@ East   ``dep_ready``          Metal3  863.52
 East   ``dep_data[*]`` (32)   Metal3  867.30 ([0]) to 987.84 ([31])
 =====  =====================  ======  ===============================
 
+.. rubric:: Signal pins of ``dmu16``, the 16-lane grade
+
+=====  =====================  ======  ===============================
+Edge   Pins                   Layer   Centre along the edge (um)
+=====  =====================  ======  ===============================
+West   ``stk_valid``          Metal3  389.34
+West   ``stk_ready``          Metal3  403.20
+West   ``stk_camera``         Metal3  417.06
+West   ``stk_reread``         Metal3  431.34
+West   ``stk_data[*]`` (64)   Metal3  445.20 ([0]) to 1324.68 ([63])
+North  ``clk``                Metal2  1709.28
+North  ``rst_n``              Metal2  1714.08
+North  ``cfg_clk``            Metal2  1719.36
+North  ``cfg_rst_n``          Metal2  1724.16
+North  ``reg_req``            Metal2  1728.96
+North  ``reg_ack``            Metal2  1734.24
+North  ``reg_write``          Metal2  1739.04
+North  ``reg_addr[*]`` (8)    Metal2  1743.84 ([0]) to 1778.88 ([7])
+North  ``reg_wdata[*]`` (32)  Metal2  1783.68 ([0]) to 1937.76 ([31])
+North  ``reg_rdata[*]`` (32)  Metal2  1943.04 ([0]) to 2097.12 ([31])
+North  ``scan_mode``          Metal2  2101.92
+North  ``scan_en``            Metal2  2106.72
+North  ``scan_in[*]`` (8)     Metal2  2112.00 ([0]) to 2146.56 ([7])
+North  ``scan_out[*]`` (8)    Metal2  2151.36 ([0]) to 2186.40 ([7])
+North  ``bist_mode``          Metal2  2191.20
+North  ``bist_done``          Metal2  2196.48
+North  ``bist_fail``          Metal2  2201.28
+East   ``dep_valid``          Metal3  871.08
+East   ``dep_ready``          Metal3  874.86
+East   ``dep_data[*]`` (32)   Metal3  878.64 ([0]) to 999.18 ([31])
+=====  =====================  ======  ===============================
+
 The LEF pins carry the antenna gate and diffusion areas of the block's side
 of each net, so that the chip's router can repair the nets that it adds.
 Check the merged chip GDS with the kit's antenna deck all the same, because
@@ -87,10 +159,14 @@ The block draws nothing on TopMetal2, which belongs to the chip.
 The chip feeds each rail at five tap points, three on the north edge at the
 quarter points of the die width W and two on the south edge at its thirds.
 The grid centres a pair of TopMetal1 straps on each tap point, ``VDD`` to the
-west and ``VSS`` to the east, each 8 um wide and 2 um apart. You must bring a TopMetal2 feed of each rail over its strap at
-all ten points and drop TopVia2 arrays onto the strap there. The table gives
-each tap point and, for each rail, the point on its strap 2 um inside the die
-edge, which is where the sign-off drop analysis feeds the grid.
+west and ``VSS`` to the east, each 8 um wide and 2 um apart. You must bring a
+TopMetal2 feed of each rail over its strap at all ten points and drop TopVia2
+arrays onto the strap there. The tables give each tap point and, for each
+rail, the point on its strap 2 um inside the die edge, which is where the
+sign-off drop analysis feeds the grid. The tap points follow the die width,
+so they differ between the grades.
+
+.. rubric:: Supply taps of ``dmu``, the 12-lane grade
 
 =====  ====  ==========  ================  ================
 Edge   Tap   Tap x (um)  VDD strap (x, y)  VSS strap (x, y)
@@ -102,13 +178,27 @@ South  W/3   736.00      731.00, 2.00      741.00, 2.00
 South  2W/3  1472.00     1467.00, 2.00     1477.00, 2.00
 =====  ====  ==========  ================  ================
 
+.. rubric:: Supply taps of ``dmu16``, the 16-lane grade
+
+=====  ====  ==========  ================  ================
+Edge   Tap   Tap x (um)  VDD strap (x, y)  VSS strap (x, y)
+=====  ====  ==========  ================  ================
+North  W/4   560.40      555.40, 1729.24   565.40, 1729.24
+North  W/2   1120.80     1115.80, 1729.24  1125.80, 1729.24
+North  3W/4  1681.20     1676.20, 1729.24  1686.20, 1729.24
+South  W/3   747.20      742.20, 2.00      752.20, 2.00
+South  2W/3  1494.40     1489.40, 2.00     1499.40, 2.00
+=====  ====  ==========  ================  ================
+
 The block's share of the static drop is at most 1.6% per rail (19.2 mV) at
 the power-virus power, which is 2% at 1.25 times that power, because static
 drop is linear in current. The measured drop and the virus power are in the
 README, section Targets and measured results. A rail carries the virus power
-divided by 1.2 V, and each tap about a fifth of that. The chip's own drop from
-its supply down to the tap points adds to the block's share, so the chip's
-budget for its grid and bumps must leave the block its 1.6%.
+divided by 1.2 V, and each tap about a fifth of that. The 16-lane grade is
+expected to draw more than the 12-lane grade (Specification, section IR
+budget). The chip's own drop from its supply down to the tap points adds to
+the block's share, so the chip's budget for its grid and bumps must leave the
+block its 1.6%.
 
 Clocks
 ------
@@ -252,7 +342,7 @@ Scan
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
 stitched by place in the layout flow. Their lengths are in the outline table
-above, and the chain order comes with the final netlist. All scan flops run on
+of each grade above, and the chain order comes with the final netlist. All scan flops run on
 ``clk`` in the scan modes, including the ``cfg_clk`` registers, so no lockup
 latch is needed between chains. Shift at 25 MHz with ``scan_en`` at 1, and
 capture with one ``clk`` edge at ``scan_en`` 0, which is timed as a 16 ns
@@ -281,9 +371,43 @@ point-cloud unit may stay connected.
 Hand-off views
 --------------
 
-``make views`` writes the views from the routed layout into
-``build/views/`` and then checks them. A failed check stops the target with
-``views: N failed``, and the results stand in ``build/views/check.txt``.
+``make views`` writes the views of the 12-lane grade from its routed layout
+into ``build/views/``, and ``make LANES=16 views`` writes those of the 16-lane
+grade into ``build/dmu16/views/``. Each then checks its views against its own
+layout. A failed check stops the target with ``views: N failed``, and the
+results stand in ``check.txt`` in the views folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - View
+     - ``dmu``, 12 lanes, in ``build/views``
+     - ``dmu16``, 16 lanes, in ``build/dmu16/views``
+   * - Layout
+     - ``dmu.gds``
+     - ``dmu16.gds``
+   * - Abstract
+     - ``dmu.lef``
+     - ``dmu16.lef``
+   * - Timing models
+     - ``dmu_slow.lib``, ``dmu_typ.lib``, ``dmu_fast.lib``
+     - ``dmu16_slow.lib``, ``dmu16_typ.lib``, ``dmu16_fast.lib``
+   * - Netlist
+     - ``dmu.v``
+     - ``dmu16.v``
+   * - Parasitics
+     - ``dmu.spef``
+     - ``dmu16.spef``
+   * - Constraints
+     - ``sdc/dmu_{func,bist,shift,capture}.sdc``, ``sdc/dmu_common.sdc``
+     - the same files in ``sdc/``
+
+The constraints name no cell, so both grades hand off the block's own
+constraint files under their own names. The layout of both grades has the top
+cell ``dmu``. The 16-lane GDS, netlist and parasitics are renamed to ``dmu16``
+as they are copied, and its abstract and timing models are written under that
+name.
 
 .. list-table::
    :header-rows: 1
@@ -292,35 +416,37 @@ Hand-off views
    * - View
      - Made by
      - Checked for
-   * - ``dmu.gds``
+   * - Layout
      - The layout flow's KLayout merge of the routed DEF with the kit's cell
        and macro layouts.
-     - One top cell ``dmu`` with the die as outline, a layout for every
-       master and macro of the DEF, a label on every pin shape, no shape in
-       the keep-out and none on TopMetal2.
-   * - ``dmu.lef``
+     - One top cell with the grade's cell name and the die as outline, a
+       layout for every master and macro of the DEF, a label on every pin
+       shape, no shape in the keep-out and none on TopMetal2.
+   * - Abstract
      - The router's abstract writer, with its obstructions replaced by two
        rectangles a layer, Metal1 to TopMetal1, that cover the die around
        the keep-out.
-     - Size, pin count, each pin's layer, shape and direction against the DEF,
-       the edge of each interface, supply pins on TopMetal1 only,
-       obstructions that cover the die outside the keep-out, none in it and
-       none on TopMetal2.
-   * - ``dmu_slow.lib``, ``dmu_typ.lib``, ``dmu_fast.lib``
+     - One macro with the grade's cell name, size, pin count, each pin's
+       layer, shape and direction against the DEF, the edge of each
+       interface, supply pins on TopMetal1 only, obstructions that cover the
+       die outside the keep-out, none in it and none on TopMetal2.
+   * - Timing models
      - The router's timing model writer on the routed layout and its SPEF,
        one corner a session, in the functional mode, from the constraints
        without their ``set_driving_cell`` line.
-     - The corner's voltage and temperature, pins and directions as in the
-       LEF, both clocks, the input checks and clock-to-output arcs, and
-       clock-to-output delays that fall from slow to fast.
-   * - ``dmu.v``
+     - Library and cell named after the grade, the corner's voltage and
+       temperature, pins and directions as in the LEF, both clocks, the
+       input checks and clock-to-output arcs, and clock-to-output delays that
+       fall from slow to fast.
+   * - Netlist
      - The routed netlist with the scan chains.
-     - Ports as in the LEF, and every mode and corner timed from it with the
-       SPEF and the SDC (below).
-   * - ``dmu.spef``
+     - One module with the grade's cell name, ports as in the LEF, and every
+       mode and corner timed from it with the SPEF and the SDC (below).
+   * - Parasitics
      - One nominal extraction of the routed layout.
-     - Ports as in the LEF, and every net with a load annotated.
-   * - ``sdc/dmu_{func,bist,shift,capture}.sdc``, ``sdc/dmu_common.sdc``
+     - Design named after the grade, ports as in the LEF, and every net with
+       a load annotated.
+   * - Constraints
      - The block's own constraints. Each mode file sources
        ``dmu_common.sdc`` from its own folder.
      - Each mode read on the netlist and SPEF at the slow and fast corners
@@ -328,11 +454,14 @@ Hand-off views
        met, and the functional slack equal to the routed layout's within
        1 ps at all three corners.
 
-The same target also writes ``build/views/tables.rst`` with the outline, pin
-and tap tables from the routed layout, and checks that this guide carries
-them unchanged. ``make views-faults`` shows the check failing on an abstract
-with a pin moved 5 um off the west edge and on one with a Metal3 obstruction
-in the keep-out.
+The same target also writes ``tables.rst`` into the views folder, with the
+outline, pin and tap tables of the routed layout under headings that name the
+grade. The check compares the die, the keep-out and the tap points in them
+with the layout and checks that this guide carries the three tables
+unchanged. ``make views-faults`` (with ``LANES=16`` for the 16-lane grade)
+shows the check failing on an abstract with a pin moved 5 um off the west
+edge, on one with a Metal3 obstruction in the keep-out, on one that carries
+the other grade's cell name and on a missing drop map.
 
 To time the block from its views, set ``::clock_tree_built`` to 1 before you
 read a mode's SDC, because the constraints propagate the clocks only then.

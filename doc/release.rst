@@ -5,19 +5,21 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 of ``dmu`` is the layout built from commit d4cd918 in a fresh
-clone with an empty build folder. Its whole sign-off run with ``--record``
-ended in SIGNOFF PASS, its own checks passed (``make own-checks``), and the
-run with ``--release`` at commit 3729c0e, which only adds the recorded
-figures and moves the sign-off's tap points onto the released outline, ended
-in SIGNOFF PASS (30 checks passed). The README's table of targets gives every figure with the run
-that made it, and runs/signoff_release.rst records both runs.
+Release 1.0 of ``dmu`` is the 12-lane grade (``LANES`` at its default of
+12), built from commit d4cd918 in a fresh clone with an empty build folder.
+Its whole sign-off run with ``--record`` ended in SIGNOFF PASS, its own checks
+passed (``make own-checks``), and the run with ``--release`` at commit
+3729c0e, which only adds the recorded figures and moves the sign-off's tap
+points onto the released outline, ended in SIGNOFF PASS (30 checks passed).
+The README's table of targets gives every figure with the run that made it,
+and runs/signoff_release.rst records both runs.
 
 Deliverables
 ~~~~~~~~~~~~
 
-``make views`` builds the hand-off views from the routed layout into
-``build/views`` and checks each of them against the layout.
+``make views`` builds the hand-off views of the 12-lane grade from the
+routed layout into ``build/views`` and checks each of them against the
+layout. Every view carries the cell name ``dmu``.
 
 ==========================  ===============================================
 View                        File
@@ -42,6 +44,11 @@ Tables of the integration   ``tables.rst`` (outline, pins, taps)
 The RTL, the testbench, the constraints, the flow scripts, the sign-off
 configuration and the documents are the repository itself. The Integration
 notes tell the chip integrator how to use the views.
+
+The repository also builds a 16-lane grade, whose views carry the cell name
+``dmu16`` and lie in ``build/dmu16/views``. That grade is not part of release
+1.0 and is not released, and its views must not be mixed with those above
+(Integration notes, section Grades).
 
 Changes since the first routed layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -15,12 +15,67 @@ zero-mean normalized correlation (ZNCC) scores the winner, its neighbours and a
 close runner-up. The scores pick the result, and a parabola through the
 neighbours gives the fraction.
 
-The block runs on ``clk`` at 120 MHz. With its 12 match lanes it returns one
-result about every 11 cycles in steady state (about 10.9 Mpixel/s). It is
-hardened flat in IHP SG13G2 as one level named ``dmu``, with 13 SRAM macros and
-33,506 cells, buffers and ties aside (First placement and global route, under
+The block runs on ``clk`` at 120 MHz and is built in two grades from the same
+RTL. With 12 match lanes it returns one result about every 11 cycles in steady
+state (about 10.9 Mpixel/s), and with 16 lanes one result every 8 cycles
+(15 Mpixel/s). Each grade is hardened flat in IHP SG13G2 as one level whose top
+module is ``dmu``, with 13 SRAM macros and, buffers and ties aside, 33,072
+cells at 12 lanes or 36,888 at 16 lanes (Synthesis of the 16-lane grade, under
 runs/). You will find the ports, the registers and all outcomes visible at them
 in the Interface.
+
+Grades
+------
+
+The lane count comes from the define ``DMU_LANES`` in ``rtl/dmu.sv``, which
+is 12 unless it is set and gives the top module's parameter ``LANES``. The
+12-lane grade is release 1.0. The full-rate grade sets ``DMU_LANES=16`` and is
+run by the same testbench, which instantiates ``dmu`` and reads the lane count
+from the ``ID`` register (16 in this grade). Its hand-off views carry the cell
+name ``dmu16``, so that they cannot be taken for those of release 1.0
+(Design review, G1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``LANES``
+     - View cell
+     - Rate
+     - Throughput limit (cycles per pixel)
+     - Build folder
+     - Design file
+     - Sign-off configuration
+     - Make call
+   * - 12 lanes, release 1.0
+     - 12
+     - ``dmu``
+     - one result every 11 cycles, 10.9 Mpixel/s
+     - 1.01 x 11 = 11.11
+     - ``build/``
+     - ``design.json``
+     - ``signoff/dmu.toml``
+     - ``make TARGET``
+   * - 16 lanes, full rate
+     - 16
+     - ``dmu16``
+     - one result every 8 cycles, 15 Mpixel/s
+     - 1.01 x 8 = 8.08
+     - ``build/dmu16``
+     - ``designs/dmu16.json``
+     - ``signoff/dmu16.toml``
+     - ``make LANES=16 TARGET``
+
+The 16-lane sign-off limits (``signoff/dmu16.limits.toml``) hold the clocks,
+port budgets, drop limit and top layers of the 12-lane grade, a ceiling of
+62,000 cells, the throughput limit above and a die aspect of 1.28 to 1.32.
+Its die area joins them when its outline is fixed.
+
+Because the grades share the RTL, any RTL change made for the 16-lane grade
+changes the 12-lane netlist too. Such a change lands only with a whole
+sign-off run of both grades, and the 12-lane grade keeps its outline goals.
+Release 1.0 rebuilds from the commits that the README names (Design review,
+G4).
 
 Data flow
 ---------
@@ -67,7 +122,8 @@ once (Design review, F3).
 Matching takes P = ceil(128/LANES) passes over the 1,024 columns of the row at
 one column per cycle. Pass p covers disparities LANES*p to LANES*p + LANES - 1,
 and disparities above 127 are masked. At 12 lanes that is 11 passes, and the
-last one masks disparities 128 to 131.
+last one masks disparities 128 to 131. At 16 lanes it is 8 passes, and none is
+masked.
 
 A period ends when all its new beats have been taken and written to the code
 macros, all P passes have been issued and all its re-read beats have been
@@ -77,9 +133,10 @@ that primes the window ahead of column 0 and two at the period boundary. When
 the period also refines a row, the match starts 16 cycles late, so that the
 refinement's candidate fetch stays ahead of the last pass (section Candidate
 timing), and the period lasts 16 cycles more. At 12 lanes that is 11,283
-cycles, or 11.02 cycles a pixel. Pass and frame changes add no bubble. A period
-that matches no row ends as soon as its beats are in, which happens only at
-the start and the end of a stream.
+cycles, or 11.02 cycles a pixel, and at 16 lanes 8,211 cycles, or 8.02 cycles
+a pixel. Pass and frame changes add no bubble. A period that matches no row
+ends as soon as its beats are in, which happens only at the start and the end
+of a stream.
 
 Each camera has four code rows, one macro each. The slot of stream row n is
 n mod 4, so in period n the slots hold rows n (filling), n-1, n-2 and n-3.
@@ -247,62 +304,71 @@ Units
 -----
 
 The plan's estimate of each unit is given beside the count of the first
-synthesis at 16 lanes (First synthesis of the full RTL, under runs/).
+synthesis at 16 lanes (First synthesis of the full RTL, under runs/) and that
+of the 16-lane grade from the current RTL (Synthesis of the 16-lane grade,
+under runs/).
 
-==================================  =======  ==========  ==========================================
-Module                              Plan     Synthesis   Function
-==================================  =======  ==========  ==========================================
-``dmu_stack_in``                    400      867         Port registers, two-entry skid buffer,
-                                                         beat sequencer and tag check
-``dmu_codegen`` (x2)                1,200    54          Stack sum, eight mean and eight
-                                                         next-sample comparisons, four codes a
-                                                         word
-``dmu_code_rows``                   600      1,804       Row rotation, addressing and border
-                                                         select of the eight code macros
-``dmu_window``                      2,000    2,019       Left 3x3 window (144 bits) and right
-                                                         column shift register (3 rows by
-                                                         LANES+2 columns), registered once per
-                                                         group of four lanes
-``dmu_lane`` (x LANES)              14,400   13,568      144-bit XOR and popcount, pipelined
-                                                         (planned 900 a lane, synthesized 848)
-``dmu_select``                      2,200    2,318       Best two of LANES costs, merged with the
-                                                         accumulated best two
-``dmu_accum``                       400      48          Read-modify-write of the accumulator
-                                                         macros, final write to the candidate
-                                                         buffer
-``dmu_rstack``                      300      221         Circular buffer of 256 re-read right
-                                                         stacks
-``dmu_refine``                      6,500    10,483      ZNCC datapath (sums, products, divider),
-                                                         slot order, selection, fraction and
-                                                         result word
-``dmu_depth_out``                   150      393         Output registers and two-entry skid
-                                                         buffer
-``dmu_sched``                       600      697         Periods, passes, frame overlap, start
-                                                         acceptance, row flags, candidate
-                                                         interlock
-``dmu_regs``, ``dmu_reg_port``      900      901         Register file in the ``clk`` domain,
-                                                         handshake front end on ``cfg_clk``
-``dmu_mbist``                       1,200    255         March C- sequencer, address and
-                                                         background control, fail capture
-Wrappers (13)                       1,700    3,051       Macros with scan bypass and BIST
-                                                         comparator (``dmu_sram_1p256x64``,
-                                                         ``dmu_sram_1p512x32``,
-                                                         ``dmu_sram_2p512x32``)
-Top level and clock gates                    763         Candidate port, clock gate
-                                                         (``dmu_clock_gate``), clock multiplexer
-                                                         (``dmu_clock_mux``), synchronizers
-                                                         (``dmu_sync``, ``dmu_reset_sync``)
-Total                               32,500   37,442
-==================================  =======  ==========  ==========================================
+==================================  =======  =========  ========  ==========================================
+Module                              Plan     First      16-lane   Function
+                                             synthesis  grade
+==================================  =======  =========  ========  ==========================================
+``dmu_stack_in``                    400      867        848       Port registers, two-entry skid buffer,
+                                                                  beat sequencer and tag check
+``dmu_codegen`` (x2)                1,200    54         54        Stack sum, eight mean and eight
+                                                                  next-sample comparisons, four codes a word
+``dmu_code_rows``                   600      1,804      1,790     Row rotation, addressing and border select
+                                                                  of the eight code macros
+``dmu_window``                      2,000    2,019      2,019     Left 3x3 window (144 bits) and right
+                                                                  column shift register (3 rows by LANES+2
+                                                                  columns), registered once per group of
+                                                                  four lanes, so three groups at 12 lanes
+                                                                  and four at 16
+``dmu_lane`` (x LANES)              14,400   13,568     13,568    144-bit XOR and popcount, pipelined
+                                                                  (planned 900 a lane, synthesized 848)
+``dmu_select``                      2,200    2,318      2,333     Best two of LANES costs, merged with the
+                                                                  accumulated best two
+``dmu_accum``                       400      48         48        Read-modify-write of the accumulator
+                                                                  macros, final write to the candidate
+                                                                  buffer
+``dmu_rstack``                      300      221        220       Circular buffer of 256 re-read right
+                                                                  stacks
+``dmu_refine``                      6,500    10,483     10,112    ZNCC datapath (sums, products, divider),
+                                                                  slot order, selection, fraction and result
+                                                                  word
+``dmu_depth_out``                   150      393        393       Output registers and two-entry skid buffer
+``dmu_sched``                       600      697        653       Periods, passes, frame overlap, start
+                                                                  acceptance, row flags, candidate interlock
+``dmu_regs``, ``dmu_reg_port``      900      901        863       Register file in the ``clk`` domain,
+                                                                  handshake front end on ``cfg_clk``
+``dmu_mbist``                       1,200    255        246       March C- sequencer, address and background
+                                                                  control, fail capture
+Wrappers (13)                       1,700    3,051      3,008     Macros with scan bypass and BIST
+                                                                  comparator (``dmu_sram_1p256x64``,
+                                                                  ``dmu_sram_1p512x32``,
+                                                                  ``dmu_sram_2p512x32``)
+Top level and clock gates                    763        733       Candidate port, clock gate
+                                                                  (``dmu_clock_gate``), clock multiplexer
+                                                                  (``dmu_clock_mux``), synchronizers
+                                                                  (``dmu_sync``, ``dmu_reset_sync``)
+Total                               32,500   37,442     36,888
+==================================  =======  =========  ========  ==========================================
 
 The refinement, the code rows with the stack input (2,671 cells against
-1,000) and the wrappers account for most of the excess over the plan. Synthesis
-optimizes across unit borders, so logic between neighbouring units can be
-counted in either one, which is why the code generators show little more than
-their output registers. Only the total is exact. The lanes are 848 cells each,
-and the 23,874 cells outside them do not depend on LANES, which sets LANES to
-12 (section Row period and rate). The 12-lane netlist holds 33,506 cells,
-10,176 of them in the lanes.
+1,000 in the first synthesis) and the wrappers account for most of the excess
+over the plan. Synthesis optimizes across unit borders, so logic between
+neighbouring units can be counted in either one, which is why the code
+generators show little more than their output registers. Only the total is
+exact.
+
+The lanes, the window groups and the selection tree follow LANES. A lane is
+848 cells, the window adds a register group for every four lanes, and the
+selection tree takes the best two of LANES costs. From 12 to 16 lanes the
+lanes grow by 3,392 cells, the window by 334 and the selection by 146. The
+scheduler's pass count and the ``ID`` register also take LANES, and synthesis
+moves logic across unit borders, so the other units differ a little between
+the grades. The netlist of the same RTL holds 33,072 cells at 12 lanes and
+36,888 at 16. The sizing rule set the default to 12 lanes (section Row period
+and rate).
 
 The top ``dmu`` holds only wiring and the shared candidate port. Popcount of
 144 bits, the best-two tree, the ZNCC products and the divider do not fit one
@@ -430,9 +496,11 @@ The die is a 1.3:1 rectangle whose core is sized so that the synthesized cells
 and the macros fill 52% of it. The 12-lane netlist gives a core of
 2,179 x 1,678 um, and the utilization is 56% after the scan flops are swapped in
 and placement is repaired (First placement and global route, under runs/). The
-floorplan script computes all positions from the outline, so they follow
-LANES and the area. The coordinates below are those of that placement,
-rounded.
+16-lane netlist gives a core of 2,211.36 x 1,701.00 um and 55.9% after
+placement repair (Placement of the 16-lane grade, under runs/). The floorplan
+script computes all positions from the outline, so they follow LANES and the
+area, and both grades have the same arrangement. The coordinates below are
+those of the 12-lane placement, rounded.
 
 ::
 
@@ -492,10 +560,10 @@ The pins are placed by edge. ``stk_*`` is on the west edge, ``dep_*`` on the
 east edge beside the candidate pair, and the register port, scan, BIST, clock
 and reset pins are in the north-east corner, where no macro lies below them.
 
-The keep-out for the chip's process monitor is a square at the south-west
-corner with sides of one fifth of the core height (336 um). It has a hard
-placement blockage and a routing blockage on all layers, and no power strap
-enters it.
+The keep-out for the chip's process monitor is a square at the south-west die
+corner, 351.025 um on a side at 12 lanes and 355.56 um at 16 lanes (section
+Outline). It has a hard placement blockage and a routing blockage on all
+layers, and no power strap enters it.
 
 Macros are not rotated, and each faces its logic with a halo of at least
 20 um. The floorplan script finds macros and ports by query and stops when a
@@ -507,6 +575,13 @@ The first placement meets setup in all four modes at ideal clocks (+0.837 ns
 in func) and hold after repair. After repair on the global routes, 8 edges are
 over the adjusted capacity, all of them with free tracks, and the functional
 setup slack is +0.818 ns (First placement and global route, under runs/).
+
+The 16-lane placement, with the scan flops and clock gates in, meets setup at
+the slow corner by +0.841 ns in func and bist and +1.081 ns in shift and
+capture, and hold by +0.062 ns. Corridors c1 and c3 carry 275 and 237 nets.
+After repair on the global routes, 4 edges are over the adjusted capacity, all
+of them with free tracks, and the functional setup slack is +0.600 ns
+(Placement of the 16-lane grade, under runs/).
 
 Power grid
 ----------
@@ -548,10 +623,22 @@ Test
 ----
 
 The RTL declares the scan ports, and the chains are inserted in the layout
-flow. All 6,416 flops of the 12-lane netlist are swapped to scan flops after
-the floorplan and stitched by location after global placement into eight
-chains of 802 flops (First placement and global route, under runs/). No chain
-ends on the first stage of a synchronizer.
+flow. Every flop of the netlist is swapped to a scan flop after the floorplan,
+and the scan flops are stitched by location after global placement into eight
+chains whose lengths differ by at most one. No chain ends on the first stage
+of a synchronizer. The chain length follows from the netlist's flop count
+(Design review, G2).
+
+========  ==========  =============
+Grade     Scan flops  Flops a chain
+========  ==========  =============
+12 lanes  6,416       802
+16 lanes  6,860       857 or 858
+========  ==========  =============
+
+The 12-lane figures are those of the first placement (First placement and
+global route, under runs/) and the 16-lane ones those of its netlist
+(Synthesis of the 16-lane grade, under runs/).
 
 The memory BIST runs word-oriented March C- once on all 13 macros in parallel
 from one sequencer at core clock. The elements are (0 the background, 1 its
@@ -590,14 +677,20 @@ LANES is the sizing parameter, set within 12 to 16 to come nearest 31,000
 cells. The first synthesis counted 37,442 cells at 16 lanes, 848 a lane and
 23,874 outside the lanes (First synthesis of the full RTL, under runs/). No
 legal value reaches 31,000, and 12 lanes come nearest at about 34,050 cells, so
-LANES is 12 and the throughput limit is 1.01 x 11 = 11.11 cycles per pixel. The
-workload run measures 11.018 cycles per pixel across a frame boundary. The
-13-lane case gains nothing over 14.
+the default LANES is 12 and the throughput limit of that grade is
+1.01 x 11 = 11.11 cycles per pixel. The workload run measures 11.018 cycles per
+pixel across a frame boundary. The 13-lane case gains nothing over 14.
 
-The sign-off goal for cycles per pixel is this limit of 11.11. Since the RTL
-was frozen, the outline also stands in the sign-off limits, as a die area of at
-most 3,775,000 um2 (the 12-lane netlist at 52% starting utilization) and a
-width over height between 1.28 and 1.32.
+The full-rate grade takes the other end of the range. At 16 lanes a row takes
+8 passes, one result comes every 8 cycles (15 Mpixel/s) and the limit is
+1.01 x 8 = 8.08 cycles per pixel. Its netlist of 36,888 cells stays well under
+the sign-off ceiling of 62,000. The workload run of the 16-lane RTL measures
+8.0176 cycles per pixel.
+
+The sign-off goal for cycles per pixel is the limit of the grade, and both
+grades hold the width over height between 1.28 and 1.32. Since the RTL was
+frozen, the 12-lane limits also hold the die area to at most 3,775,000 um2
+(the 12-lane netlist at 52% starting utilization).
 
 Input beat rate
 ~~~~~~~~~~~~~~~
@@ -605,7 +698,8 @@ Input beat rate
 A period carries four beats for each of its 1,024 slots (new left, new right,
 re-read right, re-read left). That is 4,096 beats in one period, or about 4/P
 beats a cycle, shown as beat load above. At 12 lanes the port runs at about a
-third of its rate of one 64-bit beat a cycle, about 350 Mbyte/s.
+third of its rate of one 64-bit beat a cycle, about 350 Mbyte/s, and at
+16 lanes at half of it, about 480 Mbyte/s.
 
 Refinement rate
 ~~~~~~~~~~~~~~~
@@ -688,9 +782,9 @@ IR budget
 
 The limit of 2% per rail at 1.25 times the virus power is 1.6% at the virus
 power, because static drop is linear in current. That is 19.2 mV of the
-nominal 1.2 V. The virus draws 84.1 mW at the typical corner (whole sign-off
-run at commit e7a4845), so each rail carries 70 mA and each tap 14 mA, and the
-cells draw about 18.5 mA/mm² on average.
+nominal 1.2 V. At 12 lanes the virus draws 84.1 mW at the typical corner
+(whole sign-off run at commit e7a4845), so each rail carries 70 mA and each
+tap 14 mA, and the cells draw about 18.5 mA/mm² on average.
 
 The grid behaves as a sheet that conducts differently in the two directions.
 Per rail, the TopMetal1 straps give 0.021 ohm/sq x 64 um / 8 um = 0.168 ohm/sq
@@ -737,28 +831,52 @@ route edges over their adjusted capacity, and 8 um on a 64 um pitch reads
 there by only 0.1 mV, because most of it is spreading from the taps, and costs
 no congestion.
 
+The 16-lane grade adds four lanes, a window group and a wider selection tree,
+all of which switch every cycle, so its virus power is expected at about 105
+to 120 mW. Its grid has the same straps and taps on a die 1.5% wider and 1.3%
+taller, so the drop scales with the power to about 13 to 15 mV, within the
+19.2 mV. The measured drop and power are in the README.
+
 Outline
 ~~~~~~~
 
 The core area is the cell area plus 1.30 mm² of macros, divided by 0.52. Its
-width is the square root of 1.3 times the area.
+width is the square root of 1.3 times the area, and the floorplan script
+rounds the width up to whole sites and the height up to whole rows.
 
-=========================  ==========  =================  ==========
-Cell area (mm²)            Core (mm²)  Core (um)          Keep-out
-=========================  ==========  =================  ==========
+=========================  ==========  =================  ===============
+Cell area (mm²)            Core (mm²)  Core (um)          Core height / 5
+=========================  ==========  =================  ===============
 0.58 (16 lanes, plan)      3.62        2,168 x 1,668      334 um
 0.50 (12 lanes, plan)      3.46        2,121 x 1,632      326 um
 0.60 (12 lanes, netlist)   3.65        2,179 x 1,678      336 um
-=========================  ==========  =================  ==========
+0.66 (16 lanes, netlist)   3.76        2,211 x 1,701      340 um
+=========================  ==========  =================  ===============
 
-The last row is the outline of the first placement (First placement and
-global route, under runs/). The north bank with its corridor needs
-20 + 784.5 + 80 + 784.5 = 1,669 um, and the south bank, which starts 20 um east
-of the keep-out, ends near 2,005 um. Both fit even the 12-lane core of the
-plan. A third macro in the north row would need 2,146 um, more than that core
-is wide, which is why the candidate pair sits in the middle band. The outline
-joins the sign-off limits as ``die_area_um2`` at RTL freeze, sized from the
-real netlist.
+The 12-lane netlist row is the outline of the first placement (First
+placement and global route, under runs/). Release 1.0 has a core of
+2,178 x 1,678 um and a die of 2,208.00 x 1,708.56 um. The 16-lane row comes
+from the 16-lane netlist by the same script. Its cells of 656,368 um2 and
+macros of 1,299,365 um2 give a core of 2,211.36 x 1,701.00 um and, with the
+15.12 um margin on each side, a die of 2,241.60 x 1,731.24 um (3,880,748 um2,
+width over height 1.295). That die is 33.6 um wider and 22.7 um taller than
+the 12-lane one.
+
+The keep-out square starts at the die corner. Its side is a fifth of the core
+height plus the larger of the core's offsets from the west and south die
+edges, rounded up onto the 5 nm grid. The core starts 15.36 um from the west
+edge, where it sits on the site grid, and 15.12 um from the south edge, so the
+side is 351.025 um at 12 lanes and 355.56 um at 16 lanes. Both exceed a fifth
+of the die height (341.71 and 346.25 um), which the floorplan check asks
+for.
+
+The north bank with its corridor needs 20 + 784.5 + 80 + 784.5 = 1,669 um, and
+the south bank, which starts 20 um east of the keep-out, ends near 2,005 um at
+12 lanes. Both fit even the 12-lane core of the plan. A third macro in the
+north row would need 2,146 um, more than that core is wide, which is why the
+candidate pair sits in the middle band. The 12-lane outline joined the
+sign-off limits as ``die_area_um2`` at RTL freeze, sized from the real
+netlist.
 
 BIST time
 ~~~~~~~~~
@@ -769,8 +887,14 @@ that is 10,240 operations, about 85 us at one operation a cycle.
 Status
 ------
 
+The 12-lane grade is signed off as release 1.0. The 16-lane grade has been
+built through a first full pass, from synthesis to the routed layout with its
+testbench runs, and is not yet signed off. The README gives the sign-off
+status and figures of each grade.
+
 The measured figures in this document come from the run records under runs/
 (First synthesis of the full RTL, First placement and global route, Supply drop
-of the old grid, Grid on Metal5 and TopMetal1) and from the whole sign-off runs
-that the README names. The README's table of targets carries the figures of
-the last whole run.
+of the old grid, Grid on Metal5 and TopMetal1, Synthesis of the 16-lane grade,
+Placement of the 16-lane grade) and from the whole sign-off runs that the
+README names. The README's table of targets carries the figures of the last
+whole run.
