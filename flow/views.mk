@@ -9,18 +9,21 @@ VIEWS_TOP_LAYER := TopMetal1
 VIEWS_OBS_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 VIEWS_TAP_OFFSET ?= 0.5
 VIEWS_THREADS ?= 1
-VIEWS_DOC := doc/integration.rst
+VIEWS_DOC ?= doc/integration.rst
 VIEWS_IR_SOURCE ?= $(BUILD)/power/ir
+VIEWS_LAYOUT_CELL := dmu
+VIEWS_CELL := $(GRADE)
 
-VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/dmu_$(corner).lib)
-VIEWS_BARE_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/bare/dmu_$(corner).lib)
+VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(VIEWS_CELL)_$(corner).lib)
+VIEWS_BARE_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/bare/$(VIEWS_CELL)_$(corner).lib)
 VIEWS_SDC := $(patsubst constraints/%,$(VIEWS)/sdc/%,$(SDC_FILES))
 VIEWS_SESSIONS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/netlist_$(mode)_slow.log $(VIEWS_WORK)/netlist_$(mode)_fast.log) \
     $(VIEWS_WORK)/netlist_func_typ.log
 VIEWS_IR_FILES := $(foreach net,VDD VSS,$(foreach map,pins Metal5 TopMetal1,$(net)_$(map).png) $(net)_drop.csv)
 VIEWS_IR := $(addprefix $(VIEWS)/ir/,$(VIEWS_IR_FILES))
-VIEW_FILES := $(VIEWS)/dmu.gds $(VIEWS)/dmu.lef $(VIEWS_LIBS) $(VIEWS)/dmu.v $(VIEWS)/dmu.spef $(VIEWS_SDC)
-VIEWS_CHECK = VIEWS_DIR=$(VIEWS) DEF_FILE=$(VIEWS_LAYOUT)/final.def TOP_LAYER=$(VIEWS_TOP_LAYER) \
+VIEW_FILES := $(VIEWS)/$(VIEWS_CELL).gds $(VIEWS)/$(VIEWS_CELL).lef $(VIEWS_LIBS) $(VIEWS)/$(VIEWS_CELL).v $(VIEWS)/$(VIEWS_CELL).spef \
+    $(VIEWS_SDC)
+VIEWS_CHECK = VIEWS_DIR=$(VIEWS) CELL=$(VIEWS_CELL) LANES=$(LANES) DEF_FILE=$(VIEWS_LAYOUT)/final.def TOP_LAYER=$(VIEWS_TOP_LAYER) \
     OBS_LAYERS="$(VIEWS_OBS_LAYERS)" CORNERS="$(VIEWS_CORNERS)" MODES="$(VIEWS_MODES)" TAP_OFFSET=$(VIEWS_TAP_OFFSET) \
     DOC_FILE=$(VIEWS_DOC) IR_FILES="$(VIEWS_IR_FILES)" tclsh flow/views_check.tcl
 
@@ -30,17 +33,18 @@ views: $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/gds.log 
 
 $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/power_sources.txt: LAYOUT_THREADS = $(VIEWS_THREADS)
 
-# Copy layout, netlist and parasitics
+# Copy layout, netlist and parasitics under the view cell's name
 # Every view waits for the GDS, because the final stage writes it after the netlist and parasitics.
-$(VIEWS)/dmu.gds: $(VIEWS_LAYOUT)/final.gds
+# The layout's top stays dmu in both grades, so the 16-lane views rename it to keep the grades apart.
+$(VIEWS)/$(VIEWS_CELL).gds: $(VIEWS_LAYOUT)/final.gds flow/views_rename.py
 	@mkdir -p $(@D)
-	cp $< $@
-$(VIEWS)/dmu.v: $(VIEWS_LAYOUT)/final.gds
+	python3 flow/views_rename.py $< $@ $(VIEWS_LAYOUT_CELL) $(VIEWS_CELL)
+$(VIEWS)/$(VIEWS_CELL).v: $(VIEWS_LAYOUT)/final.gds flow/views_rename.py
 	@mkdir -p $(@D)
-	cp $(VIEWS_LAYOUT)/final.v $@
-$(VIEWS)/dmu.spef: $(VIEWS_LAYOUT)/final.gds
+	python3 flow/views_rename.py $(VIEWS_LAYOUT)/final.v $@ $(VIEWS_LAYOUT_CELL) $(VIEWS_CELL)
+$(VIEWS)/$(VIEWS_CELL).spef: $(VIEWS_LAYOUT)/final.gds flow/views_rename.py
 	@mkdir -p $(@D)
-	cp $(VIEWS_LAYOUT)/final.spef $@
+	python3 flow/views_rename.py $(VIEWS_LAYOUT)/final.spef $@ $(VIEWS_LAYOUT_CELL) $(VIEWS_CELL)
 
 # Copy the constraints of every mode
 # Each mode file sources the common file from its own folder, so the set can be read from anywhere.
@@ -49,9 +53,9 @@ $(VIEWS)/sdc/%.sdc: constraints/%.sdc
 	sed 's|^source constraints/dmu_common.sdc$$|source [file join [file dirname [info script]] dmu_common.sdc]|' $< > $@
 
 # Write the abstract
-$(VIEWS)/dmu.lef: $(VIEWS_LAYOUT)/final.gds flow/views_lef.tcl
+$(VIEWS)/$(VIEWS_CELL).lef: $(VIEWS_LAYOUT)/final.gds flow/views_lef.tcl
 	@mkdir -p $(VIEWS_WORK)
-	ODB_FILE=$(VIEWS_LAYOUT)/final.odb TOP_LAYER=$(VIEWS_TOP_LAYER) OUT=$(VIEWS) $(LAYOUT_CMD) flow/views_lef.tcl \
+	ODB_FILE=$(VIEWS_LAYOUT)/final.odb CELL=$(VIEWS_CELL) TOP_LAYER=$(VIEWS_TOP_LAYER) OUT=$(VIEWS) $(LAYOUT_CMD) flow/views_lef.tcl \
 	    > $(VIEWS_WORK)/lef.log 2>&1 || { tail -20 $(VIEWS_WORK)/lef.log; exit 1; }
 	@grep -h "^views:" $(VIEWS_WORK)/lef.log
 
@@ -72,37 +76,37 @@ $(VIEWS_WORK)/bare/dmu_func.sdc: $(VIEWS_WORK)/dmu_func.sdc
 	@echo "views: comparison constraints drop $$(grep -c "^ *set_max_delay.* -to \|^ *set_false_path.* -to " $(VIEWS_WORK)/dmu_common.sdc) exceptions"
 
 # Write one timing model a session
-$(VIEWS)/dmu_%.lib: $(VIEWS_LAYOUT)/final.gds $(VIEWS_WORK)/dmu_func.sdc flow/views.tcl
-	CORNER=$* ODB_FILE=$(VIEWS_LAYOUT)/final.odb SPEF_FILE=$(VIEWS_LAYOUT)/final.spef SDC_FILE=$(VIEWS_WORK)/dmu_func.sdc \
+$(VIEWS)/$(VIEWS_CELL)_%.lib: $(VIEWS_LAYOUT)/final.gds $(VIEWS_WORK)/dmu_func.sdc flow/views.tcl
+	CORNER=$* CELL=$(VIEWS_CELL) ODB_FILE=$(VIEWS_LAYOUT)/final.odb SPEF_FILE=$(VIEWS_LAYOUT)/final.spef SDC_FILE=$(VIEWS_WORK)/dmu_func.sdc \
 	    DRIVER_SDC=constraints/dmu_common.sdc LIB_FILE=$@ $(LAYOUT_CMD) flow/views.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/model_$*.log; exit 1; }
 	@grep -h "^views:" $(VIEWS_WORK)/model_$*.log
-$(VIEWS_WORK)/bare/dmu_%.lib: $(VIEWS_LAYOUT)/final.gds $(VIEWS_WORK)/bare/dmu_func.sdc flow/views.tcl
-	CORNER=$* ODB_FILE=$(VIEWS_LAYOUT)/final.odb SPEF_FILE=$(VIEWS_LAYOUT)/final.spef SDC_FILE=$(VIEWS_WORK)/bare/dmu_func.sdc \
+$(VIEWS_WORK)/bare/$(VIEWS_CELL)_%.lib: $(VIEWS_LAYOUT)/final.gds $(VIEWS_WORK)/bare/dmu_func.sdc flow/views.tcl
+	CORNER=$* CELL=$(VIEWS_CELL) ODB_FILE=$(VIEWS_LAYOUT)/final.odb SPEF_FILE=$(VIEWS_LAYOUT)/final.spef SDC_FILE=$(VIEWS_WORK)/bare/dmu_func.sdc \
 	    LIB_FILE=$@ $(LAYOUT_CMD) flow/views.tcl > $(VIEWS_WORK)/bare/model_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/bare/model_$*.log; exit 1; }
 
 # Time the netlist with its parasitics and the hand-off constraints, one mode and corner a session
-$(VIEWS_WORK)/netlist_%.log: $(VIEWS)/dmu.v $(VIEWS)/dmu.spef $(VIEWS_SDC) flow/views_netlist.tcl
+$(VIEWS_WORK)/netlist_%.log: $(VIEWS)/$(VIEWS_CELL).v $(VIEWS)/$(VIEWS_CELL).spef $(VIEWS_SDC) flow/views_netlist.tcl
 	@mkdir -p $(@D)
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) VIEWS_DIR=$(VIEWS) $(LAYOUT_CMD) flow/views_netlist.tcl \
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) CELL=$(VIEWS_CELL) VIEWS_DIR=$(VIEWS) $(LAYOUT_CMD) flow/views_netlist.tcl \
 	    > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
 	@grep -h "^views: netlist .* \(setup\|hold\|unannotated\)" $@.part
 	mv $@.part $@
 
 # Check the GDS
-$(VIEWS_WORK)/gds.log: $(VIEWS)/dmu.gds $(VIEWS_LAYOUT)/final.def tests/views_gds.py
+$(VIEWS_WORK)/gds.log: $(VIEWS)/$(VIEWS_CELL).gds $(VIEWS_LAYOUT)/final.def tests/views_gds.py
 	@mkdir -p $(@D)
-	python3 tests/views_gds.py $(VIEWS)/dmu.gds $(VIEWS_LAYOUT)/final.def > $@ 2>&1 || true
+	python3 tests/views_gds.py $(VIEWS)/$(VIEWS_CELL).gds $(VIEWS_LAYOUT)/final.def $(VIEWS_CELL) > $@ 2>&1 || true
 	@grep -h "^views_gds: .* failed" $@ || tail -5 $@
 
 # Tabulate outline, pins and tap points for the integration notes
 $(VIEWS_WORK)/power_sources.txt: $(VIEWS_LAYOUT)/final.gds flow/power_sources.tcl
 	@mkdir -p $(@D)
 	ODB_FILE=$(VIEWS_LAYOUT)/final.odb $(LAYOUT_CMD) flow/power_sources.tcl 2>&1 | grep "^power:\|^sources" > $@
-$(VIEWS)/tables.rst: $(VIEWS_LAYOUT)/final.def $(VIEWS_WORK)/power_sources.txt $(VIEWS)/dmu.v flow/views_figures.tcl
-	DEF_FILE=$(VIEWS_LAYOUT)/final.def SOURCES_FILE=$(VIEWS_WORK)/power_sources.txt NETLIST_FILE=$(VIEWS)/dmu.v OUT_FILE=$@ \
-	    tclsh flow/views_figures.tcl
+$(VIEWS)/tables.rst: $(VIEWS_LAYOUT)/final.def $(VIEWS_WORK)/power_sources.txt $(VIEWS)/$(VIEWS_CELL).v flow/views_figures.tcl
+	CELL=$(VIEWS_CELL) LANES=$(LANES) DEF_FILE=$(VIEWS_LAYOUT)/final.def SOURCES_FILE=$(VIEWS_WORK)/power_sources.txt \
+	    NETLIST_FILE=$(VIEWS)/$(VIEWS_CELL).v OUT_FILE=$@ tclsh flow/views_figures.tcl
 
 # Copy the supply drop maps and their tables from the last drop run
 # The drop run takes about 17 minutes, so the views never start it and stop instead on a missing map or table.
@@ -111,16 +115,21 @@ $(VIEWS)/ir/%: FORCE
 	@mkdir -p $(@D)
 	cp $(VIEWS_IR_SOURCE)/$* $@
 
-# Show the view check failing on a pin moved off its edge, on an obstruction in the keep-out and on a missing drop map
+# Show the view check failing on a pin moved off its edge, on an obstruction in the keep-out, on an abstract that
+# carries the other grade's cell name and on a missing drop map
 VIEWS_FAULTS := $(VIEWS)/faults
+VIEWS_OTHER_CELL := $(if $(filter dmu16,$(VIEWS_CELL)),dmu,dmu16)
 views-faults: $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/gds.log $(VIEWS)/tables.rst $(VIEWS_IR)
 	@rm -rf $(VIEWS_FAULTS) && mkdir -p $(VIEWS_FAULTS)
-	tests/views_fault.sh $(VIEWS) $(VIEWS_FAULTS)/moved_pin moved_pin
-	tests/expect_fault.sh $(VIEWS_FAULTS)/moved_pin.log "^FAIL dmu.lef: pins on their layers and edges" \
+	tests/views_fault.sh $(VIEWS) $(VIEWS_FAULTS)/moved_pin moved_pin $(VIEWS_CELL)
+	tests/expect_fault.sh $(VIEWS_FAULTS)/moved_pin.log "^FAIL $(VIEWS_CELL).lef: pins on their layers and edges" \
 	    env $(subst VIEWS_DIR=$(VIEWS),VIEWS_DIR=$(VIEWS_FAULTS)/moved_pin,$(VIEWS_CHECK))
-	tests/views_fault.sh $(VIEWS) $(VIEWS_FAULTS)/blocked_keepout blocked_keepout
-	tests/expect_fault.sh $(VIEWS_FAULTS)/blocked_keepout.log "^FAIL dmu.lef: keep-out free of obstructions (blocked on Metal3)" \
+	tests/views_fault.sh $(VIEWS) $(VIEWS_FAULTS)/blocked_keepout blocked_keepout $(VIEWS_CELL)
+	tests/expect_fault.sh $(VIEWS_FAULTS)/blocked_keepout.log "^FAIL $(VIEWS_CELL).lef: keep-out free of obstructions (blocked on Metal3)" \
 	    env $(subst VIEWS_DIR=$(VIEWS),VIEWS_DIR=$(VIEWS_FAULTS)/blocked_keepout,$(VIEWS_CHECK))
+	tests/views_fault.sh $(VIEWS) $(VIEWS_FAULTS)/other_cell other_cell $(VIEWS_CELL) $(VIEWS_OTHER_CELL)
+	tests/expect_fault.sh $(VIEWS_FAULTS)/other_cell.log "^FAIL $(VIEWS_CELL).lef: macro named $(VIEWS_CELL) (MACRO $(VIEWS_OTHER_CELL)," \
+	    env $(subst VIEWS_DIR=$(VIEWS),VIEWS_DIR=$(VIEWS_FAULTS)/other_cell,$(VIEWS_CHECK))
 	tests/maps_fault.sh $(VIEWS) $(VIEWS_FAULTS)/missing_map VDD_Metal5.png
 	tests/expect_fault.sh $(VIEWS_FAULTS)/missing_map.log "^FAIL ir: .*missing VDD_Metal5.png" \
 	    env $(subst VIEWS_DIR=$(VIEWS),VIEWS_DIR=$(VIEWS_FAULTS)/missing_map,$(VIEWS_CHECK))

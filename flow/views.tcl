@@ -28,7 +28,8 @@ read_spef -corner $corner $::env(SPEF_FILE)
 
 # Write the model
 set lib_file $::env(LIB_FILE)
-write_timing_model -corner $corner -library_name dmu_$corner -cell_name dmu $lib_file
+set cell $::env(CELL)
+write_timing_model -corner $corner -library_name ${cell}_$corner -cell_name $cell $lib_file
 puts "views: $corner timing model written to $lib_file"
 
 # Report the layout's slack with the port drivers put back

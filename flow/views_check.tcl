@@ -2,6 +2,8 @@
 
 set views $::env(VIEWS_DIR)
 set work $views/work
+set cell $::env(CELL)
+set lanes $::env(LANES)
 set top_layer $::env(TOP_LAYER)
 set obstruction_layers $::env(OBS_LAYERS)
 set corners $::env(CORNERS)
@@ -92,8 +94,8 @@ if {![info exists die] || ![info exists keepout] || ![dict size $def_pins]} {
     exit 1
 }
 lassign $die die_x0 die_y0 die_x1 die_y1
-puts [format "views: layout has %d signal pins, die %.2f x %.2f um, keep-out %.3f x %.3f um" \
-    [dict size $def_pins] [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [lindex $keepout 2] [lindex $keepout 3]]
+puts [format "views: %s views of the %s-lane grade, layout has %d signal pins, die %.2f x %.2f um, keep-out %.3f x %.3f um" \
+    $cell $lanes [dict size $def_pins] [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [lindex $keepout 2] [lindex $keepout 3]]
 
 # Read the LEF
 set lef_pins {}
@@ -101,7 +103,11 @@ set obstructions {}
 set section ""
 set width ""
 set height ""
-foreach line [split [read_file $views/dmu.lef] "\n"] {
+set macro_names {}
+foreach line [split [read_file $views/$cell.lef] "\n"] {
+    if {[regexp {^(MACRO|  FOREIGN|END) (\S+)} $line -> key name] && $name ni {UNITS LIBRARY}} {
+        lappend macro_names [string trim $key] $name
+    }
     set line [string trim $line]
     if {[regexp {^SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
         continue
@@ -125,10 +131,13 @@ foreach line [split [read_file $views/dmu.lef] "\n"] {
         }
     }
 }
+set named [lmap {key name} $macro_names {expr {$name eq $cell ? [continue] : $name}}]
+check {[llength $macro_names] == 6 && [dict keys $macro_names] eq {MACRO FOREIGN END} && [llength $named] == 0} \
+    "$cell.lef: macro named $cell ([expr {[llength $macro_names] ? [join [lmap {key name} $macro_names {list $key $name}] {, }] : "no MACRO line"}])"
 check {$width ne "" && abs($width - ($die_x1 - $die_x0)) < 0.001 && abs($height - ($die_y1 - $die_y0)) < 0.001} \
-    "dmu.lef: size $width x $height um as the die"
+    "$cell.lef: size $width x $height um as the die of [file tail $::env(DEF_FILE)]"
 set signal_pins [lsort [dict keys [dict filter $lef_pins script {pin data} {expr {[dict get $data use] ni {POWER GROUND}}}]]]
-check {$signal_pins eq [lsort [dict keys $def_pins]]} "dmu.lef: [llength $signal_pins] signal pins, layout has [dict size $def_pins]"
+check {$signal_pins eq [lsort [dict keys $def_pins]]} "$cell.lef: [llength $signal_pins] signal pins, layout has [dict size $def_pins]"
 
 # Check each pin's layer, shape, direction and edge against the layout
 # The interfaces lie on fixed edges: the stack port west, the depth port east, all others north.
@@ -174,7 +183,7 @@ foreach pin $signal_pins {
     }
 }
 check {[llength $misplaced] == 0} \
-    "dmu.lef: pins on their layers and edges as in the layout ([join [lmap {edge count} $edge_counts {list $count $edge}] {, }])"
+    "$cell.lef: pins on their layers and edges as in the layout ([join [lmap {edge count} $edge_counts {list $count $edge}] {, }])"
 foreach problem [lrange $misplaced 0 9] {
     puts "    $problem"
 }
@@ -183,13 +192,13 @@ foreach problem [lrange $misplaced 0 9] {
 foreach {pin use} {VDD POWER VSS GROUND} {
     set layers [expr {[dict exists $lef_pins $pin] ? [lsort -unique [lmap shape [dict get $lef_pins $pin shapes] {lindex $shape 0}]] : {}}]
     set actual [expr {[dict exists $lef_pins $pin] ? [dict get $lef_pins $pin use] : "none"}]
-    check {$actual eq $use && $layers eq $top_layer} "dmu.lef: supply pin $pin, use $actual, on [join $layers {, }]"
+    check {$actual eq $use && $layers eq $top_layer} "$cell.lef: supply pin $pin, use $actual, on [join $layers {, }]"
 }
 
 # Check that the obstructions cover the die but the keep-out, and leave the chip's layers free
 set free_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0) - ([lindex $keepout 2] - [lindex $keepout 0]) * ([lindex $keepout 3] - [lindex $keepout 1])}]
 check {[dict keys $obstructions] eq $obstruction_layers} \
-    "dmu.lef: obstructions on [join [dict keys $obstructions] {, }], expected [join $obstruction_layers {, }]"
+    "$cell.lef: obstructions on [join [dict keys $obstructions] {, }], expected [join $obstruction_layers {, }]"
 set uncovered {}
 set blocked {}
 dict for {layer boxes} $obstructions {
@@ -203,14 +212,17 @@ dict for {layer boxes} $obstructions {
     }
 }
 check {[llength $uncovered] == 0} \
-    "dmu.lef: obstructions cover the die outside the keep-out[expr {[llength $uncovered] ? " (not on [join $uncovered {, }])" : ""}]"
+    "$cell.lef: obstructions cover the die outside the keep-out[expr {[llength $uncovered] ? " (not on [join $uncovered {, }])" : ""}]"
 check {[llength $blocked] == 0} \
-    "dmu.lef: keep-out free of obstructions[expr {[llength $blocked] ? " (blocked on [join [lsort -unique $blocked] {, }])" : ""}]"
+    "$cell.lef: keep-out free of obstructions[expr {[llength $blocked] ? " (blocked on [join [lsort -unique $blocked] {, }])" : ""}]"
 
 # Read each timing model
 set corner_conditions {slow {1.08 125.0} typ {1.20 25.0} fast {1.32 -40.0}}
 foreach corner $corners {
-    set text [read_file $views/dmu_$corner.lib]
+    set lib ${cell}_$corner.lib
+    set text [read_file $views/$lib]
+    set library ""
+    set lib_cells {}
     set pins {}
     set clock_pins {}
     set related ""
@@ -225,7 +237,11 @@ foreach corner $corners {
     set temperature ""
     foreach line [split $text "\n"] {
         set line [string trim $line]
-        if {[regexp {^nom_voltage : (\S+);} $line -> voltage]} {
+        if {[regexp {^library \((\S+)\)} $line -> library]} {
+            continue
+        } elseif {[regexp {^cell \("?([^")]+)"?\)} $line -> name]} {
+            lappend lib_cells $name
+        } elseif {[regexp {^nom_voltage : (\S+);} $line -> voltage]} {
             continue
         } elseif {[regexp {^nom_temperature : (\S+);} $line -> temperature]} {
             continue
@@ -264,21 +280,23 @@ foreach corner $corners {
     }
     dict set clock_to_output $corner $worst
     lassign [dict get $corner_conditions $corner] nominal_voltage nominal_temperature
+    check {$library eq "${cell}_$corner" && $lib_cells eq [list $cell]} \
+        "$lib: library [expr {$library eq "" ? "none" : $library}], cell [expr {[llength $lib_cells] ? [join $lib_cells {, }] : "none"}]"
     check {$voltage ne "" && $voltage == $nominal_voltage && $temperature == $nominal_temperature} \
-        "dmu_$corner.lib: one corner loaded, $voltage V and $temperature C"
+        "$lib: one corner loaded, $voltage V and $temperature C"
     set mismatched [lmap pin $signal_pins {
         expr {[dict exists $pins $pin] && [dict get $pins $pin] eq [dict get $lef_pins $pin direction] ? [continue] : $pin}
     }]
     check {[dict size $pins] == [llength $signal_pins] && [llength $mismatched] == 0} \
-        "dmu_$corner.lib: [dict size $pins] pins with the LEF's directions[expr {[llength $mismatched] ? " (not [join [lrange $mismatched 0 4] {, }])" : ""}]"
+        "$lib: [dict size $pins] pins with the LEF's directions[expr {[llength $mismatched] ? " (not [join [lrange $mismatched 0 4] {, }])" : ""}]"
     check {[lsort $clock_pins] eq {cfg_clk clk} && $arcs > 0 && $checks > 0} \
-        "dmu_$corner.lib: clock pins [join $clock_pins {, }], $checks input checks, $arcs clock-to-output arcs from clk, longest [format %.3f $worst] ns"
+        "$lib: clock pins [join $clock_pins {, }], $checks input checks, $arcs clock-to-output arcs from clk, longest [format %.3f $worst] ns"
 
     # Compare with the model written without the exceptions that it leaves out
-    set bare [read_file $work/bare/dmu_$corner.lib]
+    set bare [read_file $work/bare/$lib]
     set strip {apply {{text} {regsub -all -line {^(/\* generated-by|library \().*$} $text {}}}}
     check {$bare ne "" && [{*}$strip $text] eq [{*}$strip $bare]} \
-        "dmu_$corner.lib: unchanged when written without the exceptions that end on a pin or clock"
+        "$lib: unchanged when written without the exceptions that end on a pin or clock"
 }
 
 # Check that the corners order the clock-to-output delays
@@ -291,10 +309,11 @@ foreach faster [lrange $corners 1 end] slower [lrange $corners 0 end-1] {
 }
 check {$ordered} "clock to output from clk falls from slow to fast: $delays ns"
 
-# Check the netlist's ports
-set text [read_file $views/dmu.v]
+# Check the netlist's module and ports
+set text [read_file $views/$cell.v]
+set modules [lmap {match name} [regexp -all -inline -line {^\s*module\s+([^\s(]+)} $text] {set name}]
 set ports {}
-if {[regexp {module dmu\s*\(([^;]*)\);} $text -> header]} {
+if {[regexp "module $cell\\s*\\((\[^;\]*)\\);" $text -> header]} {
     set body [string range $text [string first $header $text] [string first endmodule $text]]
     foreach {match direction range name} [regexp -all -inline {\n\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+)\s*;} $body] {
         if {[regexp {\[(\d+):(\d+)\]} $range -> high low]} {
@@ -309,15 +328,15 @@ if {[regexp {module dmu\s*\(([^;]*)\);} $text -> header]} {
 set wrong [lmap pin $signal_pins {
     expr {[dict exists $ports $pin] && [dict get $ports $pin] eq [dict get $lef_pins $pin direction] ? [continue] : $pin}
 }]
-check {[dict size $ports] == [llength $signal_pins] && [llength $wrong] == 0} \
-    "dmu.v: module dmu with [dict size $ports] ports as in the LEF[expr {[llength $wrong] ? " (not [join [lrange $wrong 0 4] {, }])" : ""}]"
+check {$modules eq [list $cell] && [dict size $ports] == [llength $signal_pins] && [llength $wrong] == 0} \
+    "$cell.v: module [expr {[llength $modules] ? [join $modules {, }] : "none"}] with [dict size $ports] ports as in the LEF[expr {[llength $wrong] ? " (not [join [lrange $wrong 0 4] {, }])" : ""}]"
 
 # Check the parasitics header
-set channel [open $views/dmu.spef]
 set design none
 set spef_ports {}
 set section ""
-while {[gets $channel line] >= 0} {
+set channel [expr {[file exists $views/$cell.spef] ? [open $views/$cell.spef] : ""}]
+while {$channel ne "" && [gets $channel line] >= 0} {
     if {[regexp {^\*DESIGN "([^"]+)"} $line -> design]} {
         continue
     } elseif {[string match "\*D_NET *" $line]} {
@@ -330,8 +349,10 @@ while {[gets $channel line] >= 0} {
         set section ""
     }
 }
-close $channel
-check {$design eq "dmu" && [lsort $spef_ports] eq $signal_pins} "dmu.spef: design $design, [llength $spef_ports] ports as in the LEF"
+if {$channel ne ""} {
+    close $channel
+}
+check {$design eq $cell && [lsort $spef_ports] eq $signal_pins} "$cell.spef: design $design, [llength $spef_ports] ports as in the LEF"
 
 # Check the netlist and parasitics sessions in every mode
 set layout_slack {}
@@ -355,7 +376,7 @@ foreach log [lsort [glob -nocomplain $work/netlist_*.log]] {
     set met [expr {[dict size $slack] == 2 && [string is double [dict get $slack setup]] && [dict get $slack setup] >= 0
         && [string is double [dict get $slack hold]] && [dict get $slack hold] >= 0}]
     check {$unannotated eq "0" && $clocks eq $expected && $met} \
-        "dmu.v, dmu.spef and sdc/dmu_$mode.sdc at $corner: clocks $clocks, $unannotated unannotated nets, setup [expr {[dict exists $slack setup] ? [dict get $slack setup] : "none"}] ns, hold [expr {[dict exists $slack hold] ? [dict get $slack hold] : "none"}] ns"
+        "$cell.v, $cell.spef and sdc/dmu_$mode.sdc at $corner: clocks $clocks, $unannotated unannotated nets, setup [expr {[dict exists $slack setup] ? [dict get $slack setup] : "none"}] ns, hold [expr {[dict exists $slack hold] ? [dict get $slack hold] : "none"}] ns"
     lappend timed $mode
     if {$mode eq "func"} {
         set same [expr {[dict exists $layout_slack $corner] && [dict size $slack] == 2}]
@@ -364,7 +385,7 @@ foreach log [lsort [glob -nocomplain $work/netlist_*.log]] {
                 set same 0
             }
         }
-        check {$same} "dmu.v and dmu.spef at $corner give the routed layout's slack ([expr {[dict exists $layout_slack $corner] ? [dict get $layout_slack $corner] : "none"}])"
+        check {$same} "$cell.v and $cell.spef at $corner give the routed layout's slack ([expr {[dict exists $layout_slack $corner] ? [dict get $layout_slack $corner] : "none"}])"
     }
 }
 check {[lsort -unique $timed] eq [lsort $modes]} "netlist sessions in the modes [join [lsort -unique $timed] {, }]"
@@ -384,8 +405,9 @@ check {$drivers > 0 && [regexp -all -line {^\s*set_driving_cell} $model] == 0 &&
 
 # Check the GDS
 set text [read_file $work/gds.log]
-check {[regexp -line {^views_gds: 0 failed$} $text] && ![regexp -line {^FAIL} $text]} \
-    "dmu.gds: [regexp -all -line {^PASS} $text] checks passed ($work/gds.log)"
+check {[regexp -line {^views_gds: 0 failed$} $text] && ![regexp -line {^FAIL} $text]
+    && [regexp -line "^PASS $cell.gds: top cells ${cell}(,|\$)" $text]} \
+    "$cell.gds: [regexp -all -line {^PASS} $text] checks passed, top cell [expr {[regexp -line {top cells ([^,]+)} $text -> top] ? $top : "unknown"}] ($work/gds.log)"
 
 # Check that each tap point lies between its VDD and VSS straps
 set text [read_file $work/power_sources.txt]
@@ -405,16 +427,86 @@ if {[info exists centres]} {
 check {$worst_offset ne "" && [dict size $centres] == 5 && $worst_offset <= $tap_offset} \
     "taps: [expr {[info exists centres] ? [dict size $centres] : 0}] tap points, strap pairs centred within [expr {$worst_offset eq "" ? "none" : [format %.2f $worst_offset]}] um (limit $tap_offset)"
 
-# Check that the document carries the layout's tables
+# Read the integration tables and their headings
+proc table_rows {block} {
+    set lines [split [string trimright $block "\n"] "\n"]
+    set spans [regexp -all -inline -indices {=+} [lindex $lines 0]]
+    set rows {}
+    foreach line $lines {
+        if {[string index $line 0] eq "="} {
+            continue
+        }
+        set row {}
+        foreach span $spans next [lrange $spans 1 end] {
+            set last [expr {$next eq "" ? "end" : [lindex $next 0] - 1}]
+            lappend row [string trim [string range $line [lindex $span 0] $last]]
+        }
+        lappend rows $row
+    }
+    return [lrange $rows 1 end]
+}
+
+set tables {}
+set headings {}
+set sections {}
+foreach block [split [string map {"\n\n" "\f"} [read_file $views/tables.rst]] "\f"] {
+    set block [string trim $block]
+    if {[regexp {^\.\. rubric:: (.*)$} $block -> heading]} {
+        lappend headings $heading
+    } elseif {[string index $block 0] eq "="} {
+        lappend tables "$block\n"
+        lappend sections [expr {[llength $headings] ? ".. rubric:: [lindex $headings end]\n\n$block\n" : "$block\n"}]
+    }
+}
+set grade "``$cell``, the $lanes-lane grade"
+set named [lmap heading $headings {expr {[string match "* of $grade" $heading] ? [continue] : $heading}}]
+check {[llength $headings] == 3 && [llength $tables] == 3 && [llength $named] == 0} \
+    "tables.rst: [llength $tables] tables under [llength $headings] headings of $grade[expr {[llength $named] ? " (not [join $named {; }])" : ""}]"
+
+# Check outline and keep-out of the tables against the layout
+set outline [expr {[llength $tables] ? [table_rows [lindex $tables 0]] : {}}]
+set die_text [format "%.2f x %.2f um" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
+set keepout_text [format "%.2f x %.2f um at (0, 0)" [expr {[lindex $keepout 2] - [lindex $keepout 0]}] [expr {[lindex $keepout 3] - [lindex $keepout 1]}]]
+set listed [dict create {*}[concat {*}[lmap row $outline {lrange $row 0 1}]]]
+check {[dict exists $listed Die] && [dict get $listed Die] eq $die_text && [dict exists $listed Keep-out] && [dict get $listed Keep-out] eq $keepout_text} \
+    "tables.rst: die [expr {[dict exists $listed Die] ? [dict get $listed Die] : "none"}] and keep-out as in the layout ($die_text)"
+
+# Check the tabulated tap points against the layout's outline
+# The chip feeds each rail at the north edge's quarter points and the south edge's thirds, 2 um inside the strap's end.
+set width [expr {$die_x1 - $die_x0}]
+set expected [list \
+    North W/4 [expr {$width / 4}] North W/2 [expr {$width / 2}] North 3W/4 [expr {3 * $width / 4}] \
+    South W/3 [expr {$width / 3}] South 2W/3 [expr {2 * $width / 3}]]
+set tap_rows [expr {[llength $tables] == 3 ? [table_rows [lindex $tables 2]] : {}}]
+set wrong_taps {}
+foreach {edge name x} $expected row [concat $tap_rows [lrepeat [expr {max(0, 5 - [llength $tap_rows])}] {}]] {
+    if {$edge eq ""} {
+        lappend wrong_taps "extra row [join $row { }]"
+        continue
+    }
+    lassign $row row_edge row_name row_x vdd vss
+    lassign [split $vdd ,] vdd_x vdd_y
+    lassign [split $vss ,] vss_x vss_y
+    set y [expr {$edge eq "North" ? $die_y1 - 2.0 : $die_y0 + 2.0}]
+    if {$row_edge ne $edge || $row_name ne $name || ![string is double -strict $row_x] || abs($row_x - $x) > 0.01
+        || ![string is double -strict $vdd_x] || ![string is double -strict $vss_x] || abs(($vdd_x + $vss_x) / 2 - $x) > $tap_offset
+        || ![string is double -strict $vdd_y] || ![string is double -strict $vss_y] || abs($vdd_y - $y) > 0.01 || abs($vss_y - $y) > 0.01} {
+        lappend wrong_taps "$edge $name at [format %.2f $x] listed as $row_edge $row_name at $row_x, straps ($vdd) and ($vss)"
+    }
+}
+check {[llength $tap_rows] == 5 && [llength $wrong_taps] == 0} \
+    "tables.rst: [llength $tap_rows] tap points at the quarters and thirds of the layout's [format %.2f $width] um width"
+foreach problem [lrange $wrong_taps 0 4] {
+    puts "    $problem"
+}
+
+# Check that the document carries the layout's tables under their headings
 set document [read_file $::env(DOC_FILE)]
-set tables [lmap block [split [string map {"\n\n" "\f"} [read_file $views/tables.rst]] "\f"] {
-    expr {[string trim $block] eq "" ? [continue] : "[string trim $block]\n"}
+set stale [lmap section $sections {
+    expr {[string first $section $document] >= 0 ? [continue] : [lindex [split $section "\n"] 0]}
 }]
-set stale [lmap table $tables {
-    expr {[string first $table $document] >= 0 ? [continue] : [lindex [split $table "\n"] 1]}
-}]
-check {[llength $tables] == 3 && [llength $stale] == 0} \
-    "[file tail $::env(DOC_FILE)]: [expr {[llength $tables] - [llength $stale]}] of [llength $tables] tables as in $views/tables.rst"
+check {[llength $sections] == 3 && [llength $stale] == 0} \
+    "[file tail $::env(DOC_FILE)]: [expr {[llength $sections] - [llength $stale]}] of [llength $sections] tables as in $views/tables.rst[expr {[llength $stale] ? " (not [join $stale {; }])" : ""}]"
 
 # Check the drop maps and their tables
 # Each map keeps its title in a PNG text chunk and each table names its run on its first line, so both can be compared.
@@ -454,14 +546,14 @@ foreach name $::env(IR_FILES) {
     if {$type eq "png"} {
         set title [png_title $path]
         set layer [dict get {pins {Metal1 cell pins} Metal5 Metal5 TopMetal1 TopMetal1} $map]
-        set pattern "^dmu $net drop on $layer at (\\S+ mW) virus power, run (.+)\$"
+        set pattern "^$cell $net drop on $layer at (\\S+ mW) virus power, run (.+)\$"
     } else {
         set channel [open $path]
         gets $channel title
         gets $channel columns
         set rows [expr {[gets $channel row] > 0 && $columns eq "Kind,Layer,X (um),Y (um),Drop (mV),Instance"}]
         close $channel
-        set pattern "^# dmu $net drop at (\\S+ mW) virus power, run (.+)\$"
+        set pattern "^# $cell $net drop at (\\S+ mW) virus power, run (.+)\$"
     }
     if {[regexp $pattern $title -> power run] && ($type eq "png" || $rows)} {
         dict lappend ir_runs "$power, run $run" $name

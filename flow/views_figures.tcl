@@ -148,13 +148,17 @@ set shortest [expr {$flops / $chains}]
 set longest [expr {($flops + $chains - 1) / $chains}]
 set lengths [expr {$shortest == $longest ? $shortest : "$shortest to $longest"}]
 
-# Write the tables
+# Write the tables, each under a heading that names the grade and the view cell
+set grade "``$::env(CELL)``, the $::env(LANES)-lane grade"
 set channel [open $::env(OUT_FILE) w]
+puts $channel ".. rubric:: Outline of $grade\n"
 puts $channel [table {Item Value} [list \
     [list Die "[microns [expr {$die_x1 - $die_x0}]] x [microns [expr {$die_y1 - $die_y0}]] um"] \
     [list Keep-out "[microns [expr {[lindex $keepout 2] - [lindex $keepout 0]}]] x [microns [expr {[lindex $keepout 3] - [lindex $keepout 1]}]] um at (0, 0)"] \
     [list "Scan flops" "$flops in $chains chains of $lengths"]]]
+puts $channel ".. rubric:: Signal pins of $grade\n"
 puts $channel [table {Edge Pins Layer {Centre along the edge (um)}} $pin_rows]
+puts $channel ".. rubric:: Supply taps of $grade\n"
 puts -nonewline $channel [table {Edge Tap {Tap x (um)} {VDD strap (x, y)} {VSS strap (x, y)}} $tap_rows]
 close $channel
-puts "views: tables of [dict size $pins] pins and [llength $tap_rows] taps written to $::env(OUT_FILE)"
+puts "views: tables of [dict size $pins] pins and [llength $tap_rows] taps of $::env(CELL) written to $::env(OUT_FILE)"

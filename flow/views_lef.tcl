@@ -5,7 +5,8 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
 set top_layer $::env(TOP_LAYER)
-set lef_file $::env(OUT)/dmu.lef
+set cell $::env(CELL)
+set lef_file $::env(OUT)/$cell.lef
 
 # Write pins and outline
 write_abstract_lef -bloat_occupied_layers $lef_file.part
@@ -13,6 +14,15 @@ set channel [open $lef_file.part]
 set text [read $channel]
 close $channel
 file delete $lef_file.part
+
+# Name the macro after the view cell
+# The layout's top is dmu in both grades, and the 16-lane views carry dmu16 in MACRO, FOREIGN and END.
+set layout_cell [$block getName]
+foreach {pattern replacement} [list "^MACRO $layout_cell\$" "MACRO $cell" "^(  FOREIGN) $layout_cell " "\\1 $cell "] {
+    if {[regsub -all -line $pattern $text $replacement text] != 1} {
+        error "views: the abstract has no single line matching $pattern"
+    }
+}
 
 # Find the keep-out square
 set die [$block getDieArea]
@@ -57,7 +67,7 @@ set obstructions "\n  OBS\n"
 foreach layer $layers {
     append obstructions "    LAYER $layer ;\n      RECT $east ;\n      RECT $north ;\n"
 }
-append obstructions "  END\nEND [$block getName]\n\nEND LIBRARY\n"
+append obstructions "  END\nEND $cell\n\nEND LIBRARY\n"
 set channel [open $lef_file w]
 puts -nonewline $channel "[string range $text 0 $start-1]$obstructions"
 close $channel

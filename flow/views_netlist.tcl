@@ -3,6 +3,7 @@
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set views $::env(VIEWS_DIR)
+set cell $::env(CELL)
 set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
 set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
@@ -21,8 +22,8 @@ foreach macro $macros {
 }
 
 # Link the netlist view
-read_verilog $views/dmu.v
-link_design dmu
+read_verilog $views/$cell.v
+link_design $cell
 set cells [llength [get_cells *]]
 puts "views: netlist $mode $corner links $cells instances"
 
@@ -33,7 +34,7 @@ puts "views: netlist $mode $corner clocks [join [lsort [lmap clock [all_clocks] 
 
 # Read the parasitics view and count the driven nets it leaves out
 # Unused macro outputs (port A of the two-port macros) drive nets with no load and are listed too, so only loaded nets count.
-read_spef -corner $corner $views/dmu.spef
+read_spef -corner $corner $views/$cell.spef
 report_parasitic_annotation -report_unannotated > $views/work/annotation_${mode}_$corner.txt
 set channel [open $views/work/annotation_${mode}_$corner.txt]
 set listed 0

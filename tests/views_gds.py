@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 # GDS view check
+import os
 import re
 import sys
 
 import klayout.db as db
 
-gds_file, def_file = sys.argv[1:3]
+gds_file, def_file, cell = sys.argv[1:4]
+view = os.path.basename(gds_file)
 failures = 0
 
 
@@ -65,12 +67,12 @@ if die is None or keepout is None or not pins:
 layout = db.Layout()
 layout.read(gds_file)
 tops = layout.top_cells()
-check(len(tops) == 1 and tops[0].name == "dmu", f"dmu.gds: top cells {', '.join(cell.name for cell in tops)}")
+check(len(tops) == 1 and tops[0].name == cell, f"{view}: top cells {', '.join(top.name for top in tops)}, expected {cell}")
 top = tops[0]
 scale = round(layout.dbu * dbu, 6)
 box = top.bbox()
 check(scale == 1.0 and (box.left, box.bottom, box.right, box.top) == die,
-      f"dmu.gds: outline {box.width() * layout.dbu:.3f} x {box.height() * layout.dbu:.3f} um as in the DEF")
+      f"{view}: outline {box.width() * layout.dbu:.3f} x {box.height() * layout.dbu:.3f} um as in the DEF")
 
 # Count the instances of every master
 placed = {}
@@ -79,12 +81,12 @@ for instance in top.each_inst():
 missing = sorted(name for name in masters if name not in placed)
 empty = sorted(name for name in masters if name in placed and layout.cell(name).bbox().empty())
 check(not missing and not empty,
-      f"dmu.gds: all {len(masters)} masters of the DEF have a layout"
+      f"{view}: all {len(masters)} masters of the DEF have a layout"
       + (f" (missing {', '.join(missing[:5])})" if missing else "")
       + (f" (empty {', '.join(empty[:5])})" if empty else ""))
 macros = {name: count for name, count in masters.items() if name.startswith("RM_IHPSG13")}
 check(all(placed.get(name) == count for name, count in macros.items()),
-      "dmu.gds: macros " + ", ".join(f"{name} x{placed.get(name, 0)}" for name, count in sorted(macros.items())))
+      f"{view}: macros " + ", ".join(f"{name} x{placed.get(name, 0)}" for name, count in sorted(macros.items())))
 
 # Find a label for every pin on its layer
 text_layers = {"Metal2": (10, 25), "Metal3": (30, 25), "Metal4": (50, 25), "Metal5": (67, 25), "TopMetal1": (126, 25)}
@@ -99,9 +101,9 @@ unlabelled = []
 for name, (layer, x0, y0, x1, y1) in sorted(pins.items()):
     if not any(lay == layer and x0 <= x <= x1 and y0 <= y <= y1 for lay, x, y in labels.get(name, [])):
         unlabelled.append(name)
-check(not unlabelled, f"dmu.gds: {len(pins) - len(unlabelled)} of {len(pins)} signal pins labelled on their layer and shape"
+check(not unlabelled, f"{view}: {len(pins) - len(unlabelled)} of {len(pins)} signal pins labelled on their layer and shape"
       + (f" (not {', '.join(unlabelled[:5])})" if unlabelled else ""))
-check("VDD" in labels and "VSS" in labels, "dmu.gds: supply labels VDD and VSS")
+check("VDD" in labels and "VSS" in labels, f"{view}: supply labels VDD and VSS")
 
 # Look for shapes in the keep-out and on TopMetal2
 # The boundary layer covers the whole die, so it is left out.
@@ -117,9 +119,9 @@ for index in layout.layer_indexes():
         inside.append(f"{info.layer}/{info.datatype}")
     if info.layer == 134:
         top_metal2 += db.Region(top.begin_shapes_rec(index)).count()
-check(not inside, f"dmu.gds: keep-out {square.width() / dbu:.3f} x {square.height() / dbu:.3f} um free of shapes"
+check(not inside, f"{view}: keep-out {square.width() / dbu:.3f} x {square.height() / dbu:.3f} um free of shapes"
       + (f" (found on {', '.join(inside)})" if inside else ""))
-check(top_metal2 == 0, f"dmu.gds: {top_metal2} shapes on TopMetal2")
+check(top_metal2 == 0, f"{view}: {top_metal2} shapes on TopMetal2")
 
 print(f"views_gds: {failures} failed")
 sys.exit(1 if failures else 0)

@@ -229,6 +229,7 @@ if len(sys.argv) != 5 or not sys.argv[4].strip():
     fail("usage: ir_map.py <folder> <sign-off file> <DEF> <commit>")
 out = pathlib.Path(sys.argv[1])
 config = tomllib.loads(pathlib.Path(sys.argv[2]).read_text())
+cell = pathlib.Path(sys.argv[2]).stem
 def_path = pathlib.Path(sys.argv[3])
 run = f"{sys.argv[4].strip()} {def_path.name}"
 log_path = out / "power_ir.log"
@@ -310,7 +311,7 @@ for net in NETS:
     # Draw the three maps on one scale
     high = max(float(values[3].max()) for values in maps.values())
     for name, (layer, map_x, map_y, map_drop, spread) in maps.items():
-        title = f"dmu {net} drop on {layer} at {power:.2f} mW virus power, run {run}"
+        title = f"{cell} {net} drop on {layer} at {power:.2f} mW virus power, run {run}"
         kind = "cell pins" if name == "pins" else "nodes"
         summary = f"{len(map_drop)} {kind}, scale 0 to {1e3 * high:.2f} mV, limit {10 * LIMIT_PERCENT * SUPPLY:.1f} mV, coordinates in um"
         peak, peak_x, peak_y = draw(out / f"{net}_{name}.png", title, summary, map_x, map_y, map_drop, high, spread, taps)
@@ -319,7 +320,7 @@ for net in NETS:
 
     # Write the table behind the maps
     path = out / f"{net}_drop.csv"
-    lines = [f"# dmu {net} drop at {power:.2f} mW virus power, run {run}", "Kind,Layer,X (um),Y (um),Drop (mV),Instance"]
+    lines = [f"# {cell} {net} drop at {power:.2f} mW virus power, run {run}", "Kind,Layer,X (um),Y (um),Drop (mV),Instance"]
     lines += [f"pin,{row['Layer']},{pin_x:.3f},{pin_y:.3f},{1e3 * pin_drop:.3f},{row['Instance']}"
               for row, pin_x, pin_y, pin_drop in zip(rows, x, y, drop)]
     for layer in LAYERS:
