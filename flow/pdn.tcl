@@ -38,7 +38,10 @@ if {$keepout_x == 0} {
 # Rows reach into the keep-out and into the macros' halos, where no cell may sit. Their rails there would bring via
 # stacks beside the macro grids' vias and could have no strap to reach, so each row end inside a blockage is cut back
 # to its edge, and a row left narrower than 40 um is dropped. The TopMetal1 straps end 1.64 um above the keep-out,
-# so the row whose lower rail lies within 3 um of it is cut back too.
+# so the row whose lower rail lies within 3 um of it is cut back too. Every cell draws its n-well 0.24 um west of its
+# own edge, so a row cut at the keep-out starts at least that far east of it, or the wells of its first cells would
+# reach into the square.
+set well_overhang [expr {round(0.24 * $dbu)}]
 set sliver [expr {round(40.0 * $dbu)}]
 set reach [expr {round(3.0 * $dbu)}]
 set trimmed 0
@@ -68,6 +71,9 @@ foreach row [$block getRows] {
     set site [$row getSite]
     set site_width [$site getWidth]
     set first [expr {int(ceil(($west - [$box xMin]) / double($site_width)))}]
+    if {$west == $keepout_x && [$box xMin] + $first * $site_width - $west < $well_overhang} {
+        incr first
+    }
     set sites [expr {int(floor(($east - [$box xMin]) / double($site_width))) - $first}]
     set name [$row getName]
     set orient [$row getOrient]
