@@ -177,7 +177,7 @@ check-floorplan: $(BUILD)/layout/placed.def
 check-final: $(BUILD)/layout/final.gds
 	DEF_FILE=$(BUILD)/layout/final.def FLOW_CONFIG=flow/config.mk $(LAYOUT_CMD) scripts/check_floorplan.tcl 2>&1 | grep -v "^read \|^generated-by\|ORD-0030"
 
-# Show the floorplan check failing on a moved pin, a small keep-out and swapped scan outputs
+# Show the floorplan check failing on a moved pin, a small keep-out, swapped scan outputs and an inverted scan-out gate
 # The chain fault runs on the routed layout when there is one, so that the port buffers are traced too.
 CHAIN_FAULT_DEF = $(if $(wildcard $(BUILD)/layout/final.def),$(BUILD)/layout/final.def,$(BUILD)/layout/placed.def)
 check-floorplan-fault: $(BUILD)/layout/placed.def
@@ -190,6 +190,9 @@ check-floorplan-fault: $(BUILD)/layout/placed.def
 	DEF_FILE=$(CHAIN_FAULT_DEF) FAULT_DEF=$(BUILD)/layout/swapped_chain.def $(LAYOUT_CMD) tests/swapped_chain.tcl
 	tests/expect_fault.sh $(BUILD)/layout/swapped_chain.log "^FAIL eight chains .*chain 0 ends at the wrong port" \
 	    env DEF_FILE=$(BUILD)/layout/swapped_chain.def FLOW_CONFIG=flow/config.mk $(LAYOUT_CMD) scripts/check_floorplan.tcl
+	DEF_FILE=$(CHAIN_FAULT_DEF) FAULT_DEF=$(BUILD)/layout/inverted_gate.def $(LAYOUT_CMD) tests/inverted_gate.tcl
+	tests/expect_fault.sh $(BUILD)/layout/inverted_gate.log "^FAIL eight chains .*chain 0 is gated by inverted scan_mode" \
+	    env DEF_FILE=$(BUILD)/layout/inverted_gate.def FLOW_CONFIG=flow/config.mk $(LAYOUT_CMD) scripts/check_floorplan.tcl
 
 # Show the placement checks failing on broken constraints, macros and supplies
 .PHONY: check-flow-faults ci

@@ -258,21 +258,26 @@ for {set chain 0} {$chain < 8} {incr chain} {
             } elseif {$flips % 2} {
                 lappend chain_faults "chain $chain reaches its port inverted"
             }
+            # Follow the gate's enable back through buffers and inverter pairs to scan_mode
             set gate_input [[$inst findITerm B] getNet]
             set from_scan_mode 0
+            set enable_flips 0
             while {$gate_input ne "NULL"} {
                 if {[llength [$gate_input getBTerms]] > 0} {
                     set from_scan_mode [expr {[[lindex [$gate_input getBTerms] 0] getName] eq "scan_mode"}]
                     break
                 }
                 set driver [$gate_input getFirstOutput]
-                if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+                if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)} [[[$driver getInst] getMaster] getName]]} {
                     break
                 }
+                incr enable_flips [string match sg13g2_inv* [[[$driver getInst] getMaster] getName]]
                 set gate_input [[lindex [lmap pin [[$driver getInst] getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0] getNet]
             }
             if {!$from_scan_mode} {
                 lappend chain_faults "chain $chain is not gated by scan_mode"
+            } elseif {$enable_flips % 2} {
+                lappend chain_faults "chain $chain is gated by inverted scan_mode"
             }
             break
         }
