@@ -70,10 +70,13 @@ Misses and open points
 * The kit's extra DRC rules are left out of the whole runs, as a release of
   over 10,000 cells does. They ran once apart on the release layout: the well
   and n-buried-layer rules ended after 12 minutes with no marker, the
-  front-end and back-end rules found nothing, and the kit's maximal deck,
-  which holds the remaining extra rules with the latch-up rules (LU.*), was
-  still running after 154 minutes on one thread when this release was written,
-  so its outcome is open.
+  front-end and back-end rules found nothing. The kit's maximal deck, which
+  holds the remaining extra rules with the latch-up rules (LU.*), was still
+  running after 154 minutes when this release was written. A later run with
+  more patience, on a copy of the same GDS, ran the deck in six parts of one
+  thread each beside the main rules, 862 rules in all, and found no marker in
+  2 hours 26 minutes, the latch-up part alone taking 2 hours 12 minutes
+  (runs/extra_drc.rst).
 * Density and metal fill are not checked.
 * The sign-off's drop check reads about a third below the router's analysis
   of the same grid (0.61% against 0.90% on ``VDD``), because its network joins
