@@ -6,8 +6,10 @@ Interface
 on a 64-bit valid/ready port on the west edge, results leave on a 32-bit
 valid/ready port on the east edge, and a four-phase register port on
 ``cfg_clk`` sits on the north edge. The top module has one parameter,
-``LANES`` (default 12, legal 12 to 16), which sets the rate and reads back in
-the ``ID`` register.
+``LANES`` (legal 12 to 16), which sets the rate and reads back in the ``ID``
+register. Its default is the define ``DMU_LANES``, or 12 where that is not
+set, and the two grades are built at 12 and 16 (Specification, section
+Grades).
 
 Ports
 -----

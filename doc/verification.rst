@@ -86,7 +86,8 @@ Runs
        2 counts of noise. Re-read row 1 is steered to every fraction offset
      - All results, counters, ``HOLD_COUNT`` = 0. Prints ``FIGURE
        cycles_per_pixel`` over rows 2 to 5, across the frame boundary, against
-       1.01 x ceil(128/LANES), which is 11.11 at 12 lanes. Gives the activity
+       1.01 x ceil(128/LANES), which is 11.11 at 12 lanes and 8.08 at 16.
+       Gives the activity
        for the workload power
    * - virus
      - Two frames of 4 rows joined back to back, every new and re-read stack
@@ -278,8 +279,9 @@ The own simulations run on the final netlist with ``make own-checks``:
 
 * **Scan shift simulation** (``tests/sim/scan_shift_tb.sv``). An alternating
   and a paired pattern are shifted through all eight chains at 40 ns in shift
-  mode. Every chain is 802 flops long, the eight add up to the 6,416 scan
-  flops, and ``scan_out`` stays 0 while ``scan_mode`` is 0. A copy of the
+  mode. Every chain is 802 flops long at 12 lanes and 857 or 858 at 16, the
+  eight add up to the 6,416 or 6,860 scan flops of the netlist, and
+  ``scan_out`` stays 0 while ``scan_mode`` is 0. A copy of the
   netlist with one chain input moved fails with 807 wrong bits.
 * **Four-state reset simulation** (``tests/sim/reset_x_tb.sv``). From an
   unknown state, with both resets, with each alone and in BIST mode,
