@@ -154,3 +154,57 @@ netlist's cell area before placement.
      - none
      - 0 (extra rules apart)
      - 3.7725 mm2
+   * - synth16.rst, 16 lanes
+     - 5019a74, ``LANES=16``
+     - synthesis
+     - -0.22 (estimate)
+     -
+     -
+     -
+     -
+     - 1.956 mm2 of cells and macros, 36,888 cells
+   * - place16.rst, 16 lanes
+     - 5019a74, ``LANES=16``
+     - global route, repaired
+     - +0.600
+     - 0
+     - +0.002
+     - 4 edges over the adjusted capacity, all with free tracks
+     -
+     - 2,211 x 1,701 um core, 55.9% used
+   * - signoff16_first.rst, first layout, whole sign-off with --record
+     - 28ebc8d, ``LANES=16``
+     - sign-off, SIGNOFF PASS; views check FAIL (n-wells in the keep-out)
+     - +0.650
+     - 0
+     - +0.074 (fast)
+     - none
+     - 0 (extra rules left out)
+     - 3.8807 mm2, drop 0.63% (sign-off), 0.98% (router)
+   * - signoff16_first.rst, second layout, whole sign-off with --record
+     - fd1ba2e, ``LANES=16``
+     - sign-off, SIGNOFF PASS; views check PASS
+     - +0.434
+     - 0
+     - +0.056 (fast)
+     - none
+     - 0 (extra rules left out)
+     - 3.8807 mm2, drop 0.63% (sign-off), 0.98% (router)
+   * - signoff12_rerun.rst, whole sign-off 7 with --record
+     - 7a8cfc8
+     - sign-off, SIGNOFF PASS
+     - +0.573
+     - 0
+     - +0.078 (fast)
+     - none
+     - 0 (extra rules apart)
+     - 3.7725 mm2, drop 0.61% (sign-off), 0.90% (router)
+   * - extra_drc.rst, the kit's extra rules on the release layout
+     - d4cd918 (layout), 3eece3e (configuration)
+     - DRC with the maximal deck, PASS
+     -
+     -
+     -
+     -
+     - 0 markers of 862 rules
+     - 3.7725 mm2

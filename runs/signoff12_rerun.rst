@@ -1,0 +1,47 @@
+Whole sign-off of the 12-lane grade after the grade split
+=========================================================
+
+The work on the 16-lane grade changed two inputs of the 12-lane layout: the RTL's lane count now comes from the define ``DMU_LANES`` (12 unless set), and the change stage times and repairs all four modes instead of the functional mode alone.
+The 12-lane grade was therefore rebuilt (``make final``, six threads) and signed off whole again with ``signoff run signoff/dmu.toml --record`` at commit 7a8cfc8.
+
+The synthesized netlist is byte for byte that of release 1.0, and placement, clock tree and routing gave the same setup slack to the picosecond.
+Only the change stage differs:
+
+.. code-block:: text
+
+   eco: shift   setup 3.150 ns, hold 0.036 ns
+   eco: 2 slew, 0 capacitance and 0 fanout violations
+   eco: 306 cells added, resized or moved, rerouting 49 nets
+   eco: shift   setup 3.219 ns, hold 0.099 ns
+   eco: 0 misses left after repair
+
+.. code-block:: text
+
+   PASS  slack        78 of 78 items passed, 2365 s
+   PASS  ir           2 of 2 items passed
+           drop/VDD 0.60225 % (at most 1.6), 7.23 mV at u_window.col_minus[15]$_DFF_P_ (330.292, 1008.77)
+           drop/VSS 0.60608 % (at most 1.6), 7.27 mV at clkbuf_5_18__f_u_window__0001_ (279.724, 1012.66)
+   SIGNOFF PASS dmu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==============================  =====================  =====================
+Figure                          Release 1.0 (d4cd918)  This run (7a8cfc8)
+==============================  =====================  =====================
+Setup, slow                     +0.573 ns              +0.573 ns
+Hold, fast, shift and capture   +0.052 ns              +0.078 ns
+Hold, fast, func and bist       +0.086 ns              +0.086 ns
+Skew within ``clk``             0.242 ns               0.242 ns
+Drop, sign-off ``ir``           0.61% (7.27 mV)        0.61% (7.27 mV)
+Virus power, sign-off           85.3 mW                85.3 mW
+Cell area                       767,858 um2            768,460 um2
+Placed cells                    43,229                 43,312
+Cycles per pixel                11.018                 11.018
+Coverage, lines and branches    99.8%, 99.0%           99.8%, 99.0%
+Mutants, all and control        90%, 95%               90%, 95%
+==============================  =====================  =====================
+
+The hold figure moved by the repair of the scan modes, and the cell area by its 83 added buffers, so ``runs/signoff.csv`` was recorded again; every figure would also have held within the 2% of the record check.
+The own checks passed on this layout (``make own-checks``): floorplan and chains, reset and scan simulations, skew 0.233 ns, power ratio 1.192, drop 10.80 mV on ``VDD`` and 10.40 mV on ``VSS`` at 89.62 mW by the router's analysis.
+The views check passed with 53 items (``make views``).
+
+Commits d841f2e and fd1ba2e came after this run.
+The first changes the grid script's row rule at the keep-out, which leaves all 602 rows of the 12-lane floorplan as they were (compared on a fresh floorplan), and the second changes only the own chain check.
