@@ -895,6 +895,7 @@ status and figures of each grade.
 The measured figures in this document come from the run records under runs/
 (First synthesis of the full RTL, First placement and global route, Supply drop
 of the old grid, Grid on Metal5 and TopMetal1, Synthesis of the 16-lane grade,
-Placement of the 16-lane grade) and from the whole sign-off runs that the
+Placement of the 16-lane grade, First full pass of the 16-lane grade) and from
+the whole sign-off runs that the
 README names. The README's table of targets carries the figures of the last
 whole run.
