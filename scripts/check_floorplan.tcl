@@ -1,13 +1,6 @@
 # dmu floorplan and scan check
 
-set platform $::env(PLATFORM_DIR)
-set sram $::env(SRAM_DIR)
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
-    read_lef $sram/lef/$macro.lef
-}
-read_def $::env(DEF_FILE)
+source [file join [file dirname [file normalize [info script]]] read_def.tcl]
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
