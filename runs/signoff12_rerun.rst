@@ -43,5 +43,6 @@ The hold figure moved by the repair of the scan modes, and the cell area by its 
 The own checks passed on this layout (``make own-checks``): floorplan and chains, reset and scan simulations, skew 0.233 ns, power ratio 1.192, drop 10.80 mV on ``VDD`` and 10.40 mV on ``VSS`` at 89.62 mW by the router's analysis.
 The views check passed with 53 items (``make views``).
 
-Commits d841f2e and fd1ba2e came after this run.
-The first changes the grid script's row rule at the keep-out, which leaves all 602 rows of the 12-lane floorplan as they were (compared on a fresh floorplan), and the second changes only the own chain check.
+Commits d841f2e, fd1ba2e and 1f38bf9 came after this run.
+The first changes the grid script's row rule at the keep-out, which leaves all 602 rows of the 12-lane floorplan as they were, and the others change only the own checks.
+``make final`` with six threads in a fresh clone of 1f38bf9 gave a routed DEF identical to the one signed off here.
