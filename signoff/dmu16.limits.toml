@@ -94,3 +94,8 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.28
 max = 1.32
+
+# Outline of the frozen 16-lane netlist at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3885000
