@@ -227,6 +227,7 @@ signoff: final
 .PHONY: own-checks
 own-checks: final
 	$(MAKE) --no-print-directory check-final
+	$(MAKE) --no-print-directory check-gds
 	$(MAKE) --no-print-directory sim-reset-x-netlist NETLIST=$(BUILD)/layout/final.v
 	$(MAKE) --no-print-directory sim-scan SCAN_NETLIST=$(BUILD)/layout/final.v
 	$(MAKE) --no-print-directory -j2 power-ratio power-ir
@@ -234,6 +235,16 @@ own-checks: final
 	sed 's/^clock: clk slow skew [0-9.]*/clock: clk slow skew 0.650/' $(BUILD)/layout/clock_final.txt > $(BUILD)/layout/clock_skewed.txt
 	tests/expect_fault.sh $(BUILD)/layout/clock_skewed.log "^FAIL skew: clk slow skew 0.650 ns above 0.6 ns" \
 	    scripts/check_skew.sh $(BUILD)/layout/clock_skewed.txt 0.6
+
+# The hand-off views' GDS checks on the routed layout, and the keep-out check failing on one shape in the square
+.PHONY: check-gds
+check-gds: final
+	python3 tests/views_gds.py $(BUILD)/layout/final.gds $(BUILD)/layout/final.def dmu 2>&1 | tee $(BUILD)/layout/gds_check.txt; \
+	    test $${PIPESTATUS[0]} -eq 0
+	python3 tests/keepout_shape.py $(BUILD)/layout/final.gds $(BUILD)/layout/keepout_shape.gds
+	tests/expect_fault.sh $(BUILD)/layout/keepout_shape.log "^FAIL keepout_shape.gds: keep-out .* free of shapes (found on 10/0)" \
+	    python3 tests/views_gds.py $(BUILD)/layout/keepout_shape.gds $(BUILD)/layout/final.def dmu
+	rm -f $(BUILD)/layout/keepout_shape.gds
 
 # Run the testbench through the runs of design.json
 bench:
