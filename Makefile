@@ -30,7 +30,7 @@ export LANES GRADE DESIGN_FILE
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 SDC_FUNC := constraints/dmu_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
-LATE_SCRIPTS := flow/post_cts.tcl flow/clock_report.tcl flow/route.tcl flow/eco.tcl flow/report_final.tcl flow/power_sources.tcl flow/gds_vias.py \
+LATE_SCRIPTS := flow/cut_resistance.tcl flow/post_cts.tcl flow/clock_report.tcl flow/route.tcl flow/eco.tcl flow/report_final.tcl flow/power_sources.tcl flow/gds_vias.py \
     flow/layout_image.tcl flow/corridor_nets.tcl $(wildcard flow/views*.tcl)
 FLOW_SCRIPTS := flow/config.mk $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard tools/hooks/*.tcl) tools/flow.mk
 
@@ -67,9 +67,9 @@ $(STAMPS)/cts.sha: $(STAMPS)/place.sha $(BUILD)/layout/placed.def flow/post_cts.
 	$(content_stamp)
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha $(FLOW_RESULTS)/4_cts.odb flow/route.tcl FORCE
 	$(content_stamp)
-$(STAMPS)/eco.sha: $(STAMPS)/route.sha $(BUILD)/layout/route.odb flow/eco.tcl flow/spef_scale.py FORCE
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha $(BUILD)/layout/route.odb flow/eco.tcl flow/cut_resistance.tcl flow/spef_scale.py FORCE
 	$(content_stamp)
-$(STAMPS)/final.sha: $(STAMPS)/eco.sha $(BUILD)/layout/final.def flow/report_final.tcl flow/gds_vias.py flow/power_sources.tcl FORCE
+$(STAMPS)/final.sha: $(STAMPS)/eco.sha $(BUILD)/layout/final.def flow/report_final.tcl flow/cut_resistance.tcl flow/gds_vias.py flow/power_sources.tcl FORCE
 	$(content_stamp)
 
 # Synthesis

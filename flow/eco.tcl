@@ -5,9 +5,10 @@ set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
 set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 
-# Hold is repaired to this margin at the fast corner, where the sign-off read hold some 30 ps below this flow's own
-# routed report.
-set hold_margin 0.05
+# Hold is repaired to this margin at the fast corner. Timed as below, this stage read hold from 13 ps below to 17 ps
+# above the sign-off at the 203 ends of the 16-lane layout within 0.12 ns of a miss, from the two extractions' coupling
+# capacitance, so the margin is 0.03 ns, with some 10 ps to spare.
+set hold_margin 0.03
 
 # Read both corners' libraries and the routed design
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
@@ -31,19 +32,18 @@ foreach mode $modes {
     define_scene ${mode}_slow -mode $mode -liberty $slow_libs
     define_scene ${mode}_fast -mode $mode -liberty $fast_libs
 }
-foreach mode $modes {
-    read_sdc -mode $mode $::env(PROJECT_ROOT)/constraints/dmu_$mode.sdc
-}
 source $platform/setRC.tcl
 source $::env(PROJECT_ROOT)/flow/fastroute.tcl
+source $::env(PROJECT_ROOT)/flow/cut_resistance.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Extract the routed wires at both corners as the sign-off does
 # The kit's extraction rules are nominal only, and the sign-off takes their capacitance times 1.12 at the slow corner
-# and 0.88 at the fast one. Extraction in a session of several corners annotates only the first, so each corner's
-# wires are written and read back into every mode's scene.
+# and 0.88 at the fast one, with the kit's cut resistances. Extraction in a session of several corners annotates only
+# the first, so each corner's wires are written and read back into every mode's scene.
 proc extract {name} {
     set platform $::env(PLATFORM_DIR)
+    set_kit_cut_resistances $platform/lef/sg13g2_tech.lef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $name.spef
@@ -59,7 +59,6 @@ proc extract {name} {
 # The sign-off holds slew, capacitance and fanout on every net, also those that a mode holds constant, such as
 # bist_mode's net to the macros' BIST enables. The electrical counts and repair lift the functional constants, so the
 # functional scenes see every net, while the other modes keep theirs.
-set mode_pins [get_ports {scan_mode bist_mode scan_en scan_in[*]}]
 proc lift_constants {} {
     set_mode func
     unset_case_analysis $::mode_pins
@@ -89,6 +88,17 @@ proc misses {hold_margin} {
 }
 
 extract $out/eco_before
+
+# Read the constraints once the wires are in
+# The port delays count from the register whose clock arrival is nearest the mean, chosen when the SDC is read, so
+# the wires must be read first, as in the sign-off, or the choice falls on a register up to 30 ps off at the fast corner.
+# Each mode keeps both scenes and one reference register, nearest the mean at both corners. A mode for each corner
+# was tried, and there the slow modes read after the fast ones lost the reference latency of their port delays, which
+# hid 2 ns of setup from the hold repair.
+foreach mode $modes {
+    read_sdc -mode $mode $::env(PROJECT_ROOT)/constraints/dmu_$mode.sdc
+}
+set mode_pins [get_ports {scan_mode bist_mode scan_en scan_in[*]}]
 set count [misses $hold_margin]
 
 # Repair on the routed database only where something is missed
