@@ -8,13 +8,13 @@ cameras and returns one disparity per left pixel over 128 disparities, with a
 fraction in sixteenths and a correlation score. It is built in two grades
 from the same RTL. At 120 MHz the 12-lane grade, release 1.0, returns one
 result about every 11 cycles, about 10.9 Mpixel/s, and the 16-lane grade,
-which is not released, one every 8 cycles, 15 Mpixel/s. Each is hardened flat
+release 1.1, one every 8 cycles, 15 Mpixel/s. Each is hardened flat
 in IHP SG13G2 with 13 SRAM macros and about 33,000 or 37,000 cells, buffers
 and ties aside.
 
 The README gives the status of the sign-off and the table of targets against
 measured results, with the run and commit of every figure. The release notes
-list what release 1.0 delivers.
+list what releases 1.0 and 1.1 deliver.
 
 Documents
 ---------
@@ -43,5 +43,5 @@ Design review
    covering test.
 
 Release notes
-   What release 1.0 delivers, the changes since the first routed layout, and
-   the misses with their figures.
+   What releases 1.0 and 1.1 deliver, the changes that led to each, and the
+   misses with their figures.

@@ -18,15 +18,17 @@ Grades
 The block comes in two grades built from the same RTL. They have the same
 ports on the same edges, the same clocks, port budgets, modes and procedures,
 and they differ in lane count, rate, outline and the cell name of their
-views. Release 1.0 is the 12-lane grade. The 16-lane grade is not released,
-and the README gives its status.
+views. Release 1.0 is the 12-lane grade, and release 1.1 is the 16-lane
+grade. Each release is built from its own commit, which the README names,
+and the views of a release are those that ``make views`` builds from that
+commit.
 
-=====================  =========  =================  =======================
-Grade                  Cell name  Rate               Views
-=====================  =========  =================  =======================
-12 lanes, release 1.0  ``dmu``    10.9 Mpixel/s      ``build/views``
-16 lanes, full rate    ``dmu16``  15 Mpixel/s        ``build/dmu16/views``
-=====================  =========  =================  =======================
+=====================  =======  =========  =============  =======================
+Grade                  Release  Cell name  Rate           Views
+=====================  =======  =========  =============  =======================
+12 lanes               1.0      ``dmu``    10.9 Mpixel/s  ``build/views``
+16 lanes, full rate    1.1      ``dmu16``  15 Mpixel/s    ``build/dmu16/views``
+=====================  =======  =========  =============  =======================
 
 The views of the two grades must not be mixed. The 16-lane die is 33.6 um
 wider and 22.7 um taller, its keep-out is larger, its tap points lie up to
@@ -43,7 +45,8 @@ Outline and pins
 The block is a rectangle with its origin at the south-west corner. The tables
 of each grade are read from its routed layout and netlist, and the views
 check of that grade holds this guide to them (section Hand-off views). The
-16-lane tables are those of its first routed layout.
+outline, pins and taps of each grade are the same at every commit since its
+release.
 
 .. rubric:: Outline of ``dmu``, the 12-lane grade
 

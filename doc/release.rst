@@ -2,6 +2,116 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is the 16-lane grade ``dmu16``, which returns one result every
+8 cycles (15 Mpixel/s at 120 MHz). Its RTL is that of release 1.0 with the
+lane count set to 16 by the define ``DMU_LANES``, and it was built with
+``make LANES=16`` from commit 8979d39 in a fresh clone with an empty build
+folder. Its whole sign-off run with ``--record`` ended in SIGNOFF PASS with
+its outline goals judged, and its own checks passed. The run with
+``--release`` follows at the commit that adds the recorded figures and the
+documents. The README's second table of targets gives every figure with the
+run that made it, and runs/signoff16_release.rst records the runs. Release 1.0 is unchanged and rebuilds from commit d4cd918.
+
+Deliverables
+~~~~~~~~~~~~
+
+``make LANES=16 views`` builds the hand-off views of the 16-lane grade from
+its routed layout into ``build/dmu16/views`` and checks each of them against
+the layout. Every view carries the cell name ``dmu16``.
+
+==========================  ===============================================
+View                        File
+==========================  ===============================================
+Layout                      ``dmu16.gds``
+Abstract                    ``dmu16.lef``, with the keep-out square free of
+                            obstructions
+Timing models               ``dmu16_slow.lib``, ``dmu16_typ.lib``,
+                            ``dmu16_fast.lib``
+Netlist                     ``dmu16.v``, the final netlist
+Parasitics                  ``dmu16.spef``
+Constraints                 ``sdc/dmu_func.sdc``, ``dmu_bist.sdc``,
+                            ``dmu_shift.sdc``, ``dmu_capture.sdc``, with
+                            ``dmu_common.sdc``
+Virus drop maps             ``ir/VDD_pins.png``, ``ir/VDD_Metal5.png``,
+                            ``ir/VDD_TopMetal1.png`` and the same for
+                            ``VSS``, with ``ir/VDD_drop.csv`` and
+                            ``ir/VSS_drop.csv``
+Tables of the integration   ``tables.rst`` (outline, pins, taps)
+==========================  ===============================================
+
+The die is 2,241.60 x 1,731.24 um (3,880,748 um2, aspect 1.295), with the
+keep-out square of 355.56 um at the south-west corner, the same pins on the
+same edges as release 1.0 at other positions, and the supply taps at the
+quarters of the north edge and the thirds of the south edge. The
+Integration notes give the tables of both grades and tell which release each
+belongs to. The views of the two releases must not be mixed.
+
+Figures
+~~~~~~~
+
+===============================  ==========================================
+Figure                           Release 1.1 (``dmu16``)
+===============================  ==========================================
+Setup, slow corner               +0.433 ns (func, bist), +1.458 ns (shift,
+                                 capture)
+Hold, fast corner                +0.071 ns (func, bist), +0.064 ns (shift,
+                                 capture)
+Skew within ``clk``              0.276 ns
+Static drop at the virus power   0.63% (7.62 mV) by the sign-off at
+                                 91.1 mW, 0.98% (11.80 mV) by the router's
+                                 analysis at 99.1 mW
+Virus against workload power     1.222 (standard cells)
+Throughput                       8.0176 cycles per pixel (limit 8.08)
+Cells                            36,888 (buffers and ties aside), 47,320
+                                 placed, 56.6% of the core
+Scan                             8 chains of 857 to 858 flops
+Coverage and mutants             100% of lines, 99.5% of branches; 90% of
+                                 all mutants, 95% in control
+===============================  ==========================================
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The lane count is the define ``DMU_LANES``, and every make target takes
+  ``LANES=16`` to build the 16-lane grade beside the 12-lane one.
+* The 16-lane floorplan takes its outline from the 16-lane netlist at 52%,
+  and the grid's rows start one site further from the keep-out where a
+  cell's n-well would reach into it.
+* The change stage times and repairs all four modes, reads its wires with
+  the kit's cut resistances and its constraints after the wires, as the
+  sign-off does, and repairs hold to 0.03 ns instead of 0.05 ns
+  (runs/hold_correlation.rst). This changes the layouts of both grades, so
+  the 12-lane grade was signed off whole again at the same commit.
+* ``make signoff`` of either grade also runs the GDS checks of the hand-off
+  views on the routed GDS, the keep-out check among them.
+
+Misses and open points
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The kit's extra DRC rules are left out of the whole runs, as a release of
+  over 10,000 cells does, and the maximal deck with the latch-up rules runs
+  apart on a copy of the release GDS, on its own threads with patience 16
+  (``signoff/dmu16_extra_drc.toml``). Its outcome is recorded in
+  runs/extra_drc.rst.
+* Density and metal fill are not checked.
+* The sign-off's drop check reads about a third below the router's analysis
+  of the same grid, because its network joins each cell's supply pin along
+  the rail. Both are within 1.6%, and ``make LANES=16 power-ir`` holds the
+  router's figure to that limit.
+* The same four mutants survive as at 12 lanes (``u_mbist.bist_addr``,
+  ``u_refine.spread[12]``, ``u_select.pixel_q``, ``u_refine.sel2_valid``),
+  each argued in the Verification plan as not catchable within the
+  Interface.
+* The Liberty views carry the functional arcs only, and no exception that
+  ends on a pin or a clock.
+* Power is estimated without glitch power, at the typical corner only, and
+  the chip's own drop to the taps adds to the block's.
+* The change stage reads setup about 0.1 ns below the sign-off, because its
+  extraction counts about 8% more capacitance. Hold agrees within a few ps.
+
 Release 1.0
 -----------
 
@@ -46,8 +156,8 @@ configuration and the documents are the repository itself. The Integration
 notes tell the chip integrator how to use the views.
 
 The repository also builds a 16-lane grade, whose views carry the cell name
-``dmu16`` and lie in ``build/dmu16/views``. That grade is not part of release
-1.0 and is not released, and its views must not be mixed with those above
+``dmu16`` and lie in ``build/dmu16/views``. That grade is release 1.1
+(above), and its views must not be mixed with those of release 1.0
 (Integration notes, section Grades).
 
 Changes since the first routed layout

@@ -887,10 +887,8 @@ that is 10,240 operations, about 85 us at one operation a cycle.
 Status
 ------
 
-The 12-lane grade is signed off as release 1.0. The 16-lane grade has been
-built through a first full pass, from synthesis to the routed layout with its
-testbench runs, and is not yet signed off. The README gives the sign-off
-status and figures of each grade.
+The 12-lane grade is signed off as release 1.0, and the 16-lane grade as
+release 1.1. The README gives the sign-off status and figures of each grade.
 
 The measured figures in this document come from the run records under runs/
 (First synthesis of the full RTL, First placement and global route, Supply drop

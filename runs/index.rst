@@ -208,3 +208,30 @@ netlist's cell area before placement.
      -
      - 0 markers of 862 rules
      - 3.7725 mm2
+   * - hold_correlation.rst, ten worst hold ends of the second 16-lane layout in the change stage's session and its variants
+     - fd1ba2e (layout), 8979d39 (script)
+     - timing only
+     -
+     -
+     - stage +0.094 against sign-off +0.056 (fast); -9 to +68 ps apart before the fix, -13 to +17 ps after
+     -
+     -
+     -
+   * - signoff16_release.rst, release 1.1, whole sign-off with --record in a fresh clone
+     - 8979d39, ``LANES=16``
+     - sign-off, SIGNOFF PASS; own checks PASS
+     - +0.433
+     - 0
+     - +0.064 (fast)
+     - none
+     - 0 (extra rules apart)
+     - 3.8807 mm2, drop 0.63% (sign-off), 0.98% (router)
+   * - signoff12_rerun.rst, whole sign-off 8 with --record in the same clone
+     - 8979d39
+     - sign-off, SIGNOFF PASS
+     - +0.557
+     - 0
+     - +0.083 (fast)
+     - none
+     - 0 (extra rules apart)
+     - 3.7725 mm2, drop 0.61% (sign-off)

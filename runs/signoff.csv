@@ -1,31 +1,31 @@
 name,figure,value
 dmu,bench_cycles_per_pixel,11.0176
-dmu,cell_area_um2,768460
+dmu,cell_area_um2,768128
 dmu,core_area_um2,3.65417e+06
 dmu,die_area_um2,3.7725e+06
 dmu,die_aspect,1.29232
 dmu,excepted_endpoints,3580
 dmu,exceptions,20
-dmu,hold_slack_ns,0.078145
+dmu,hold_slack_ns,0.083446
 dmu,max_delays_ns,8.333
 dmu,period_ns,8.333
-dmu,power_mw,85.2811
-dmu,setup_slack_ns,0.57257
+dmu,power_mw,85.278
+dmu,setup_slack_ns,0.557137
 dmu,synth_cells,34520
 dmu,timed_endpoints,64195
-dmu,wire_length_um,2.91638e+06
+dmu,wire_length_um,2.91636e+06
 dmu16,bench_cycles_per_pixel,8.0176
-dmu16,cell_area_um2,830333
+dmu16,cell_area_um2,829845
 dmu16,core_area_um2,3.76071e+06
 dmu16,die_area_um2,3.88075e+06
 dmu16,die_aspect,1.29479
 dmu16,excepted_endpoints,3516
 dmu16,exceptions,20
-dmu16,hold_slack_ns,0.055707
+dmu16,hold_slack_ns,0.06392
 dmu16,max_delays_ns,8.333
 dmu16,period_ns,8.333
-dmu16,power_mw,91.11
-dmu16,setup_slack_ns,0.433707
+dmu16,power_mw,91.1071
+dmu16,setup_slack_ns,0.433348
 dmu16,synth_cells,38336
 dmu16,timed_endpoints,68333
-dmu16,wire_length_um,3.18254e+06
+dmu16,wire_length_um,3.18178e+06

@@ -46,3 +46,61 @@ The views check passed with 53 items (``make views``).
 Commits d841f2e, fd1ba2e and 1f38bf9 came after this run.
 The first changes the grid script's row rule at the keep-out, which leaves all 602 rows of the 12-lane floorplan as they were, and the others change only the own checks.
 ``make final`` with six threads in a fresh clone of 1f38bf9 gave a routed DEF identical to the one signed off here.
+
+After the change stage's hold timing
+------------------------------------
+
+Commit 7f751fd changed the change stage, which both grades run: it now
+extracts with the kit's cut resistances, reads the constraints after the
+wires and repairs hold to 0.03 ns (runs/hold_correlation.rst). The 12-lane
+layout changed with it, so the grade was built again in the fresh clone of
+commit 8979d39 that built release 1.1 (``make final``, eight threads), and
+``make signoff SIGNOFF_FLAGS=--record`` ran its whole sign-off and own
+checks. The clone lay beside the lock, so ``lock`` passed.
+
+.. code-block:: text
+
+   eco: func    setup 0.482 ns, hold 0.033 ns
+   eco: 2 slew, 0 capacitance and 0 fanout violations
+   eco: 253 cells added, resized or moved, rerouting 26 nets
+   eco: func    setup 0.489 ns, hold 0.088 ns
+   eco: 0 misses left after repair
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        78 of 78 items passed, 796 s
+   PASS  lvs          12 of 12 items passed, 1377 s
+   PASS  drc          3 of 3 items passed, 1507 s
+   PASS  ir           2 of 2 items passed, 1710 s
+   SIGNOFF PASS dmu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==============================  =====================  =====================
+Figure                          7a8cfc8                8979d39
+==============================  =====================  =====================
+Setup, slow                     +0.573 ns              +0.557 ns
+Hold, fast, shift and capture   +0.078 ns              +0.083 ns
+Hold, fast, func and bist       +0.086 ns              +0.083 ns
+Skew within ``clk``             0.242 ns               0.242 ns
+Drop, sign-off ``ir``           0.61% (7.27 mV)        0.61% (7.27 mV)
+Virus power, sign-off           85.3 mW                85.3 mW
+Cell area                       768,460 um2            768,128 um2
+Placed cells                    43,312                 43,270
+Cycles per pixel                11.018                 11.018
+Coverage, lines and branches    99.8%, 99.0%           99.8%, 99.0%
+Mutants, all and control        90%, 95%               90%, 95%
+==============================  =====================  =====================
+
+The stage's final report reads hold +0.088 ns against the sign-off's
++0.083 ns. The worst hold ends are now the right code macro's data input
+(``u_codegen_right.code[10]`` to ``u_code_r0.u_macro``) in every mode.
+Setup moved by 16 ps, 0.2% of the period, and every figure lies within the
+2% of the record check, but ``runs/signoff.csv`` was recorded again with the
+new layout.
+
+The own checks passed on this layout (``make own-checks``, which ``make
+signoff`` runs): floorplan and chains, the GDS checks with nothing in the
+351.025 um square and the copy with one Metal2 shape in it failing, reset
+and scan simulations (10 and 28 passed), skew 0.252 ns slow and 0.134 ns
+fast, power ratio 1.193, drop 10.80 mV on ``VDD`` and 10.40 mV on ``VSS`` at
+89.61 mW by the router's analysis.

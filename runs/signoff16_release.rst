@@ -1,0 +1,86 @@
+Release 1.1 of the 16-lane grade
+================================
+
+The 16-lane layout with the new change stage (Hold correlation between the
+change stage and the sign-off, under runs/) was built from a fresh clone of
+commit 8979d39 with an empty build folder, and signed off twice: once with
+``--record`` by ``make LANES=16 signoff SIGNOFF_FLAGS=--record``, and once
+with ``--release`` at the release commit, which adds only the recorded
+figures and the documents. Its outline goals join the limits at this
+release: a die area of at most 3,885,000 um2 and a width 1.28 to 1.32 times
+the height.
+
+Recorded run
+------------
+
+The clone for this run did not lie beside the lock, so ``lock`` had nothing
+to compare (N/A). ``signoff lock`` passes in the repository, and the release
+run below judged it.
+
+.. code-block:: text
+
+   PASS  slack        78 of 78 items passed, 1101 s
+   PASS  drc          3 of 3 items passed, 1832 s
+   PASS  lvs          12 of 12 items passed, 1891 s
+   PASS  routing      6 of 6 items passed, 1930 s
+   PASS  ir           2 of 2 items passed, 1970 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dmu16: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   goals die_area_um2 3.8807e+06 (at most 3.885e+06)
+   goals die_aspect/max 1.2948 (at most 1.32)
+   ir drop/VSS 0.63492 % (at most 1.6), 7.62 mV at u_window.left_copy[0][13]$_DFF_P_ (198.663, 537.062)
+   routing opens 0 of 48195 signal nets open
+
+===============================  =====================  =====================
+Figure                           Second layout          Release layout
+===============================  =====================  =====================
+Commit                           fd1ba2e                8979d39
+Verdict                          SIGNOFF PASS           SIGNOFF PASS
+Setup, slow, func and bist       +0.434 ns              +0.433 ns
+Setup, slow, shift and capture   +1.462 ns              +1.458 ns
+Hold, fast, func and bist        +0.056 ns              +0.071 ns
+Hold, fast, shift and capture    +0.056 ns              +0.064 ns
+Skew within ``clk``              0.275 ns               0.276 ns
+Port registers from the mean     0.152 ns               0.153 ns
+Drop, sign-off ``ir``            0.63% (7.62 mV)        0.63% (7.62 mV)
+Virus power, sign-off            91.1 mW                91.1 mW
+Cell area                        830,333 um2            829,845 um2
+Placed cells                     47,383                 47,320
+Die                              2,241.60 x 1,731.24    2,241.60 x 1,731.24
+Cycles per pixel                 8.0176                 8.0176
+Coverage, lines and branches     100%, 99.5%            100%, 99.5%
+Mutants, all and control         90%, 95%               90%, 95%
+===============================  =====================  =====================
+
+The floorplan, placement, clock tree and routing are those of the second
+layout. Only the change stage differs: it now times hold as the sign-off
+does and repairs to 0.03 ns, and it changed 162 cells where it changed 244.
+Hold rose by 8 to 15 ps, and the worst hold paths are now the register
+port's input registers in the scan modes and the candidate macros' write
+data in the functional mode.
+
+Own checks
+----------
+
+``make signoff`` ran the own checks on the same layout after the whole run.
+They now include the GDS checks of the hand-off views on the routed GDS,
+and a copy of the GDS with a 1 um Metal2 square at (50, 50) um shows the
+keep-out check failing inside them:
+
+.. code-block:: text
+
+   PASS the keep-out is drawn 346.248 um or more on a side, for placement and on every routing layer (short: )
+   PASS chains are balanced within one flop (858 858 858 858 857 857 857 857, 0 inverted links)
+   PASS final.gds: keep-out 355.560 x 355.560 um free of shapes
+   PASS keepout_shape: FAIL keepout_shape.gds: keep-out 355.560 x 355.560 um free of shapes (found on 10/0)
+   reset_x: 10 passed, 0 failed
+   scan: 28 passed, 0 failed
+   power: virus / workload = 1.222, limit 1.1
+   power: VDD worst drop 11.80 mV (0.98 % of 1.2 V), worst cell pin 11.76 mV at FILLER_139_279 (149.8, 540.5), mean 8.84 mV over 327976 pins
+   power: VSS worst drop 11.40 mV (0.95 % of 1.2 V), worst cell pin 11.37 mV at u_window.left_copy\[0\]\[13\]$_DFF_P_ (198.7, 537.1), mean 8.18 mV over 327963 pins
+   PASS skew: clk slow skew 0.284 ns within 0.6 ns
+   PASS skew: clk fast skew 0.175 ns within 0.6 ns
