@@ -84,3 +84,9 @@ keep-out check failing inside them:
    power: VSS worst drop 11.40 mV (0.95 % of 1.2 V), worst cell pin 11.37 mV at u_window.left_copy\[0\]\[13\]$_DFF_P_ (198.7, 537.1), mean 8.18 mV over 327963 pins
    PASS skew: clk slow skew 0.284 ns within 0.6 ns
    PASS skew: clk fast skew 0.175 ns within 0.6 ns
+
+``dmu16_virus_VDD.png`` and ``dmu16_virus_VSS.png`` are the cell-pin maps of
+that drop solution, written by ``make LANES=16 power-ir``
+(``scripts/power/ir_map.py``) at commit c074e5a on the same layout;
+``make LANES=16 views`` hands them over with the Metal5 and TopMetal1 maps
+and the drop tables.
