@@ -10,9 +10,11 @@ Release 1.1 is the 16-lane grade ``dmu16``, which returns one result every
 lane count set to 16 by the define ``DMU_LANES``, and it was built with
 ``make LANES=16`` from commit 8979d39 in a fresh clone with an empty build
 folder. Its whole sign-off run with ``--record`` ended in SIGNOFF PASS with
-its outline goals judged, and its own checks passed. The run with
-``--release`` follows at the commit that adds the recorded figures and the
-documents. The README's second table of targets gives every figure with the
+its outline goals judged, and its own checks passed. A fresh clone of
+commit c074e5a, which adds only the recorded figures and the documents,
+built the same layout and repeated that run with ``lock`` judged, with the
+same figures, and its run with ``--release`` on that layout ended in
+SIGNOFF PASS (30 checks passed, ``record`` among them). The README's second table of targets gives every figure with the
 run that made it, and runs/signoff16_release.rst records the runs. Release 1.0 is unchanged and rebuilds from commit d4cd918.
 
 Deliverables
@@ -55,8 +57,9 @@ Figures
 ===============================  ==========================================
 Figure                           Release 1.1 (``dmu16``)
 ===============================  ==========================================
-Setup, slow corner               +0.433 ns (func, bist), +1.458 ns (shift,
-                                 capture)
+Setup, slow corner               +0.433 ns (func, bist); +1.458 ns (shift,
+                                 capture), the recovery check of
+                                 ``rst_n``, with data setup at +3.539 ns
 Hold, fast corner                +0.071 ns (func, bist), +0.064 ns (shift,
                                  capture)
 Skew within ``clk``              0.276 ns
@@ -111,6 +114,15 @@ Misses and open points
   the chip's own drop to the taps adds to the block's.
 * The change stage reads setup about 0.1 ns below the sign-off, because its
   extraction counts about 8% more capacitance. Hold agrees within a few ps.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` took 1,209 s (20 minutes) from a fresh clone of commit 3e7581c
+with an empty HOME, with 17 of 17 steps passing, the layout steps of both
+grades up to placement among them, while two parts of the maximal DRC deck
+ran beside it. The three testbench builds of the functional checks take most
+of it (mutants 1,209 s, coverage 957 s, bench 791 s).
 
 Release 1.0
 -----------

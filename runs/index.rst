@@ -235,3 +235,30 @@ netlist's cell area before placement.
      - none
      - 0 (extra rules apart)
      - 3.7725 mm2, drop 0.61% (sign-off)
+   * - signoff16_release.rst, release 1.1, whole sign-off with --record at the release commit, lock judged
+     - c074e5a, ``LANES=16``, fresh clone
+     - sign-off, SIGNOFF PASS; own checks and views PASS
+     - +0.433
+     - 0
+     - +0.064 (fast)
+     - none
+     - 0 (extra rules apart)
+     - 3.8807 mm2, drop 0.63% (sign-off), 0.98% (router)
+   * - signoff16_release.rst, release 1.1, whole sign-off with --release
+     - c074e5a, ``LANES=16``, same layout
+     - sign-off, SIGNOFF PASS, record compared
+     - +0.433
+     - 0
+     - +0.064 (fast)
+     - none
+     - 0 (extra rules apart)
+     - 3.8807 mm2, drop 0.63% (sign-off)
+   * - signoff12_rerun.rst, whole sign-off 9 with --record at the release commit of release 1.1
+     - c074e5a, fresh clone
+     - sign-off, SIGNOFF PASS; own checks and views PASS
+     - +0.557
+     - 0
+     - +0.083 (fast)
+     - none
+     - 0 (extra rules apart)
+     - 3.7725 mm2, drop 0.61% (sign-off), 0.90% (router)

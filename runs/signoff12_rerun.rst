@@ -104,3 +104,36 @@ signoff`` runs): floorplan and chains, the GDS checks with nothing in the
 and scan simulations (10 and 28 passed), skew 0.252 ns slow and 0.134 ns
 fast, power ratio 1.193, drop 10.80 mV on ``VDD`` and 10.40 mV on ``VSS`` at
 89.61 mW by the router's analysis.
+
+At the release commit of release 1.1
+------------------------------------
+
+The 12-lane grade was signed off whole once more in the fresh clone of
+commit c074e5a in which the 16-lane release runs were made, where ``lock``
+compares the lock. ``make final`` in an empty build folder built the layout
+(routed DEF sha256 ``688e2e94...``), and ``make signoff
+SIGNOFF_FLAGS=--record`` ended in SIGNOFF PASS with the same 15 figures, so
+``runs/signoff.csv`` did not change:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        78 of 78 items passed, 1127 s
+   PASS  lvs          12 of 12 items passed, 1729 s
+   PASS  drc          3 of 3 items passed, 1923 s
+   PASS  ir           2 of 2 items passed, 1944 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: bench_cycles_per_pixel=11.018 synth_cells=34520 die_area_um2=3.7725e+06 core_area_um2=3.6542e+06 cell_area_um2=7.6813e+05 wire_length_um=2.9164e+06 power_mw=85.278 period_ns=8.333 setup_slack_ns=0.55714 hold_slack_ns=0.083446 timed_endpoints=64195 exceptions=20 excepted_endpoints=3580 max_delays_ns=8.333 die_aspect=1.2923
+   SIGNOFF PASS dmu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The own checks that followed passed with the figures of the 8979d39 run
+(reset 10 of 10, scan 28 of 28, power ratio 1.193, router drop 10.80 and
+10.40 mV, skew 0.252 and 0.134 ns, and the keep-out check failing on the
+copy with one Metal2 shape), and ``make views`` passed its 53 checks, with
+``make views-faults`` failing each views check on its bad view.
+
+In the scan modes the smallest setup-type slack of this layout is the
+recovery check of ``rst_n`` at a register's reset pin
+(``u_code_r0.expect_d1[2]``, +3.2633 ns); data setup there has +4.004 ns.
+The +3.263 ns that the README gives for release 1.0 in shift and capture has
+the same value.

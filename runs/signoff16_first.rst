@@ -77,7 +77,7 @@ Commit                          28ebc8d                fd1ba2e
 Verdict                         SIGNOFF PASS           SIGNOFF PASS
 Views check                     FAIL (wells)           PASS (53 items)
 Setup, slow, func               +0.650 ns              +0.434 ns
-Setup, slow, shift              +1.677 ns              +1.462 ns
+Setup and recovery, shift       +1.677 ns              +1.462 ns
 Hold, fast                      +0.074 ns              +0.056 ns
 Skew within ``clk``             0.234 ns               0.275 ns
 Port registers from the mean    0.130 ns               0.152 ns

@@ -2,20 +2,26 @@ Release 1.1 of the 16-lane grade
 ================================
 
 The 16-lane layout with the new change stage (Hold correlation between the
-change stage and the sign-off, under runs/) was built from a fresh clone of
-commit 8979d39 with an empty build folder, and signed off twice: once with
-``--record`` by ``make LANES=16 signoff SIGNOFF_FLAGS=--record``, and once
-with ``--release`` at the release commit, which adds only the recorded
-figures and the documents. Its outline goals join the limits at this
-release: a die area of at most 3,885,000 um2 and a width 1.28 to 1.32 times
-the height.
+change stage and the sign-off, under runs/) was built three times from a
+fresh clone with an empty build folder and signed off three times:
 
-Recorded run
-------------
+* with ``--record`` by ``make LANES=16 signoff SIGNOFF_FLAGS=--record`` at
+  commit 8979d39, in a clone that did not lie beside the lock (First
+  recorded run);
+* with ``--record`` in the same way at commit c074e5a, which adds only the
+  recorded figures and the documents, in a clone where ``lock`` compares the
+  lock (Recorded run at the release commit);
+* with ``--release`` at c074e5a on that layout (Release run).
+
+Its outline goals join the limits at this release: a die area of at most
+3,885,000 um2 and a width 1.28 to 1.32 times the height.
+
+First recorded run
+------------------
 
 The clone for this run did not lie beside the lock, so ``lock`` had nothing
-to compare (N/A). ``signoff lock`` passes in the repository, and the release
-run below judged it.
+to compare (N/A). ``signoff lock`` passes in the repository, and the two
+runs at the release commit below judged it.
 
 .. code-block:: text
 
@@ -41,7 +47,7 @@ Figure                           Second layout          Release layout
 Commit                           fd1ba2e                8979d39
 Verdict                          SIGNOFF PASS           SIGNOFF PASS
 Setup, slow, func and bist       +0.434 ns              +0.433 ns
-Setup, slow, shift and capture   +1.462 ns              +1.458 ns
+Setup and recovery, scan modes   +1.462 ns              +1.458 ns
 Hold, fast, func and bist        +0.056 ns              +0.071 ns
 Hold, fast, shift and capture    +0.056 ns              +0.064 ns
 Skew within ``clk``              0.275 ns               0.276 ns
@@ -55,6 +61,12 @@ Cycles per pixel                 8.0176                 8.0176
 Coverage, lines and branches     100%, 99.5%            100%, 99.5%
 Mutants, all and control         90%, 95%               90%, 95%
 ===============================  =====================  =====================
+
+In the scan modes the row gives the smaller of the setup and recovery
+slacks. At the release layout it is the recovery check of ``rst_n`` at a
+register's reset pin (``u_code_r0.expect_d1[0]``, +1.4585 ns, read in the
+report of the recorded run at the release commit), and data setup there has
++3.539 ns.
 
 The floorplan, placement, clock tree and routing are those of the second
 layout. Only the change stage differs: it now times hold as the sign-off
@@ -85,8 +97,66 @@ keep-out check failing inside them:
    PASS skew: clk slow skew 0.284 ns within 0.6 ns
    PASS skew: clk fast skew 0.175 ns within 0.6 ns
 
+Recorded run at the release commit
+----------------------------------
+
+A fresh clone of commit c074e5a, placed where ``signoff lock`` finds the
+lock, built the layout with ``make LANES=16 final`` in an empty build folder
+and ran ``make LANES=16 signoff SIGNOFF_FLAGS=--record``. The routed DEF has
+sha256 ``9fbcaa5a...``, the GDS ``2c4539d6...`` and the netlist from synthesis
+``06f801d4...``. The whole run ended in SIGNOFF PASS with ``lock`` judged,
+and wrote the same 15 figures as the first recorded run, so
+``runs/signoff.csv`` did not change:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        78 of 78 items passed, 1016 s
+   PASS  ir           2 of 2 items passed, 1716 s
+   PASS  lvs          12 of 12 items passed, 1878 s
+   PASS  drc          3 of 3 items passed, 2019 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles_per_pixel=8.0176 synth_cells=38336 die_area_um2=3.8807e+06 core_area_um2=3.7607e+06 cell_area_um2=8.2984e+05 wire_length_um=3.1818e+06 power_mw=91.107 period_ns=8.333 setup_slack_ns=0.43335 hold_slack_ns=0.06392 timed_endpoints=68333 exceptions=20 excepted_endpoints=3516 max_delays_ns=8.333 die_aspect=1.2948
+   SIGNOFF PASS dmu16: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The own checks that the same ``make`` ran after it passed with the same
+figures as above (keep-out check failing on the copy with one shape, reset
+10 of 10, scan 28 of 28, power ratio 1.222, router drop 11.80 and 11.40 mV,
+skew 0.284 and 0.175 ns). The ``make`` took 63 minutes beside the maximal
+DRC deck (runs/extra_drc.rst).
+
 ``dmu16_virus_VDD.png`` and ``dmu16_virus_VSS.png`` are the cell-pin maps of
 that drop solution, written by ``make LANES=16 power-ir``
-(``scripts/power/ir_map.py``) at commit c074e5a on the same layout;
+(``scripts/power/ir_map.py``) at commit c074e5a on this layout;
 ``make LANES=16 views`` hands them over with the Metal5 and TopMetal1 maps
 and the drop tables.
+
+In the same clone, ``make LANES=16 views`` then built the hand-off views with
+the cell name ``dmu16`` and passed its 53 checks (``views: 0 failed``), and
+``make LANES=16 views-faults`` showed each views check failing on its bad
+view.
+
+Release run
+-----------
+
+``signoff run signoff/dmu16.toml --release --out build/dmu16/signoff/release``
+in the same clone read the same layout and the recorded figures, and ended
+in SIGNOFF PASS with ``record`` compared (44 minutes, beside the maximal
+DRC deck and the own checks):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  routing      6 of 6 items passed, 1982 s
+   PASS  slack        78 of 78 items passed, 2028 s
+   PASS  drc          3 of 3 items passed, 2300 s
+   PASS  lvs          12 of 12 items passed, 2319 s
+   PASS  ir           2 of 2 items passed, 2621 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dmu16: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Like the whole runs, it ran the kit's main DRC rules and left the extra
+rules out, as for a design of over 10,000 cells; the maximal deck ran apart
+on a copy of the same GDS (runs/extra_drc.rst).
