@@ -95,10 +95,11 @@ Misses and open points
 ~~~~~~~~~~~~~~~~~~~~~~
 
 * The kit's extra DRC rules are left out of the whole runs, as a release of
-  over 10,000 cells does, and the maximal deck with the latch-up rules runs
-  apart on a copy of the release GDS, on its own threads with patience 16
-  (``signoff/dmu16_extra_drc.toml``). Its outcome is recorded in
-  runs/extra_drc.rst.
+  over 10,000 cells does. The maximal deck with the latch-up rules ran apart
+  on a copy of the release GDS from the fresh clone of c074e5a, on its own
+  threads with patience 16 (``signoff/dmu16_extra_drc.toml``), and its 862
+  rules with the main deck's found no marker in 2 hours 53 minutes, the
+  latch-up part taking 2 hours 43 minutes (runs/extra_drc.rst).
 * Density and metal fill are not checked.
 * The sign-off's drop check reads about a third below the router's analysis
   of the same grid, because its network joins each cell's supply pin along

@@ -23,4 +23,35 @@ The part with the latch-up rules LU.c and LU.c1 took longest:
            note: density was not checked
 
 The 862 rules of the main and the extra decks found no marker, the latch-up rules LU.a, LU.c, LU.c1, LU.d and LU.d1 among them.
-Density and metal fill were not checked, and the 16-lane layouts were not run with the extra rules.
+Density and metal fill were not checked.
+
+Release 1.1, 16 lanes
+---------------------
+
+A first start on a copy of the 16-lane GDS from the fresh clone of commit 8979d39 (sha256 ``71f55b5d...``) ran for about 2 hours 15 minutes before the machine was shut down and ended the run.
+By then every part but the two longest, the latch-up part among them, had ended with no marker; the run has no verdict.
+
+The deck was started again at the beginning of a later session, on a copy of the 16-lane release layout that ``make LANES=16 final`` built in a fresh clone of commit c074e5a with an empty build folder, the layout that the recorded and release runs of release 1.1 read (GDS sha256 ``2c4539d6...``, DEF ``9fbcaa5a...``, netlist ``06f801d4...``).
+It ran in the background with patience 16 (``signoff/dmu16_extra_drc.toml``), beside those runs and the continuous integration:
+
+.. code-block:: text
+
+   signoff run signoff/dmu16_extra_drc.toml --only drc -D layout=build/dmu16/extra_drc -D synth=build/dmu16/extra_drc/dmu.v \
+       --out build/signoff/extra_drc16
+
+The sign-off ran the six parts of the maximal deck on one thread each, four at a time, beside the main rules.
+The part with the latch-up rules LU.c and LU.c1 took longest, 2 hours 43 minutes:
+
+.. code-block:: text
+
+   Rule LU.c: 0 error(s)
+   Rule LU.c1: 0 error(s)
+   Number of DRC errors for maximum rule set: 0
+   2026-12-21 15:54:55 +0000: Memory Usage (1943768K) : KLayout DRC run for maximum ruleSet completed in 9768.9 seconds
+   PASS  drc          3 of 3 items passed, 10409 s
+           note: density was not checked
+   SIGNOFF PARTIAL dmu16_extra_drc (not signed off): 1 passed; not run: lock, design, ...
+
+The whole command took 173 minutes (2 hours 53 minutes).
+The 862 rules of the main and the extra decks found no marker on the 16-lane layout, the latch-up rules LU.a, LU.c, LU.c1, LU.d and LU.d1 among them, and the GDS holds every shape and cell of the database.
+Density and metal fill were not checked.

@@ -262,3 +262,12 @@ netlist's cell area before placement.
      - none
      - 0 (extra rules apart)
      - 3.7725 mm2, drop 0.61% (sign-off), 0.90% (router)
+   * - extra_drc.rst, the kit's extra rules on the release 1.1 layout
+     - c074e5a (layout, ``LANES=16``, fresh clone), 866da74 (configuration)
+     - DRC with the maximal deck, PASS
+     -
+     -
+     -
+     -
+     - 0 markers of 862 rules
+     - 3.8807 mm2
