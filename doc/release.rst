@@ -14,8 +14,13 @@ its outline goals judged, and its own checks passed. A fresh clone of
 commit c074e5a, which adds only the recorded figures and the documents,
 built the same layout and repeated that run with ``lock`` judged, with the
 same figures, and its run with ``--release`` on that layout ended in
-SIGNOFF PASS (30 checks passed, ``record`` among them). The README's second table of targets gives every figure with the
-run that made it, and runs/signoff16_release.rst records the runs. Release 1.0 is unchanged and rebuilds from commit d4cd918.
+SIGNOFF PASS (30 checks passed, ``record`` among them). A fresh clone of
+commit 8ea2f1c, which again changes only the documents and the run records,
+built the same routed DEF and netlist and repeated the run with
+``--record``, its own checks, the views and the run with ``--release``, all
+passing with the same figures. The README's second table of targets gives
+every figure with the run that made it, and runs/signoff16_release.rst
+records the runs. Release 1.0 is unchanged and rebuilds from commit d4cd918.
 
 Deliverables
 ~~~~~~~~~~~~
@@ -119,11 +124,12 @@ Misses and open points
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``.ci/run`` took 1,209 s (20 minutes) from a fresh clone of commit 3e7581c
+``.ci/run`` took 954 s (16 minutes) from a fresh clone of commit 8ea2f1c
 with an empty HOME, with 17 of 17 steps passing, the layout steps of both
-grades up to placement among them, while two parts of the maximal DRC deck
-ran beside it. The three testbench builds of the functional checks take most
-of it (mutants 1,209 s, coverage 957 s, bench 791 s).
+grades up to placement among them. The three testbench builds of the
+functional checks take most of it (mutants 953 s, coverage 742 s, bench
+627 s). At commit 3e7581c, with two parts of the maximal DRC deck running
+beside it, it took 1,209 s.
 
 Release 1.0
 -----------

@@ -11,7 +11,10 @@ fresh clone with an empty build folder and signed off three times:
 * with ``--record`` in the same way at commit c074e5a, which adds only the
   recorded figures and the documents, in a clone where ``lock`` compares the
   lock (Recorded run at the release commit);
-* with ``--release`` at c074e5a on that layout (Release run).
+* with ``--release`` at c074e5a on that layout (Release run);
+* with ``--record`` and then ``--release`` at commit 8ea2f1c, which changes
+  only ``README.rst``, ``doc/`` and ``runs/`` after c074e5a, in a new fresh
+  clone beside the lock (Runs at commit 8ea2f1c).
 
 Its outline goals join the limits at this release: a die area of at most
 3,885,000 um2 and a width 1.28 to 1.32 times the height.
@@ -160,3 +163,72 @@ DRC deck and the own checks):
 Like the whole runs, it ran the kit's main DRC rules and left the extra
 rules out, as for a design of over 10,000 cells; the maximal deck ran apart
 on a copy of the same GDS (runs/extra_drc.rst).
+
+Runs at commit 8ea2f1c
+----------------------
+
+A new fresh clone of commit 8ea2f1c, placed where ``signoff lock`` finds the
+lock, with ``build/`` linked to a new empty folder, ran ``make LANES=16
+signoff SIGNOFF_FLAGS=--record`` (55 minutes, the 12-lane ``make final``
+beside it for 7 of them). It built the same layout as at c074e5a: the
+routed DEF has sha256 ``9fbcaa5a...`` and the netlist from synthesis
+``06f801d4...`` again. The GDS has sha256 ``eb001a0c...``, because the GDS
+writer stamps each structure with the time of writing; KLayout's layout
+comparison (``LayoutDiff``) of it with the GDS of the c074e5a clone found the
+two identical; the same comparison, run by hand and not kept in the
+repository, reported a difference for a copy with one added 1 um Metal2
+square. The run ended in SIGNOFF PASS with ``lock`` judged and wrote
+the same 15 figures, so ``runs/signoff.csv`` did not change:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        78 of 78 items passed, 956 s
+   PASS  ir           2 of 2 items passed, 1658 s
+   PASS  lvs          12 of 12 items passed, 1745 s
+   PASS  drc          3 of 3 items passed, 1909 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles_per_pixel=8.0176 synth_cells=38336 die_area_um2=3.8807e+06 core_area_um2=3.7607e+06 cell_area_um2=8.2984e+05 wire_length_um=3.1818e+06 power_mw=91.107 period_ns=8.333 setup_slack_ns=0.43335 hold_slack_ns=0.06392 timed_endpoints=68333 exceptions=20 excepted_endpoints=3516 max_delays_ns=8.333 die_aspect=1.2948
+   SIGNOFF PASS dmu16: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The own checks that the same ``make`` ran passed with the figures of the
+c074e5a run:
+
+.. code-block:: text
+
+   PASS nothing lies in the keep-out square of 346.248 um (0 found)
+   PASS chains are balanced within one flop (858 858 858 858 857 857 857 857, 0 inverted links)
+   PASS final.gds: keep-out 355.560 x 355.560 um free of shapes
+   PASS keepout_shape: FAIL keepout_shape.gds: keep-out 355.560 x 355.560 um free of shapes (found on 10/0)
+   reset_x: 10 passed, 0 failed
+   scan: 28 passed, 0 failed
+   power: virus / workload = 1.222, limit 1.1
+   power: VDD worst drop 11.80 mV (0.98 % of 1.2 V), worst cell pin 11.76 mV at FILLER_139_279 (149.8, 540.5), mean 8.84 mV over 327976 pins
+   power: VSS worst drop 11.40 mV (0.95 % of 1.2 V), worst cell pin 11.37 mV at u_window.left_copy\[0\]\[13\]$_DFF_P_ (198.7, 537.1), mean 8.18 mV over 327963 pins
+   PASS skew: clk slow skew 0.284 ns within 0.6 ns
+   PASS skew: clk fast skew 0.175 ns within 0.6 ns
+   PASS clock_skewed: FAIL skew: clk slow skew 0.650 ns above 0.6 ns
+
+``make LANES=16 views`` then passed its 53 checks with the cell name
+``dmu16`` (``views: 0 failed``, the drop maps titled ``run 8ea2f1c
+final.def``), and ``make LANES=16 views-faults`` showed its four bad views (a
+moved pin, an obstruction in the keep-out, the other grade's cell name, a
+missing map) failing their checks.
+
+``signoff run signoff/dmu16.toml --release --out build/dmu16/signoff/release``
+on that layout, while the 12-lane own checks ran beside it, ended in SIGNOFF
+PASS with ``record`` compared (30 minutes):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        78 of 78 items passed, 903 s
+   PASS  routing      6 of 6 items passed, 1255 s
+   PASS  ir           2 of 2 items passed, 1562 s
+   PASS  lvs          12 of 12 items passed, 1651 s
+   PASS  drc          3 of 3 items passed, 1781 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dmu16: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
