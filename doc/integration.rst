@@ -151,6 +151,26 @@ monitor. The block has no cell, macro, pin, wire or power strap in it on any
 layer, and the LEF has no obstruction in it. You can place the monitor there
 and reach it from the west or south edge or from TopMetal2.
 
+Fill and density
+----------------
+
+The block carries no fill. Its rows hold filler cells, and nothing else is
+drawn to raise the density of any layer, so the block alone does not meet
+the kit's density rules. On the release 1.1 layout the kit's density deck
+reads Activ at 27.3% (35% to 55%), GatPoly at 16.0% (at least 15%),
+Metal1 at 25.7%, Metal2 at 16.2%, Metal3 at 19.5%, Metal4 at 19.3% and
+Metal5 at 26.5% (each 35% to 60%), TopMetal1 at 26.9% and TopMetal2 at 0%
+(each 25% to 70%), and the 800 um windows over the keep-out and along the
+east edge fall below 25% on Metal1 to Metal5 (Density rules on the release
+1.1 layout, under runs/). No layer is above its maximum. The 12-lane grade
+was not measured; it has the same macros, keep-out and grid and no fill
+either.
+
+The chip's fill step must therefore fill Activ, GatPoly and Metal1 to
+TopMetal2 over the block as over the rest of the die, with the kit's spacing
+to the block's shapes, and treat the keep-out as the process monitor needs.
+Run the kit's DRC with its density rules on the merged and filled chip GDS.
+
 Power
 -----
 

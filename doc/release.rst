@@ -105,7 +105,13 @@ Misses and open points
   threads with patience 16 (``signoff/dmu16_extra_drc.toml``), and its 862
   rules with the main deck's found no marker in 2 hours 53 minutes, the
   latch-up part taking 2 hours 43 minutes (runs/extra_drc.rst).
-* Density and metal fill are not checked.
+* The block has no fill, and the kit's density rules, which the whole runs
+  leave out, fail on it: run apart on the release 1.1 layout, 13 minimum
+  density rules fail, Activ and Metal1 to Metal5 lying at 16% to 27% against
+  35%, and TopMetal2, which belongs to the chip, at 0% (runs/density.rst).
+  No layer is above its maximum. The chip's fill must cover the block
+  (Integration notes, section Fill and density). The 12-lane layout was not
+  measured.
 * The sign-off's drop check reads about a third below the router's analysis
   of the same grid, because its network joins each cell's supply pin along
   the rail. Both are within 1.6%, and ``make LANES=16 power-ir`` holds the
@@ -206,7 +212,9 @@ Misses and open points
   thread each beside the main rules, 862 rules in all, and found no marker in
   2 hours 26 minutes, the latch-up part alone taking 2 hours 12 minutes
   (runs/extra_drc.rst).
-* Density and metal fill are not checked.
+* Density and metal fill were not checked at release; the kit's density
+  rules, run later on the release 1.1 layout, fail for want of fill
+  (runs/density.rst), and the 12-lane layout has no fill either.
 * The sign-off's drop check reads about a third below the router's analysis
   of the same grid (0.61% against 0.90% on ``VDD``), because its network joins
   each cell's supply pin along the rail. Both are within 1.6%, and the own

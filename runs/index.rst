@@ -298,3 +298,12 @@ netlist's cell area before placement.
      - none
      - 0 (extra rules apart)
      - 3.7725 mm2, drop 0.61% (sign-off), 0.90% (router)
+   * - density.rst, the kit's density rules on the release 1.1 layout
+     - 8ea2f1c (layout, ``LANES=16``, fresh clone), this commit (configuration)
+     - DRC with the density rules, FAIL (no fill)
+     -
+     -
+     -
+     -
+     - 0 main-rule markers; 13 minimum density rules fail
+     - 3.8807 mm2

@@ -1,0 +1,78 @@
+Density rules on the release 1.1 layout
+=======================================
+
+The whole runs of both grades leave the kit's density rules out, and say so
+(``note: density was not checked``). The layout has no metal or active fill:
+the flow places filler cells in the rows and draws nothing else. This run
+measures the density of the release 1.1 layout against the kit's density
+rules, so that the chip integration knows what the block lacks.
+
+Run
+---
+
+``signoff/dmu16_density.toml`` is ``signoff/dmu16.toml`` with the kit's
+density rules switched on (``decks.density``) and patience 16. It ran on the
+16-lane layout built in the fresh clone of commit 8ea2f1c (routed DEF
+sha256 ``9fbcaa5a...``, the release 1.1 layout, runs/signoff16_release.rst),
+in that clone, after its whole runs had ended:
+
+.. code-block:: text
+
+   signoff run signoff/dmu16_density.toml --only drc --out build/dmu16/signoff/density
+
+The drc check ran the kit's main rules and its density rules in 2,066 s (the
+density part 1,445 s). The main rules found no marker, as in the whole runs;
+13 density rules failed, and the run ended in SIGNOFF FAIL:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 16 items passed, 2066 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (1120.80, 865.62) in dmu
+           fail rule/AFil.g2: 1 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00.' at (400.00, 400.00) in dmu
+           fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.' at (1120.80, 865.62) in dmu
+           fail rule/M1Fil.h: 2 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (400.00, 400.00) in dmu, (1841.60, 1331.24) in dmu
+           fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.' at (1120.80, 865.62) in dmu
+           fail rule/M2Fil.h: 19 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (800.00, 1331.24) in dmu, (400.00, 1331.24) in dmu, (1600.00, 400.00) in dmu and 16 more
+           fail rule/M3.j: 1 of '5.17. M3.j: Min. global Metal3 density [%]: 35.00.' at (1120.80, 865.62) in dmu
+           fail rule/M3Fil.h: 13 of '5.18. M3Fil.h: Min. Metal3 and Metal3:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1841.60, 1331.24) in dmu, (1841.60, 1200.00) in dmu, (1841.60, 400.00) in dmu and 10 more
+           fail rule/M4.j: 1 of '5.17. M4.j: Min. global Metal4 density [%]: 35.00.' at (1120.80, 865.62) in dmu
+           fail rule/M4Fil.h: 14 of '5.18. M4Fil.h: Min. Metal4 and Metal4:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1841.60, 1331.24) in dmu, (400.00, 400.00) in dmu, (1841.60, 1200.00) in dmu and 11 more
+           fail rule/M5.j: 1 of '5.17. M5.j: Min. global Metal5 density [%]: 35.00.' at (1120.80, 865.62) in dmu
+           fail rule/M5Fil.h: 3 of '5.18. M5Fil.h: Min. Metal5 and Metal5:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (400.00, 400.00) in dmu, (1841.60, 1200.00) in dmu, (1841.60, 1331.24) in dmu
+           and 1 more in report.json
+   SIGNOFF FAIL dmu16_density (not signed off): 0 passed; failed: drc; not run: lock, design, ...
+
+The one more is ``rule/TM2.c`` (minimum global TopMetal2 density 25%). The
+kit's density table, from the deck's log:
+
+======================  ==========  ============
+Layer                   Density     Kit's range
+======================  ==========  ============
+Activ                   27.25%      35% to 55%
+GatPoly                 15.95%      at least 15%
+Metal1                  25.70%      35% to 60%
+Metal2                  16.21%      35% to 60%
+Metal3                  19.48%      35% to 60%
+Metal4                  19.29%      35% to 60%
+Metal5                  26.50%      35% to 60%
+TopMetal1               26.86%      25% to 70%
+TopMetal2               0.00%       25% to 70%
+======================  ==========  ============
+
+Reading
+-------
+
+Every failure is a minimum: no layer is above its maximum, and GatPoly and
+TopMetal1 meet their global minimum. Activ and Metal1 to Metal5 lie below
+the global 35% because the block has no fill, and the 800 um windows fail
+where the macros, the keep-out square and the wide channels leave metal
+sparse (the windows at the south-west corner, over the keep-out, and along
+the east edge). TopMetal2 belongs to the chip (Requirements, layers), so the
+block draws nothing on it and ``TM2.c`` can be met only by the chip.
+
+The block is therefore handed over without fill, and the chip's fill must
+bring Activ, GatPoly and Metal1 to TopMetal2 within the kit's ranges over the
+block as over the rest of the die, keeping out of the keep-out square
+(Integration notes, section Fill and density). Density is an open item of
+both releases. The 12-lane layout was not run; it has the same macros,
+keep-out and grid on a slightly smaller die and no fill either.
