@@ -162,14 +162,17 @@ Metal1 at 25.7%, Metal2 at 16.2%, Metal3 at 19.5%, Metal4 at 19.3% and
 Metal5 at 26.5% (each 35% to 60%), TopMetal1 at 26.9% and TopMetal2 at 0%
 (each 25% to 70%), and the 800 um windows over the keep-out and along the
 east edge fall below 25% on Metal1 to Metal5 (Density rules on the release
-1.1 layout, under runs/). No layer is above its maximum. The 12-lane grade
-was not measured; it has the same macros, keep-out and grid and no fill
-either.
+layouts, under runs/). No layer is above its maximum. The 12-lane grade
+reads within 0.5% of these figures on every layer.
 
 The chip's fill step must therefore fill Activ, GatPoly and Metal1 to
 TopMetal2 over the block as over the rest of the die, with the kit's spacing
 to the block's shapes, and treat the keep-out as the process monitor needs.
-Run the kit's DRC with its density rules on the merged and filled chip GDS.
+The kit's fill script fills inside the chip's seal ring, so on the merged
+chip it reaches the block's empty area as it does the rest of the die (this
+was not run here); on the block alone it added nothing. Its no-fill layers keep it out of an area where fill is not
+wanted. Run the kit's DRC with its density rules on the merged and filled
+chip GDS.
 
 Power
 -----

@@ -106,12 +106,13 @@ Misses and open points
   rules with the main deck's found no marker in 2 hours 53 minutes, the
   latch-up part taking 2 hours 43 minutes (runs/extra_drc.rst).
 * The block has no fill, and the kit's density rules, which the whole runs
-  leave out, fail on it: run apart on the release 1.1 layout, 13 minimum
-  density rules fail, Activ and Metal1 to Metal5 lying at 16% to 27% against
-  35%, and TopMetal2, which belongs to the chip, at 0% (runs/density.rst).
-  No layer is above its maximum. The chip's fill must cover the block
-  (Integration notes, section Fill and density). The 12-lane layout was not
-  measured.
+  leave out, fail on it: run apart on the layouts of both grades at
+  8ea2f1c, 13 minimum density rules fail in each, Activ and Metal1 to
+  Metal5 lying at 16% to 27% against 35%, and TopMetal2, which belongs to
+  the chip, at 0% (runs/density.rst). No layer is above its maximum. The
+  kit's fill script fills only inside a seal ring, so it adds nothing to
+  the block alone; the chip's fill must cover the block (Integration notes,
+  section Fill and density).
 * The sign-off's drop check reads about a third below the router's analysis
   of the same grid, because its network joins each cell's supply pin along
   the rail. Both are within 1.6%, and ``make LANES=16 power-ir`` holds the
@@ -213,8 +214,9 @@ Misses and open points
   2 hours 26 minutes, the latch-up part alone taking 2 hours 12 minutes
   (runs/extra_drc.rst).
 * Density and metal fill were not checked at release; the kit's density
-  rules, run later on the release 1.1 layout, fail for want of fill
-  (runs/density.rst), and the 12-lane layout has no fill either.
+  rules, run later on the 12-lane layout of commit 8ea2f1c, which has the
+  release's netlist and placement, fail for want of fill
+  (runs/density.rst).
 * The sign-off's drop check reads about a third below the router's analysis
   of the same grid (0.61% against 0.90% on ``VDD``), because its network joins
   each cell's supply pin along the rail. Both are within 1.6%, and the own

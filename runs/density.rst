@@ -1,11 +1,12 @@
-Density rules on the release 1.1 layout
-=======================================
+Density rules on the release layouts
+====================================
 
 The whole runs of both grades leave the kit's density rules out, and say so
 (``note: density was not checked``). The layout has no metal or active fill:
 the flow places filler cells in the rows and draws nothing else. This run
-measures the density of the release 1.1 layout against the kit's density
-rules, so that the chip integration knows what the block lacks.
+measures the density of the release 1.1 layout and of the 12-lane layout
+of the same commit against the kit's density rules, so that the chip
+integration knows what the block lacks.
 
 Run
 ---
@@ -59,6 +60,64 @@ TopMetal1               26.86%      25% to 70%
 TopMetal2               0.00%       25% to 70%
 ======================  ==========  ============
 
+The 12-lane layout
+------------------
+
+``signoff/dmu_density.toml`` does the same for ``signoff/dmu.toml``. It ran
+on the 12-lane layout built in the same clone (routed DEF sha256
+``688e2e94...``, runs/signoff12_rerun.rst):
+
+.. code-block:: text
+
+   signoff run signoff/dmu_density.toml --only drc --out build/signoff/density
+
+The drc check took 2,312 s (the density part 1,633 s, beside the fill run
+below). The main rules found no marker, and the same 13 minimum density
+rules failed, ``rule/TM2.c`` the last:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 16 items passed, 2312 s
+           fail rule/M1Fil.h: 3 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (400.00, 400.00) in dmu, (400.00, 800.00) in dmu, (1808.00, 1308.56) in dmu
+           fail rule/M2Fil.h: 20 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (400.00, 1308.56) in dmu, (1600.00, 400.00) in dmu, (1600.00, 800.00) in dmu and 17 more
+           fail rule/M3Fil.h: 13 of '5.18. M3Fil.h: Min. Metal3 and Metal3:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1808.00, 1308.56) in dmu, (1808.00, 1200.00) in dmu, (1808.00, 400.00) in dmu and 10 more
+           fail rule/M4Fil.h: 13 of '5.18. M4Fil.h: Min. Metal4 and Metal4:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1808.00, 1308.56) in dmu, (1808.00, 1200.00) in dmu, (1808.00, 400.00) in dmu and 10 more
+           fail rule/M5Fil.h: 3 of '5.18. M5Fil.h: Min. Metal5 and Metal5:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (400.00, 400.00) in dmu, (400.00, 800.00) in dmu, (1808.00, 1308.56) in dmu
+   SIGNOFF FAIL dmu_density (not signed off): 0 passed; failed: drc; not run: lock, design, ...
+
+with AFil.g, AFil.g2 and M1.j to M5.j failing once each as at 16 lanes.
+
+======================  ==========  ==========  ============
+Layer                   12 lanes    16 lanes    Kit's range
+======================  ==========  ==========  ============
+Activ                   27.11%      27.25%      35% to 55%
+GatPoly                 15.91%      15.95%      at least 15%
+Metal1                  25.81%      25.70%      35% to 60%
+Metal2                  16.31%      16.21%      35% to 60%
+Metal3                  19.62%      19.48%      35% to 60%
+Metal4                  19.41%      19.29%      35% to 60%
+Metal5                  26.77%      26.50%      35% to 60%
+TopMetal1               27.33%      26.86%      25% to 70%
+TopMetal2               0.00%       0.00%       25% to 70%
+======================  ==========  ==========  ============
+
+The kit's fill script on a copy
+-------------------------------
+
+The kit's KLayout fill script, which fills Activ and GatPoly, Metal1 to
+Metal5 and the top metals, ran in batch mode from the kit's folder on a copy
+of the 16-lane GDS, with the output written beside the copy. It ended after
+41 minutes (40 of them in the Activ and GatPoly part) and wrote a layout
+with no shape on any fill layer (datatype 22), the same as its input but
+for the times stamped by the GDS writer. Its fill area is the inside of the
+seal ring (``EdgeSeal.holes`` in the kit's fill macros), and the block has
+no seal ring, which belongs to the chip. Run on the merged chip, inside the
+chip's seal ring, it fills the block's empty area with the rest of the die;
+the kit's no-fill layers (datatype 23 of each filled layer) keep it out of
+an area such as the keep-out where that is wanted. The filled chip was not
+made here, so no run shows that the fill brings the block within the kit's
+ranges.
+
 Reading
 -------
 
@@ -74,5 +133,4 @@ The block is therefore handed over without fill, and the chip's fill must
 bring Activ, GatPoly and Metal1 to TopMetal2 within the kit's ranges over the
 block as over the rest of the die, keeping out of the keep-out square
 (Integration notes, section Fill and density). Density is an open item of
-both releases. The 12-lane layout was not run; it has the same macros,
-keep-out and grid on a slightly smaller die and no fill either.
+both releases.

@@ -299,7 +299,7 @@ netlist's cell area before placement.
      - 0 (extra rules apart)
      - 3.7725 mm2, drop 0.61% (sign-off), 0.90% (router)
    * - density.rst, the kit's density rules on the release 1.1 layout
-     - 8ea2f1c (layout, ``LANES=16``, fresh clone), this commit (configuration)
+     - 8ea2f1c (layout, ``LANES=16``, fresh clone), fbe17e1 (configuration)
      - DRC with the density rules, FAIL (no fill)
      -
      -
@@ -307,3 +307,12 @@ netlist's cell area before placement.
      -
      - 0 main-rule markers; 13 minimum density rules fail
      - 3.8807 mm2
+   * - density.rst, the kit's density rules on the 12-lane layout
+     - 8ea2f1c (layout, fresh clone), configuration ``signoff/dmu_density.toml``
+     - DRC with the density rules, FAIL (no fill)
+     -
+     -
+     -
+     -
+     - 0 main-rule markers; 13 minimum density rules fail
+     - 3.7725 mm2

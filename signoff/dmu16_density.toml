@@ -2,8 +2,8 @@
 
 # The whole runs leave the density rules out. This configuration adds them to dmu16.toml, on the same layout files,
 # so that the density of the routed layout can be measured (runs/density.rst). The layout has no fill, so the
-# minimum density rules fail. The density deck took 24 minutes on the 16-lane layout; every tool's time-out is
-# four times its default.
+# minimum density rules fail. The density deck took 24 minutes on the 16-lane layout and 27 minutes on the 12-lane
+# one; every tool's time-out is four times its default.
 include = "signoff/dmu16.toml"
 patience = 16
 
