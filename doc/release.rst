@@ -131,11 +131,12 @@ Misses and open points
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``.ci/run`` took 954 s (16 minutes) from a fresh clone of commit 8ea2f1c
-with an empty HOME, with 17 of 17 steps passing, the layout steps of both
+``.ci/run`` took 1,017 s (17 minutes) from a fresh clone of commit 5f4a758
+with an empty HOME on an idle machine, and 954 s from one of 8ea2f1c, each
+time with 17 of 17 steps passing, the layout steps of both
 grades up to placement among them. The three testbench builds of the
-functional checks take most of it (mutants 953 s, coverage 742 s, bench
-627 s). At commit 3e7581c, with two parts of the maximal DRC deck running
+functional checks take most of it (at 5f4a758 mutants 1,016 s, coverage
+780 s, bench 673 s). At commit 3e7581c, with two parts of the maximal DRC deck running
 beside it, it took 1,209 s.
 
 Release 1.0
