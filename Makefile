@@ -194,6 +194,15 @@ check-floorplan-fault: $(BUILD)/layout/placed.def
 	tests/expect_fault.sh $(BUILD)/layout/inverted_gate.log "^FAIL eight chains .*chain 0 is gated by inverted scan_mode" \
 	    env DEF_FILE=$(BUILD)/layout/inverted_gate.def FLOW_CONFIG=flow/config.mk $(LAYOUT_CMD) scripts/check_floorplan.tcl
 
+# The 16-lane description is the 12-lane one with the lane define, and the check fails on a copy that differs
+.PHONY: check-designs
+check-designs:
+	@mkdir -p $(BUILD)/designs
+	python3 tests/design_grades.py design.json designs/dmu16.json
+	python3 tests/design_fault.py designs/dmu16.json $(BUILD)/designs/dmu16_no_tb.json
+	tests/expect_fault.sh $(BUILD)/designs/design_grades.log "^FAIL design grades: .* differs from design.json in 1 places" \
+	    python3 tests/design_grades.py design.json $(BUILD)/designs/dmu16_no_tb.json
+
 # Show the placement checks failing on broken constraints, macros and supplies
 .PHONY: check-flow-faults ci
 FAULTS := $(BUILD)/faults

@@ -94,6 +94,9 @@ layout_checks() {
     fi
 }
 
+# Check the two grades' design descriptions, which the functional and layout steps read
+run_step check-designs 5 "${MAKE:-make}" --no-print-directory BUILD="$build" check-designs
+
 # Run the three groups
 function_checks &
 layout_checks 12 "" "$build" signoff/dmu.toml &
@@ -105,7 +108,7 @@ wait
 passed=0
 failed=0
 summary=()
-for name in bench coverage mutants synthesis floorplan placement equivalence early check-floorplan \
+for name in check-designs bench coverage mutants synthesis floorplan placement equivalence early check-floorplan \
     check-floorplan-fault check-flow-faults synthesis-16 floorplan-16 placement-16 equivalence-16 early-16 \
     check-floorplan-16; do
     if [ -f "$logs/$name.result" ]; then
