@@ -18,7 +18,10 @@ SIGNOFF PASS (30 checks passed, ``record`` among them). A fresh clone of
 commit 8ea2f1c, which again changes only the documents and the run records,
 built the same routed DEF and netlist and repeated the run with
 ``--record``, its own checks, the views and the run with ``--release``, all
-passing with the same figures. The README's second table of targets gives
+passing with the same figures. On a replaced machine a fresh clone of
+commit 9a5a39b, which adds only documents, run records and the density
+configurations, did all of this again with the same DEF, netlist, figures
+and verdicts. The README's second table of targets gives
 every figure with the run that made it, and runs/signoff16_release.rst
 records the runs. Release 1.0 is unchanged and rebuilds from commit d4cd918.
 

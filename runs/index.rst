@@ -316,3 +316,30 @@ netlist's cell area before placement.
      -
      - 0 main-rule markers; 13 minimum density rules fail
      - 3.7725 mm2
+   * - signoff16_release.rst, release 1.1, whole sign-off with --record at 9a5a39b on a new machine
+     - 9a5a39b, ``LANES=16``, fresh clone
+     - sign-off, SIGNOFF PASS; own checks and views PASS
+     - +0.433
+     - 0
+     - +0.064 (fast)
+     - none
+     - 0 (extra rules apart)
+     - 3.8807 mm2, drop 0.63% (sign-off), 0.98% (router)
+   * - signoff16_release.rst, release 1.1, whole sign-off with --release at 9a5a39b on a new machine
+     - 9a5a39b, ``LANES=16``, same layout
+     - sign-off, SIGNOFF PASS, record compared
+     - +0.433
+     - 0
+     - +0.064 (fast)
+     - none
+     - 0 (extra rules apart)
+     - 3.8807 mm2, drop 0.63% (sign-off)
+   * - signoff12_rerun.rst, whole sign-off with --record at 9a5a39b on a new machine
+     - 9a5a39b, same fresh clone
+     - sign-off, SIGNOFF PASS; own checks and views PASS
+     - +0.557
+     - 0
+     - +0.083 (fast)
+     - none
+     - 0 (extra rules apart)
+     - 3.7725 mm2, drop 0.61% (sign-off), 0.90% (router)

@@ -170,3 +170,35 @@ reset 10 of 10, scan 28 of 28, power ratio 1.193, router drop 10.80 mV on
 views (a moved pin, an obstruction in the keep-out, the other grade's cell
 name, a missing map) failing their checks.
 
+
+At commit 9a5a39b on a new machine
+----------------------------------
+
+After the machine was replaced, the fresh clone of commit 9a5a39b in which
+the 16-lane runs of that commit were made (runs/signoff16_release.rst) built
+the 12-lane layout with ``make final`` in an empty build folder, beside the
+16-lane ``make``: the routed DEF has sha256 ``688e2e94...`` and the netlist
+from synthesis ``14561ee6...``, as at c074e5a and 8ea2f1c (GDS
+``20b13a53...``, with the writer's time stamps). ``make signoff
+SIGNOFF_FLAGS=--record`` (1,306 s, 22 minutes, alone on the machine) ended in
+SIGNOFF PASS with ``lock`` judged and the same 15 figures, so
+``runs/signoff.csv`` did not change:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        78 of 78 items passed, 498 s
+   PASS  lvs          12 of 12 items passed, 640 s
+   PASS  drc          3 of 3 items passed, 805 s
+   PASS  ir           2 of 2 items passed, 846 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: bench_cycles_per_pixel=11.018 synth_cells=34520 die_area_um2=3.7725e+06 core_area_um2=3.6542e+06 cell_area_um2=7.6813e+05 wire_length_um=2.9164e+06 power_mw=85.278 period_ns=8.333 setup_slack_ns=0.55714 hold_slack_ns=0.083446 timed_endpoints=64195 exceptions=20 excepted_endpoints=3580 max_delays_ns=8.333 die_aspect=1.2923
+   SIGNOFF PASS dmu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The own checks that followed passed with the same figures (nothing in the
+351.025 um square of the GDS and the copy with one Metal2 shape failing,
+chains of 802 flops, reset 10 of 10, scan 28 of 28, power ratio 1.193,
+router drop 10.80 mV on ``VDD`` and 10.40 mV on ``VSS``, skew 0.252 ns slow
+and 0.134 ns fast), and ``make views`` passed its 53 checks in 46 s (maps
+titled ``run 9a5a39b final.def``), with ``make views-faults`` showing its
+four bad views failing their checks.

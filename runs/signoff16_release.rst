@@ -232,3 +232,65 @@ PASS with ``record`` compared (30 minutes):
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS dmu16: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+
+Runs at commit 9a5a39b on a new machine
+---------------------------------------
+
+The machine was replaced after the runs above, so nothing of their build
+folders was left. A fresh clone of commit 9a5a39b, placed where ``signoff
+lock`` finds the lock, with ``build/`` linked to a new empty folder, repeated
+the release runs. Commit 9a5a39b differs from 8ea2f1c only in ``README.rst``,
+``doc/``, ``runs/`` and the two density configurations under ``signoff/``,
+which neither the layout nor these runs read.
+
+``make LANES=16 signoff SIGNOFF_FLAGS=--record`` took 1,615 s (27 minutes,
+the 12-lane ``make final`` beside it for its first 3). It built the same
+layout: the routed DEF has sha256 ``9fbcaa5a...`` and the netlist from
+synthesis ``06f801d4...``, as at c074e5a and 8ea2f1c (the GDS,
+``9e1dddfe...``, carries the times that the GDS writer stamps). The run ended
+in SIGNOFF PASS with ``lock`` and the outline goals judged and wrote the same
+15 figures, so ``runs/signoff.csv`` did not change:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        78 of 78 items passed, 568 s
+   PASS  lvs          12 of 12 items passed, 709 s
+   PASS  ir           2 of 2 items passed, 855 s
+   PASS  drc          3 of 3 items passed, 956 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles_per_pixel=8.0176 synth_cells=38336 die_area_um2=3.8807e+06 core_area_um2=3.7607e+06 cell_area_um2=8.2984e+05 wire_length_um=3.1818e+06 power_mw=91.107 period_ns=8.333 setup_slack_ns=0.43335 hold_slack_ns=0.06392 timed_endpoints=68333 exceptions=20 excepted_endpoints=3516 max_delays_ns=8.333 die_aspect=1.2948
+   SIGNOFF PASS dmu16: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The own checks that the same ``make`` ran passed with the figures of the
+earlier runs: nothing in the keep-out of the DEF or of the GDS, and the copy
+with one Metal2 square in it failing; chains of 857 and 858 flops; reset 10
+of 10; scan 28 of 28; power ratio 1.222; router drop 11.80 mV on ``VDD`` and
+11.40 mV on ``VSS``; skew 0.284 ns slow and 0.175 ns fast, and the skew
+check failing on a copy at 0.650 ns.
+
+``make LANES=16 views`` then passed its 53 checks in 50 s with the cell name
+``dmu16`` (``views: 0 failed``, the drop maps titled ``run 9a5a39b
+final.def``, the three tables of the Integration notes equal to the
+generated ones), and ``make LANES=16 views-faults`` showed its four bad
+views failing their checks.
+
+``signoff run signoff/dmu16.toml --release --out build/dmu16/signoff/release``
+on that layout, alone on the machine, ended in SIGNOFF PASS with ``record``
+compared, in 1,110 s (19 minutes):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        78 of 78 items passed, 594 s
+   PASS  routing      6 of 6 items passed, 624 s
+   PASS  lvs          12 of 12 items passed, 666 s
+   PASS  drc          3 of 3 items passed, 736 s
+   PASS  ir           2 of 2 items passed, 1104 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dmu16: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The new machine ran these steps about twice as fast as the old one; the
+figures and layouts did not change.
