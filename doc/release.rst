@@ -134,13 +134,13 @@ Misses and open points
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``.ci/run`` took 1,017 s (17 minutes) from a fresh clone of commit 5f4a758
-with an empty HOME on an idle machine, and 954 s from one of 8ea2f1c, each
-time with 17 of 17 steps passing, the layout steps of both
-grades up to placement among them. The three testbench builds of the
-functional checks take most of it (at 5f4a758 mutants 1,016 s, coverage
-780 s, bench 673 s). At commit 3e7581c, with two parts of the maximal DRC deck running
-beside it, it took 1,209 s.
+``.ci/run`` took 565 s (9 minutes) from a fresh clone of commit a65ccb4
+with an empty HOME on the new machine, with 18 of 18 steps passing: the
+check of the two grades' design files, the layout steps of both grades up to
+placement, and the functional checks, whose three testbench builds take most
+of the time (mutants 564 s, coverage 433 s, bench 363 s). On the machine
+before it, fresh clones of commits 5f4a758 and 8ea2f1c took 1,017 s and
+954 s with the 17 steps of those commits.
 
 Release 1.0
 -----------
