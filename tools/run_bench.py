@@ -13,9 +13,12 @@ models = sorted(str(path) for path in pathlib.Path("tb/models").glob("*.v"))
 period = design["clocks"][0]["period_ns"]
 
 # Build once
-command = [os.environ.get("SIM_EXE", "poppy"), "verilate", "--binary", "--timing", "-Wno-fatal", "-j", "8",
+# SIM_JOBS sets the build threads, and the design file's defines (the lane count of dmu16) reach the simulator.
+command = [os.environ.get("SIM_EXE", "poppy"), "verilate", "--binary", "--timing", "-Wno-fatal",
+           "-j", os.environ.get("SIM_JOBS", "8"),
            "--top-module", bench["top"], "-Mdir", str(build / "obj"),
            "--timescale", bench.get("timescale", "1ns/1ps")]
+command += [f"-D{define}" for define in design.get("defines", [])]
 command += models + design["files"] + bench["files"]
 print("bench: building", bench["top"], flush=True)
 built = subprocess.run(command, capture_output=True, text=True)
