@@ -25,6 +25,24 @@ BUILD ?= build/dmu16
 else
 $(error LANES must be 12 or 16, the two grades)
 endif
+
+# Functional change on the released 16-lane layout
+# CHANGE=score_min builds release 1.2 in build/dmu16_score_min: the RTL and testbench patched from eco/score_min,
+# synthesized, and put into release 1.1's routed database by flow/score_min.tcl. Release 1.1 stays in build/dmu16.
+CHANGE ?=
+ifneq ($(CHANGE),)
+ifneq ($(LANES),16)
+$(error CHANGE=$(CHANGE) applies to the 16-lane grade: give LANES=16)
+endif
+ifeq ($(wildcard eco/$(CHANGE)/rtl.patch),)
+$(error eco/$(CHANGE) holds no change)
+endif
+RELEASE_BUILD := $(BUILD)
+GRADE := dmu16_$(CHANGE)
+DESIGN_FILE := eco/$(CHANGE)/design.json
+BUILD := build/dmu16_$(CHANGE)
+CHANGE_SRC := $(BUILD)/src
+endif
 SIGNOFF_CONFIG := signoff/$(GRADE).toml
 export LANES GRADE DESIGN_FILE
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -67,10 +85,32 @@ $(STAMPS)/cts.sha: $(STAMPS)/place.sha $(BUILD)/layout/placed.def flow/post_cts.
 	$(content_stamp)
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha $(FLOW_RESULTS)/4_cts.odb flow/route.tcl FORCE
 	$(content_stamp)
+ifeq ($(CHANGE),)
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha $(BUILD)/layout/route.odb flow/eco.tcl flow/cut_resistance.tcl flow/spef_scale.py FORCE
 	$(content_stamp)
+else
+$(STAMPS)/eco.sha: $(SYNTH_DIR)/dmu.v $(RELEASE_BUILD)/synth/dmu.v $(RELEASE_BUILD)/layout/final.def flow/$(CHANGE).tcl \
+    flow/change_cones.py flow/cut_resistance.tcl flow/spef_scale.py flow/fastroute.tcl FORCE
+	$(content_stamp)
+endif
 $(STAMPS)/final.sha: $(STAMPS)/eco.sha $(BUILD)/layout/final.def flow/report_final.tcl flow/cut_resistance.tcl flow/gds_vias.py flow/power_sources.tcl FORCE
 	$(content_stamp)
+
+# The patched copy of the RTL and testbench
+# rtl/ and tb/ are copied into the change's build folder and the change's patches applied there; the frozen files
+# are never edited.
+ifneq ($(CHANGE),)
+.PHONY: change-src
+change-src: $(CHANGE_SRC)/applied
+$(STAMPS)/src.sha: $(wildcard rtl/*.sv tb/*.sv tb/models/*.v) $(wildcard eco/$(CHANGE)/*.patch) FORCE
+	$(content_stamp)
+$(CHANGE_SRC)/applied: $(STAMPS)/src.sha
+	rm -rf $(CHANGE_SRC) && mkdir -p $(CHANGE_SRC)
+	cp -r rtl tb $(CHANGE_SRC)/
+	for patch in eco/$(CHANGE)/*.patch; do patch -p1 --no-backup-if-mismatch -d $(CHANGE_SRC) < $$patch || exit 1; done
+	touch $@
+$(filter $(CHANGE_SRC)/%,$(RTL_FILES)): $(CHANGE_SRC)/applied ;
+endif
 
 # Synthesis
 synth: $(SYNTH_DIR)/dmu.v
@@ -84,7 +124,7 @@ $(SYNTH_DIR)/dmu.v: $(STAMPS)/synth.sha
 # Floorplan, grid and scan swap
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 $(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
-	@mkdir -p $(FLOW_RESULTS)
+	@mkdir -p $(FLOW_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/dmu/base
 	cp $(SYNTH_DIR)/dmu.v $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(SDC_FUNC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
@@ -130,14 +170,40 @@ $(BUILD)/layout/route.odb: $(STAMPS)/route.sha
 
 # Timing and electrical repair on the routed database, where extraction still finds a miss
 .PHONY: eco
+ifeq ($(CHANGE),)
 eco: $(BUILD)/layout/final.def
 $(BUILD)/layout/final.def: $(STAMPS)/eco.sha
 	OUT=$(BUILD)/layout $(LAYOUT_CMD) flow/eco.tcl > $(BUILD)/layout/eco.log 2>&1 || (tail -20 $(BUILD)/layout/eco.log; exit 1)
 	@grep -h "^eco:\|DRT-0199" $(BUILD)/layout/eco.log | tail -8
+else
+eco:
+	$(error the release's repair stage does not run on a change: make LANES=16 CHANGE=$(CHANGE) change)
+
+# Release 1.1's routed database, built by its own unchanged stages
+.PHONY: release-final
+release-final:
+	$(MAKE) --no-print-directory LANES=16 CHANGE= final
+$(RELEASE_BUILD)/synth/dmu.v $(RELEASE_BUILD)/layout/final.def $(RELEASE_BUILD)/layout/final.odb: release-final ;
+
+# The change on release 1.1's routed database: the changed registers' cones copied in, scan, placement, routing,
+# its own repair round and fill
+.PHONY: change
+change: $(BUILD)/layout/final.def
+$(BUILD)/layout/final.def: $(STAMPS)/eco.sha
+	@mkdir -p $(BUILD)/layout
+	python3 flow/change_cones.py $(RELEASE_BUILD)/synth/dmu.v $(SYNTH_DIR)/dmu.v $(RELEASE_BUILD)/layout/final.def \
+	    $(BUILD)/layout/cones.tcl $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+	    $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef | tee $(BUILD)/layout/cones.log | grep -v "^cones: new\|^cones: changed"
+	OUT=$(BUILD)/layout START_ODB=$(RELEASE_BUILD)/layout/final.odb CONES=$(BUILD)/layout/cones.tcl $(LAYOUT_CMD) flow/$(CHANGE).tcl \
+	    > $(BUILD)/layout/change.log 2>&1 || (tail -20 $(BUILD)/layout/change.log; exit 1)
+	@grep -h "^change:" $(BUILD)/layout/change.log | grep -v " joins \| goes into \|repair added\|repair resized" | tail -24
+endif
 
 # GDS, extracted timing, clock report and picture of the routed layout
 final: $(BUILD)/layout/final.gds
 $(BUILD)/layout/final.gds: $(STAMPS)/final.sha
+	@mkdir -p $(FLOW_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/dmu/base
 	cp $(BUILD)/layout/final.def $(FLOW_RESULTS)/6_final.def
 	$(ORFS) do-gds > $(BUILD)/layout/gds.log 2>&1 || (tail -20 $(BUILD)/layout/gds.log; exit 1)
 	klayout -b -r flow/gds_vias.py -rd gds=$(FLOW_RESULTS)/6_final.gds | tee $(BUILD)/layout/gds_vias.txt
@@ -194,7 +260,8 @@ check-floorplan-fault: $(BUILD)/layout/placed.def
 	tests/expect_fault.sh $(BUILD)/layout/inverted_gate.log "^FAIL eight chains .*chain 0 is gated by inverted scan_mode" \
 	    env DEF_FILE=$(BUILD)/layout/inverted_gate.def FLOW_CONFIG=flow/config.mk $(LAYOUT_CMD) scripts/check_floorplan.tcl
 
-# The 16-lane description is the 12-lane one with the lane define, and the check fails on a copy that differs
+# The 16-lane description is the 12-lane one with the lane define, release 1.2's is the 16-lane one on its patched
+# copy, and each check fails on a description that differs
 .PHONY: check-designs
 check-designs:
 	@mkdir -p $(BUILD)/designs
@@ -202,6 +269,9 @@ check-designs:
 	python3 tests/design_fault.py designs/dmu16.json $(BUILD)/designs/dmu16_no_tb.json
 	tests/expect_fault.sh $(BUILD)/designs/design_grades.log "^FAIL design grades: .* differs from design.json in 1 places" \
 	    python3 tests/design_grades.py design.json $(BUILD)/designs/dmu16_no_tb.json
+	python3 tests/design_change.py designs/dmu16.json eco/score_min/design.json build/dmu16_score_min/src score_min
+	tests/expect_fault.sh $(BUILD)/designs/design_change.log "^FAIL design change: designs/dmu16.json differs from designs/dmu16.json" \
+	    python3 tests/design_change.py designs/dmu16.json designs/dmu16.json build/dmu16_score_min/src score_min
 
 # Show the placement checks failing on broken constraints, macros and supplies
 .PHONY: check-flow-faults ci
@@ -241,6 +311,7 @@ own-checks: final
 	$(MAKE) --no-print-directory sim-scan SCAN_NETLIST=$(BUILD)/layout/final.v
 	$(MAKE) --no-print-directory -j2 power-ratio power-ir
 	scripts/check_skew.sh $(BUILD)/layout/clock_final.txt 0.6
+	$(if $(CHANGE),$(MAKE) --no-print-directory check-supply-wiring)
 	sed 's/^clock: clk slow skew [0-9.]*/clock: clk slow skew 0.650/' $(BUILD)/layout/clock_final.txt > $(BUILD)/layout/clock_skewed.txt
 	tests/expect_fault.sh $(BUILD)/layout/clock_skewed.log "^FAIL skew: clk slow skew 0.650 ns above 0.6 ns" \
 	    scripts/check_skew.sh $(BUILD)/layout/clock_skewed.txt 0.6
@@ -255,8 +326,22 @@ check-gds: final
 	    python3 tests/views_gds.py $(BUILD)/layout/keepout_shape.gds $(BUILD)/layout/final.def dmu
 	rm -f $(BUILD)/layout/keepout_shape.gds
 
+# Supply wiring of the changed layout against the release, and the check failing on a removed VDD strap
+.PHONY: check-supply-wiring
+ifneq ($(CHANGE),)
+check-supply-wiring: $(BUILD)/layout/final.def
+	python3 scripts/check_supply_wiring.py $(RELEASE_BUILD)/layout/final.def $(BUILD)/layout/final.def
+	python3 tests/removed_strap.py $(BUILD)/layout/final.def $(BUILD)/layout/removed_strap.def
+	tests/expect_fault.sh $(BUILD)/layout/removed_strap.log "^FAIL supply wiring: VDD: 1 shapes missing, 0 added, 0 vias missing, 0 added" \
+	    python3 scripts/check_supply_wiring.py $(RELEASE_BUILD)/layout/final.def $(BUILD)/layout/removed_strap.def
+	rm -f $(BUILD)/layout/removed_strap.def
+else
+check-supply-wiring:
+	$(error check-supply-wiring compares a change with its release: give LANES=16 CHANGE=name)
+endif
+
 # Run the testbench through the runs of design.json
-bench:
+bench: $(if $(CHANGE),$(CHANGE_SRC)/applied)
 	@mkdir -p $(BUILD)/bench
 	SIM_EXE=$(SIM_EXE) python3 tools/run_bench.py $(BUILD)/bench
 
@@ -278,6 +363,11 @@ include flow/views.mk
 CI_THREADS ?= 15
 ci:
 	MAKE="$(MAKE)" BUILD=$(BUILD) CI_THREADS=$(CI_THREADS) scripts/ci.sh
+
+# The change's mutants, each caught by its testbench runs (make LANES=16 CHANGE=score_min check-change-mutants)
+ifeq ($(CHANGE),score_min)
+include eco/score_min/mutants.mk
+endif
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(BUILD)/flow12 $(BUILD)/layout $(STAMPS) $(BUILD)/signoff

@@ -12,7 +12,8 @@ VIEWS_THREADS ?= 1
 VIEWS_DOC ?= doc/integration.rst
 VIEWS_IR_SOURCE ?= $(BUILD)/power/ir
 VIEWS_LAYOUT_CELL := dmu
-VIEWS_CELL := $(GRADE)
+# A change on the 16-lane grade keeps that grade's cell name
+VIEWS_CELL := $(if $(CHANGE),dmu16,$(GRADE))
 
 VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(VIEWS_CELL)_$(corner).lib)
 VIEWS_BARE_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/bare/$(VIEWS_CELL)_$(corner).lib)
