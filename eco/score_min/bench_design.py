@@ -1,9 +1,6 @@
-"""Write a design file for the bench of a copy of the change's sources, with only some of its runs
+"""Bench design file for a copy of the sources
 
-python3 bench_design.py DESIGN SRC COPY OUT [-DNAME ...] RUN...
-The paths of DESIGN under SRC point under COPY instead, -DNAME adds a define, and the bench keeps only the runs
-RUN (each the plusargs of one run, such as +test=score_min_register). tools/run_bench.py takes OUT through
-DESIGN_FILE.
+Usage: bench_design.py DESIGN SRC COPY OUT [-DNAME ...] RUN...
 """
 
 import json

@@ -1,16 +1,13 @@
-# Mutants of the SCORE_MIN change (release 1.2), each shown caught by one of its testbench runs
-# The Makefile includes this file with CHANGE=score_min. Each mutant is one patch in eco/score_min/mutants, applied
-# after rtl.patch to a copy of the patched sources in $(BUILD)/mutants/NAME/src. tools/run_bench.py builds the bench
-# on that copy from a design file whose paths point at it and which keeps only the run that must catch the mutant,
-# and tests/expect_fault.sh requires that run to fail with the stated message. The three SCORE_MIN runs must first
-# pass on the patched sources without a mutant.
+# SCORE_MIN mutants
+# Each mutant patch is applied on top of rtl.patch in its own copy of the sources, and the one run kept in its
+# bench must fail with the stated first error.
 
 .PHONY: check-change-mutants change-mutants-clean-run
 MUTANT_DIR := $(BUILD)/mutants
 SIM_JOBS ?= 4
 SCORE_MIN_RUNS := +test=score_min_register +test=score_min_threshold +test=score_min_midrow
 
-# Each mutant's run and the message of its first error (a grep pattern)
+# Catching run and first-error pattern
 MUTANT_NAMES := reset_one no_core_reset whole_word compare_le compare_high_bits all_at_255 single_copy unsampled
 
 MUTANT_RUN_reset_one := score_min_register
@@ -37,7 +34,7 @@ MUTANT_MESSAGE_single_copy := first: stream row 1 (frame row 1 of 4, SCORE_MIN 0
 MUTANT_RUN_unsampled := score_min_midrow
 MUTANT_MESSAGE_unsampled := first: stream row 1 (frame row 1 of 4, SCORE_MIN 0) pixel [0-9]*: expected .* v=1 .*, got .* v=0
 
-# The runs pass on the patched sources
+# Pass the runs without a mutant
 change-mutants-clean-run: $(CHANGE_SRC)/applied
 	@rm -rf $(MUTANT_DIR)/clean && mkdir -p $(MUTANT_DIR)/clean/bench
 	python3 eco/$(CHANGE)/bench_design.py $(DESIGN_FILE) $(CHANGE_SRC) $(CHANGE_SRC) $(MUTANT_DIR)/clean/design.json \
@@ -62,9 +59,7 @@ $(foreach name,$(MUTANT_NAMES),$(eval $(call change_mutant,$(name))))
 check-change-mutants: $(foreach name,$(MUTANT_NAMES),change-mutant-$(name))
 	@echo "check-change-mutants: $(words $(MUTANT_NAMES)) mutants caught"
 
-# The measurement of score_min_midrow inside the block, built with the define SCORE_MIN_PROBE: the pixels of each
-# written row scored after the next row's refinement began, and the cycles from that start to its last pixel. It
-# checks nothing, and the bench without the define does not reach inside the block.
+# Probe score_min_midrow's row timing
 .PHONY: change-midrow-probe
 change-midrow-probe: $(CHANGE_SRC)/applied
 	@rm -rf $(BUILD)/probe && mkdir -p $(BUILD)/probe/bench

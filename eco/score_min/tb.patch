@@ -1,12 +1,10 @@
 --- a/tb/dmu_model.sv
 +++ b/tb/dmu_model.sv
-@@ -101,6 +101,14 @@
+@@ -101,6 +101,12 @@
      return word;
    endfunction
  
-+  // Judge a result word against its row's SCORE_MIN (release 1.2). A score q below the threshold clears the
-+  // valid flag and leaves the disparity, fraction, score and mark as they are. A cleared flag stays cleared, and
-+  // a threshold of 0 leaves every word as release 1.1 packs it.
++  // Apply SCORE_MIN to one word
 +  function automatic logic [31:0] judge_score(logic [31:0] word, int score_min);
 +    if (int'(word[18:11]) < score_min) word[19] = 1'b0;
 +    return word;
@@ -15,12 +13,12 @@
    // Select the final disparity of one pixel from its candidates
    function automatic void refine(int x, int margin, stack_t left, const ref stack_t right[WIDTH],
                                   inout pixel_t p);
-@@ -238,6 +246,13 @@
+@@ -238,6 +244,13 @@
          words[x] = result_word(pixels[x], row_mark(r, x));
        end
      endfunction
 +
-+    // The same with the SCORE_MIN that row r started its refinement with. The slots do not depend on it.
++    // Judge a row by its SCORE_MIN
 +    function void row_results_min(int r, int margin, int score_min, ref logic [31:0] words[WIDTH],
 +                                  output int slots);
 +      row_results(r, margin, words, slots);
@@ -29,13 +27,12 @@
    endclass
  
    // Slots issued for a row
-@@ -263,6 +278,10 @@
+@@ -263,6 +276,9 @@
      return 32'(events);
    endfunction
  
-+  // SCORE_MIN (release 1.2) is sampled with MARGIN and FORCE_FOUR when the refinement of a row begins, and every
-+  // pixel of the row is judged by that value, also the last pixels, which are scored after the next row's
-+  // refinement has begun. rst_n resets it to 0 and cfg_rst_n alone leaves it.
++  // SCORE_MIN is sampled with MARGIN and FORCE_FOUR when a row's refinement begins. The row's last pixels are
++  // scored after the next row has begun and must still be judged by that value. Only rst_n resets it.
 +
    // A request held high through cfg_rst_n is taken as a new request after the release, so it is
    // acknowledged, a write takes effect again and a read returns the register's value (F10).
@@ -86,7 +83,7 @@
  
    function automatic int next_gap();
      if (stk_gap_mode == 0) return 0;
-@@ -477,16 +484,20 @@
+@@ -477,16 +484,19 @@
    task automatic drive_burst(stream_burst b, output bit aborted);
      drive_serial = b.serial;
      drive_period = -1;
@@ -98,9 +95,8 @@
        refine_row = (n >= 3 && n - 3 < b.rows.size()) ? b.rows[n - 3] : null;
 -      // Record the settings the row refines with. Tests change MARGIN and FORCE_FOUR only while the
 -      // driver is held inside a period, so the block samples the same values at the boundary.
-+      // Record the settings the row refines with. Tests change MARGIN, FORCE_FOUR and SCORE_MIN only while
-+      // the driver is held inside a period, or check that the write was acknowledged before the driver
-+      // reached the next period (write_in_period), so the block samples the same values at the boundary.
++      // Record the settings the row refines with. Tests change them only while the driver is held inside a
++      // period or through write_in_period, so the block samples the same values at the boundary.
 +      drive_step = n;
        if (refine_row != null) begin
          refine_row.margin = margin_shadow;
@@ -109,7 +105,7 @@
        end
  
        for (int x = 0; x < WIDTH; x++) begin
-@@ -495,7 +506,10 @@
+@@ -495,7 +505,10 @@
            i = fill_row.r * WIDTH + x;
            send_beat(fill_row.frame.new_left[i], 0, x == fill_row.flip_new_left_column, aborted);
            if (aborted) return;
@@ -121,7 +117,7 @@
            send_beat(fill_row.frame.new_right[i], x != fill_row.flip_new_right_column, 0, aborted);
            if (aborted) return;
          end
-@@ -504,7 +518,10 @@
+@@ -504,7 +517,10 @@
            i = refine_row.r * WIDTH + x;
            send_beat(refine_row.frame.reread_right[i], 1, x != refine_row.flip_reread_right_column, aborted);
            if (aborted) return;
@@ -133,7 +129,7 @@
            send_beat(refine_row.frame.reread_left[i], x == refine_row.flip_reread_left_column,
                      x != refine_row.flip_reread_left_column, aborted);
            if (aborted) return;
-@@ -573,13 +590,15 @@
+@@ -573,13 +589,15 @@
      row = expect_rows[0];
      if (expect_pixel == 0) begin
        int present;
@@ -152,7 +148,7 @@
                       fields(expect_words[expect_pixel]), fields(word)));
      results_received++;
      expect_pixel++;
-@@ -736,6 +755,7 @@
+@@ -736,6 +754,7 @@
      slots_expected = 0;
      margin_shadow = 8;
      force_four_shadow = 0;
@@ -160,18 +156,16 @@
      hold = 0;
    endfunction
  
-@@ -1156,8 +1176,8 @@
-     for (int i = 0; i < 64; i++) reg_expect(8'(4 * i), reset_value[i], "reset value");
+@@ -1157,7 +1176,7 @@
      note("reset values checked");
  
--    // Write ones to the registers and zeros elsewhere
+     // Write ones to the registers and zeros elsewhere
 -    for (int i = 0; i < 64; i++) reg_wr(8'(4 * i), (i == 0) ? ~START : (i < 10) ? 32'hFFFF_FFFF : 32'h0);
-+    // Write ones to the registers and zeros elsewhere. SCORE_MIN (0x28) is the last register.
 +    for (int i = 0; i < 64; i++) reg_wr(8'(4 * i), (i == 0) ? ~START : (i < 11) ? 32'hFFFF_FFFF : 32'h0);
      reg_expect(CTRL, ENABLE | FORCE_FOUR, "CTRL after ones");
      reg_expect(FRAME_ROWS, 32'hFFF, "FRAME_ROWS after ones");
      reg_expect(MARGIN, 32'hFF, "MARGIN after ones");
-@@ -1168,17 +1188,21 @@
+@@ -1168,17 +1187,21 @@
      reg_expect(HOLD_COUNT, 0, "HOLD_COUNT after write");
      reg_expect(BIST_STATUS, 0, "BIST_STATUS after write");
      reg_expect(ID, reset_value[ID[7:2]], "ID after write");
@@ -196,7 +190,7 @@
      note("access types checked");
  
      // Check byte offsets and field widths
-@@ -1542,17 +1566,389 @@
+@@ -1542,17 +1565,380 @@
      finish_stream();
    endtask
  
@@ -208,14 +202,14 @@
 -    if (test_name == "bist" || test_name == "bist_fault") bist_mode = 1;
 -    note($sformatf("seed %0d, clk %0.3f ns, cfg_clk %0.3f ns", seed, clk_period, cfg_period));
 +`ifdef SCORE_MIN_PROBE
-+  // Measurement for the print of score_min_midrow only, never a check. It reads the refinement's row start and
-+  // its finished pixels inside the block, so it is built only with the define SCORE_MIN_PROBE.
++  // Probe the row timing for score_min_midrow. It reaches into u_refine and only prints, so it is built only
++  // with the define SCORE_MIN_PROBE and the normal bench depends on the ports alone.
 +  longint probe_row_start[$];
 +  longint probe_finished_at_start[$];
 +  longint probe_last_finish[$];
 +  longint probe_finished = 0;
 +  logic [1:0] probe_fin_ptr = '0;
- 
++
 +  always @(negedge clk) begin
 +    if (rst_n !== 1'b1) begin
 +      probe_row_start.delete();
@@ -237,8 +231,7 @@
 +    end
 +  end
 +
-+  // Stream row r since the last reset: its pixels scored after row r + 1's refinement began, and the cycles
-+  // from that start to the scoring of its last pixel
++  // Print the late pixels of row r
 +  function automatic void probe_print(int r);
 +    if (probe_row_start.size() < r + 2 || probe_last_finish.size() < r + 1) begin
 +      note($sformatf("probe: row %0d not measured", r));
@@ -250,11 +243,10 @@
 +  endfunction
 +`endif
 +
-+  // SCORE_MIN (release 1.2)
++  // SCORE_MIN tests
 +
-+  // Write a register in period n of burst b without holding the stream, and check that the write was acknowledged
-+  // before the driver reached period n + 1. The next boundary needs every beat of period n, so the row whose
-+  // refinement begins there samples the new value, and the driver records it for that row.
++  // Write a register in period n without holding the stream. An acknowledge before the driver leaves period n
++  // is enough, because the next row cannot begin its refinement before every beat of period n is taken.
 +  task automatic write_in_period(stream_burst b, int n, logic [7:0] address, logic [31:0] data, string what);
 +    if (drive_serial != b.serial || drive_period != n)
 +      fail($sformatf("%s: meant for burst %0d period %0d, begun in burst %0d period %0d", what, b.serial, n,
@@ -264,7 +256,7 @@
 +      fail($sformatf("%s: acknowledged after the driver left period %0d", what, n));
 +  endtask
 +
-+  // Results of a row as a threshold judges them, counted from the words of release 1.1
++  // Count results under a threshold
 +  typedef struct {
 +    int invalid;
 +    int cleared;
@@ -296,8 +288,7 @@
 +    return c;
 +  endfunction
 +
-+  // Check the model's judgement of one row against the rule word by word: bit 19 is cleared exactly when the
-+  // release 1.1 word is valid with a score below t, and every other bit is the release 1.1 bit
++  // Check the model's rule on one row
 +  function automatic void check_model_row(dmu_frame f, int r, int margin, int t);
 +    logic [31:0] release11[WIDTH], judged[WIDTH];
 +    int present;
@@ -313,9 +304,8 @@
 +    end
 +  endfunction
 +
-+  // Pick a middle threshold from the valid scores of a row: an odd one in 64 to 192 at which both q = t and
-+  // q = t - 1 occur, the most frequent such pair, nearest to 128 on a tie. An odd threshold also tells apart a
-+  // comparison that drops the lowest bit.
++  // Pick a middle threshold at which scores t and t - 1 both occur. It is odd so that a comparison that
++  // drops the lowest score bit gives a different result.
 +  function automatic int middle_threshold(const ref logic [31:0] words[WIDTH]);
 +    int histogram[256];
 +    int best, best_count;
@@ -335,15 +325,14 @@
 +    return best;
 +  endfunction
 +
-+  // Register: reset value, read-back, bits 31:8, cfg_rst_n alone during a frame, rst_n in mid-traffic with a
-+  // read and a write in the first cycle after the release
++  // Check SCORE_MIN access and resets
 +  task automatic run_score_min_register();
 +    logic [31:0] value;
 +    dmu_frame f;
 +    stream_burst b;
 +    int lanes;
 +
-+    // Software finds the register by writing it and reading it back while STATUS.BUSY reads 0
++    // Check the reset value and read-back. Software finds the register this way while STATUS.BUSY is 0.
 +    check_id(lanes);
 +    reg_expect(SCORE_MIN, 0, "SCORE_MIN reset value");
 +    reg_expect(STATUS, 0, "STATUS before SCORE_MIN is written");
@@ -363,7 +352,7 @@
 +    reg_expect(STATUS, 0, "STATUS after SCORE_MIN writes");
 +    note("SCORE_MIN reset value 0, read back, 0xFFFFFFFF reads 0xFF, bits 31:8 ignored");
 +
-+    // cfg_rst_n alone during a frame leaves the value, and the frame's results are judged by it
++    // Assert cfg_rst_n alone during a frame
 +    reg_wr(SCORE_MIN, 32'h96);
 +    f = make_frame(2, SCENE, REREAD_NOISY);
 +    start_frame(f, b);
@@ -377,7 +366,7 @@
 +    reg_expect(SCORE_MIN, 32'h96, "SCORE_MIN after cfg_rst_n alone");
 +    note("cfg_rst_n alone leaves SCORE_MIN at 0x96");
 +
-+    // rst_n in mid-traffic, then a read in the first cycle after the release
++    // Read in the first cycle after rst_n
 +    phase = "results before the reset";
 +    wait (results_received >= 300);
 +    stream_abort = 1;
@@ -393,7 +382,7 @@
 +      fail($sformatf("SCORE_MIN after rst_n in mid-traffic, read in the first cycle after release: expected 0x00000000, got 0x%08h", value));
 +    note("SCORE_MIN reads 0 in the first cycle after rst_n");
 +
-+    // rst_n again in mid-traffic, then a write in the first cycle after the release, used by the next frame
++    // Write in the first cycle after rst_n
 +    reg_wr(SCORE_MIN, 32'hC3);
 +    f = make_frame(2, SCENE, REREAD_NOISY);
 +    start_frame(f, b);
@@ -416,8 +405,7 @@
 +    reg_expect(SCORE_MIN, 32'h42, "SCORE_MIN after the frame");
 +  endtask
 +
-+  // Thresholds 0, a middle one, 255 and 0 again, one for each row of a frame, written while the driver is held
-+  // in the period before the row's refinement begins
++  // Change the threshold row by row
 +  task automatic run_score_min_threshold();
 +    dmu_frame f;
 +    stream_burst b;
@@ -427,26 +415,25 @@
 +    judged_t c;
 +
 +    f = make_frame(4, SCENE, REREAD_NOISY);
-+    // Row 2 re-reads its new stacks, for scores of 255. Columns 600 to 663 of each row re-read unrelated left
-+    // stacks, for low scores and scores of 0 with the valid flag set.
++    // Give row 2 scores of 255 and every row low scores at columns 600 to 663
 +    for (int x = 0; x < WIDTH; x++) begin
 +      f.reread_left[2 * WIDTH + x] = f.new_left[2 * WIDTH + x];
 +      f.reread_right[2 * WIDTH + x] = f.new_right[2 * WIDTH + x];
 +    end
 +    for (int r = 0; r < 4; r++)
 +      for (int x = 600; x < 664; x++) f.reread_left[r * WIDTH + x] = random_stack();
-+    // Marked pixels in row 1 from column 900 on
++    // Mark row 1 from column 900
 +    f.reread_flag_column[1] = 900;
 +    for (int r = 0; r < 4; r++) f.row_results(r, margin_shadow, words[r], present);
 +    thresholds = '{0, middle_threshold(words[1]), 255, 0};
 +
-+    // The model with threshold 0 gives release 1.1's words, and each threshold judges by the rule
++    // Check the model's rule on each row
 +    for (int r = 0; r < 4; r++) begin
 +      check_model_row(f, r, margin_shadow, 0);
 +      check_model_row(f, r, margin_shadow, thresholds[r]);
 +    end
 +
-+    // Print both sides of each row's threshold
++    // Print both sides of each threshold
 +    for (int r = 0; r < 4; r++) begin
 +      c = judge_counts(words[r], thresholds[r]);
 +      if (thresholds[r] == 0)
@@ -467,7 +454,7 @@
 +                       thresholds[r], c.below_by_one, thresholds[r] - 1, c.marked_cleared));
 +    end
 +
-+    // Row k begins its refinement in period k + 3
++    // Write each threshold in the period before its row refines (period k + 3 for row k)
 +    reg_wr(SCORE_MIN, 32'(thresholds[0]));
 +    b = new_burst();
 +    add_frame(b, f);
@@ -483,9 +470,8 @@
 +    reg_expect(SCORE_MIN, 0, "SCORE_MIN at the end");
 +  endtask
 +
-+  // A write of SCORE_MIN in the middle of a row of a sustained stream. The last pixels of a row are scored after
-+  // the next row's refinement has begun, and the row's own value must still judge them. Row 1 is written from 0
-+  // to 200 with the stream running freely, and row 2 from 200 to 0 with the output stalled at its end.
++  // Write SCORE_MIN in the middle of a row. The row's last pixels are scored after the next row's refinement
++  // has begun and must still be judged by the row's own value.
 +  task automatic run_score_min_midrow();
 +    dmu_frame f;
 +    stream_burst b;
@@ -493,12 +479,12 @@
 +    int written[2] = '{200, 0};
 +    int lanes;
 +
-+    // With FORCE_FOUR every pixel takes four evaluations, 8 cycles, so the refinement of a row runs on across the
-+    // period boundary. With fewer slots it ends before the boundary and the test could not tell the rows apart.
++    // Set FORCE_FOUR so that every pixel takes four evaluations (8 cycles) and a row's refinement runs past the
++    // period boundary. With fewer slots it ends before the boundary and the two values cannot be told apart.
 +    check_id(lanes);
 +    reg_wr(CTRL, ENABLE | FORCE_FOUR);
 +    f = make_frame(4, SCENE, REREAD_NOISY);
-+    // Unrelated left re-read stacks at the ends of rows 1 and 2, so that their last pixels have low scores
++    // Lower the scores at the ends of rows 1 and 2
 +    for (int r = 1; r <= 2; r++)
 +      for (int x = WIDTH - 64; x < WIDTH; x++) f.reread_left[r * WIDTH + x] = random_stack();
 +    start_frame(f, b);
@@ -512,8 +498,8 @@
 +      write_in_period(b, 4 + k, SCORE_MIN, 32'(written[k]),
 +                      $sformatf("SCORE_MIN %0d in the middle of frame row %0d", written[k], 1 + k));
 +      note($sformatf("SCORE_MIN %0d written in the middle of frame row %0d", written[k], 1 + k));
-+      // Row 2 ends under an output stall of 400 cycles from about 200 cycles before the period would end, which
-+      // holds the last pass and leaves more of its pixels to finish after row 3's refinement has begun
++      // Stall the output for 400 cycles from about 200 cycles before row 2's period ends. This holds the last
++      // pass, so more of row 2 finishes after row 3's refinement has begun.
 +      if (k == 1) begin
 +        while (cycle < boundary[0] + 8011) @(posedge clk);
 +        dep_ready_mode = 3;
@@ -525,8 +511,7 @@
 +    end
 +    finish_stream(0);
 +
-+    // Count, from the ports, the results of each written row that left after the driver's first beat of the next
-+    // period, and those among them that the row's own value and the written one judge differently
++    // Count the late results of each written row
 +    for (int k = 0; k < 2; k++) begin
 +      stream_row row;
 +      logic [31:0] words[WIDTH];
@@ -566,8 +551,8 @@
 +      note($sformatf("frame row %0d (SCORE_MIN %0d): %0d valid results below it, %0d at or above it", row.r, row.score_min, cleared, kept));
 +    end
 +  endtask
-+
-+  // Start a second test of the run (+then=NAME) from both resets, with the bench's settings at their defaults
+ 
++  // Reset the bench for a +then test
 +  task automatic restart_bench();
 +    clear_stream();
 +    rows_done = 0;
@@ -595,7 +580,7 @@
        "workload": run_workload();
        "virus": run_virus();
        "reset_core": run_reset_core();
-@@ -1571,14 +1967,37 @@
+@@ -1571,14 +1957,37 @@
        "backpressure": run_backpressure();
        "borders": run_borders();
        "frame_start": run_frame_start();
@@ -625,7 +610,7 @@
 +    run_named(test_name);
 +    check_end();
 +
-+    // +then=NAME runs a second test after the first, so that a bench of at most twelve runs can hold more tests
++    // Run a second test from +then=NAME, because the sign-off allows at most twelve bench runs
 +    if ($value$plusargs("then=%s", then_name)) begin
 +      if (bist_mode || then_name == "bist" || then_name == "bist_fault")
 +        fail($sformatf("+then=%s after %s: BIST tests run alone", then_name, test_name));
