@@ -1,3 +1,4 @@
+diff -ru a/tb/dmu_model.sv b/tb/dmu_model.sv
 --- a/tb/dmu_model.sv
 +++ b/tb/dmu_model.sv
 @@ -101,6 +101,12 @@
@@ -37,6 +38,7 @@
    // A request held high through cfg_rst_n is taken as a new request after the release, so it is
    // acknowledged, a write takes effect again and a read returns the register's value (F10).
    // A START in the cycle in which the pending start is accepted either becomes the next pending
+diff -ru a/tb/dmu_tb.sv b/tb/dmu_tb.sv
 --- a/tb/dmu_tb.sv
 +++ b/tb/dmu_tb.sv
 @@ -16,6 +16,7 @@
@@ -190,7 +192,7 @@
      note("access types checked");
  
      // Check byte offsets and field widths
-@@ -1542,17 +1565,380 @@
+@@ -1542,17 +1565,383 @@
      finish_stream();
    endtask
  
@@ -411,6 +413,7 @@
 +    stream_burst b;
 +    logic [31:0] words[4][WIDTH];
 +    int thresholds[4];
++    int middle;
 +    int present;
 +    judged_t c;
 +
@@ -425,7 +428,9 @@
 +    // Mark row 1 from column 900
 +    f.reread_flag_column[1] = 900;
 +    for (int r = 0; r < 4; r++) f.row_results(r, margin_shadow, words[r], present);
-+    thresholds = '{0, middle_threshold(words[1]), 255, 0};
++    // Call the picker apart, because one simulator reads a function call in this pattern as 0
++    middle = middle_threshold(words[1]);
++    thresholds = '{0, middle, 255, 0};
 +
 +    // Check the model's rule on each row
 +    for (int r = 0; r < 4; r++) begin
@@ -580,7 +585,7 @@
        "workload": run_workload();
        "virus": run_virus();
        "reset_core": run_reset_core();
-@@ -1571,14 +1957,37 @@
+@@ -1571,14 +1960,37 @@
        "backpressure": run_backpressure();
        "borders": run_borders();
        "frame_start": run_frame_start();
