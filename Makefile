@@ -38,6 +38,8 @@ ifeq ($(wildcard eco/$(CHANGE)/rtl.patch),)
 $(error eco/$(CHANGE) holds no change)
 endif
 RELEASE_BUILD := $(BUILD)
+CHANGE_RELEASE_score_min := 1.2
+CHANGE_RELEASE := $(CHANGE_RELEASE_$(CHANGE))
 GRADE := dmu16_$(CHANGE)
 DESIGN_FILE := eco/$(CHANGE)/design.json
 BUILD := build/dmu16_$(CHANGE)
@@ -49,7 +51,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 SDC_FUNC := constraints/dmu_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 LATE_SCRIPTS := flow/cut_resistance.tcl flow/post_cts.tcl flow/clock_report.tcl flow/route.tcl flow/eco.tcl flow/report_final.tcl flow/power_sources.tcl flow/gds_vias.py \
-    flow/layout_image.tcl flow/corridor_nets.tcl $(wildcard flow/views*.tcl)
+    flow/layout_image.tcl flow/corridor_nets.tcl $(wildcard flow/views*.tcl) flow/score_min.tcl
 FLOW_SCRIPTS := flow/config.mk $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard tools/hooks/*.tcl) tools/flow.mk
 
 SYNTH_DIR := $(BUILD)/synth

@@ -573,12 +573,14 @@ proc set_constants {} {
 
 # Count setup misses at the slow corner, hold below the margin at the fast one, and electrical misses
 proc misses {hold_margin} {
-    set count 0
+    set setup_misses 0
+    set hold_misses 0
     foreach mode $::modes {
         set setup [worst_slack -max -scene ${mode}_slow]
         set hold [worst_slack -min -scene ${mode}_fast]
         puts [format "change: %-7s setup %.3f ns, hold %.3f ns" $mode $setup $hold]
-        incr count [expr {($setup < 0) + ($hold < $hold_margin)}]
+        incr setup_misses [expr {$setup < 0}]
+        incr hold_misses [expr {$hold < $hold_margin}]
     }
     lift_constants
     set slew [sta::max_slew_violation_count]
@@ -586,7 +588,7 @@ proc misses {hold_margin} {
     set fanout [sta::max_fanout_violation_count]
     set_constants
     puts "change: $slew slew, $capacitance capacitance and $fanout fanout violations"
-    expr {$count + $slew + $capacitance + $fanout}
+    list $setup_misses $hold_misses [expr {$slew + $capacitance + $fanout}]
 }
 
 # Time the changed layout
@@ -597,13 +599,14 @@ foreach mode $modes {
     read_sdc -mode $mode $::env(PROJECT_ROOT)/constraints/dmu_$mode.sdc
 }
 set mode_pins [get_ports {scan_mode bist_mode scan_en scan_in[*]}]
-set count [misses $hold_margin]
+lassign [misses $hold_margin] setup_misses hold_misses electrical_misses
 lift_constants
 report_check_types -max_fanout -violators > $out/change_fanout.txt
 set_constants
 
-# Repair only the change, with every start cell fixed in size and place
-if {$count == 0} {
+# Repair only what misses, with every start cell fixed in size and place
+# Each kind of repair runs only for its own misses, so that no path of the release that met is touched.
+if {$setup_misses + $hold_misses + $electrical_misses == 0} {
     puts "change: nothing to repair"
 } else {
     set before_repair [all_pins]
@@ -618,11 +621,17 @@ if {$count == 0} {
         }
     }
     global_route -start_incremental
-    lift_constants
-    repair_design
-    set_constants
-    repair_timing -setup -repair_tns 100
-    repair_timing -hold -hold_margin $hold_margin
+    if {$electrical_misses > 0} {
+        lift_constants
+        repair_design
+        set_constants
+    }
+    if {$setup_misses > 0} {
+        repair_timing -setup -repair_tns 100
+    }
+    if {$hold_misses > 0} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
     set repaired {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -652,8 +661,8 @@ if {$count == 0} {
     check_antennas -report_file $out/change_antenna.txt
     write_db $out/change_5_repair.odb
     extract $out/change_after
-    set count [misses $hold_margin]
-    puts "change: [llength $repaired] cells added or resized by repair, $count misses left"
+    set left [tcl::mathop::+ {*}[misses $hold_margin]]
+    puts "change: [llength $repaired] cells added or resized by repair, $left misses left"
 }
 
 # Check that no start cell moved, and list what the change took out
@@ -682,7 +691,8 @@ foreach name [lsort $removed] {
     puts $report "removed $name"
 }
 close $report
-puts "change: [llength $added] cells added, [llength $removed] removed ([llength $swept] swept gates, [llength $replaced_fillers] fillers), 0 moved"
+set removed_fillers [llength [lsearch -all $removed FILLER_*]]
+puts "change: [llength $added] cells added, [llength $removed] removed ([expr {[llength $removed] - $removed_fillers}] gates, $removed_fillers fillers), 0 moved"
 
 # Write the changed layout
 write_db $out/final.odb
