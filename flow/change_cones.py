@@ -78,14 +78,26 @@ for match in re.finditer(r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)|^\s*pin\s*\(\s*"?(\w+)
         functions[cell][pin] = match.group(3).replace("!", "~").replace("*", "&").replace("+", "|")
 
 # Simulate the logic behind a net on random values of the registers, macros and ports
-# Two nets with equal values on 1,024 random vectors are taken as the same function. The equivalence check of the
-# sign-off proves the result.
-WIDTH = 1024
+# Two nets with equal values on 4,096 random vectors are taken as the same function. The vectors come in eight
+# groups, each with its own chance of a 1 (1/2 down to 1/256 and up to 255/256), so that a wide AND or OR, such
+# as a busy flag, is seen both ways. The equivalence check of the sign-off proves the result.
+GROUP = 512
+BIASES = [(0, 1), (1, 0), (2, 0), (0, 2), (4, 0), (0, 4), (8, 0), (0, 8)]
+WIDTH = GROUP * len(BIASES)
 MASK = (1 << WIDTH) - 1
 
 
 def leaf_value(key):
-    return random.Random(repr(key)).getrandbits(WIDTH)
+    source = random.Random(repr(key))
+    value = 0
+    for index, (ands, ors) in enumerate(BIASES):
+        group = source.getrandbits(GROUP)
+        for _ in range(ands):
+            group &= source.getrandbits(GROUP)
+        for _ in range(ors):
+            group |= source.getrandbits(GROUP)
+        value |= group << (index * GROUP)
+    return value
 
 
 def simulator(cells, drivers):
