@@ -12,8 +12,9 @@ VIEWS_THREADS ?= 1
 VIEWS_DOC ?= doc/integration.rst
 VIEWS_IR_SOURCE ?= $(BUILD)/power/ir
 VIEWS_LAYOUT_CELL := dmu
-# A change on the 16-lane grade keeps that grade's cell name
+# A change on the 16-lane grade keeps that grade's cell name, and its tables name its release
 VIEWS_CELL := $(if $(CHANGE),dmu16,$(GRADE))
+VIEWS_RELEASE := $(CHANGE_RELEASE)
 
 VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(VIEWS_CELL)_$(corner).lib)
 VIEWS_BARE_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/bare/$(VIEWS_CELL)_$(corner).lib)
@@ -24,13 +25,21 @@ VIEWS_IR_FILES := $(foreach net,VDD VSS,$(foreach map,pins Metal5 TopMetal1,$(ne
 VIEWS_IR := $(addprefix $(VIEWS)/ir/,$(VIEWS_IR_FILES))
 VIEW_FILES := $(VIEWS)/$(VIEWS_CELL).gds $(VIEWS)/$(VIEWS_CELL).lef $(VIEWS_LIBS) $(VIEWS)/$(VIEWS_CELL).v $(VIEWS)/$(VIEWS_CELL).spef \
     $(VIEWS_SDC)
-VIEWS_CHECK = VIEWS_DIR=$(VIEWS) CELL=$(VIEWS_CELL) LANES=$(LANES) DEF_FILE=$(VIEWS_LAYOUT)/final.def TOP_LAYER=$(VIEWS_TOP_LAYER) \
+VIEWS_CHECK = VIEWS_DIR=$(VIEWS) CELL=$(VIEWS_CELL) LANES=$(LANES) RELEASE=$(VIEWS_RELEASE) DEF_FILE=$(VIEWS_LAYOUT)/final.def TOP_LAYER=$(VIEWS_TOP_LAYER) \
     OBS_LAYERS="$(VIEWS_OBS_LAYERS)" CORNERS="$(VIEWS_CORNERS)" MODES="$(VIEWS_MODES)" TAP_OFFSET=$(VIEWS_TAP_OFFSET) \
     DOC_FILE=$(VIEWS_DOC) IR_FILES="$(VIEWS_IR_FILES)" tclsh flow/views_check.tcl
 
 .PHONY: views views-faults
-views: $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/gds.log $(VIEWS)/tables.rst $(VIEWS_IR)
+views: $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/gds.log $(VIEWS)/tables.rst $(VIEWS_IR) $(VIEWS_RELEASE_LEF)
 	$(VIEWS_CHECK) | tee $(VIEWS)/check.txt
+	$(if $(CHANGE),python3 tests/same_lef.py $(VIEWS_RELEASE_LEF) $(VIEWS)/$(VIEWS_CELL).lef | tee -a $(VIEWS)/check.txt)
+
+# Keep the release's abstract in a change, so that the chip takes the change without a floorplan change
+ifneq ($(CHANGE),)
+VIEWS_RELEASE_LEF := $(RELEASE_BUILD)/views/$(VIEWS_CELL).lef
+$(VIEWS_RELEASE_LEF): release-final
+	$(MAKE) --no-print-directory LANES=16 CHANGE= $@
+endif
 
 $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/power_sources.txt: LAYOUT_THREADS = $(VIEWS_THREADS)
 
@@ -106,7 +115,7 @@ $(VIEWS_WORK)/power_sources.txt: $(VIEWS_LAYOUT)/final.gds flow/power_sources.tc
 	@mkdir -p $(@D)
 	ODB_FILE=$(VIEWS_LAYOUT)/final.odb $(LAYOUT_CMD) flow/power_sources.tcl 2>&1 | grep "^power:\|^sources" > $@
 $(VIEWS)/tables.rst: $(VIEWS_LAYOUT)/final.def $(VIEWS_WORK)/power_sources.txt $(VIEWS)/$(VIEWS_CELL).v flow/views_figures.tcl
-	CELL=$(VIEWS_CELL) LANES=$(LANES) DEF_FILE=$(VIEWS_LAYOUT)/final.def SOURCES_FILE=$(VIEWS_WORK)/power_sources.txt \
+	CELL=$(VIEWS_CELL) LANES=$(LANES) RELEASE=$(VIEWS_RELEASE) DEF_FILE=$(VIEWS_LAYOUT)/final.def SOURCES_FILE=$(VIEWS_WORK)/power_sources.txt \
 	    NETLIST_FILE=$(VIEWS)/$(VIEWS_CELL).v OUT_FILE=$@ tclsh flow/views_figures.tcl
 
 # Copy the supply drop maps and their tables from the last drop run
@@ -120,7 +129,7 @@ $(VIEWS)/ir/%: FORCE
 # carries the other grade's cell name and on a missing drop map
 VIEWS_FAULTS := $(VIEWS)/faults
 VIEWS_OTHER_CELL := $(if $(filter dmu16,$(VIEWS_CELL)),dmu,dmu16)
-views-faults: $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/gds.log $(VIEWS)/tables.rst $(VIEWS_IR)
+views-faults: $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/gds.log $(VIEWS)/tables.rst $(VIEWS_IR) $(VIEWS_RELEASE_LEF)
 	@rm -rf $(VIEWS_FAULTS) && mkdir -p $(VIEWS_FAULTS)
 	tests/views_fault.sh $(VIEWS) $(VIEWS_FAULTS)/moved_pin moved_pin $(VIEWS_CELL)
 	tests/expect_fault.sh $(VIEWS_FAULTS)/moved_pin.log "^FAIL $(VIEWS_CELL).lef: pins on their layers and edges" \
@@ -131,6 +140,8 @@ views-faults: $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/g
 	tests/views_fault.sh $(VIEWS) $(VIEWS_FAULTS)/other_cell other_cell $(VIEWS_CELL) $(VIEWS_OTHER_CELL)
 	tests/expect_fault.sh $(VIEWS_FAULTS)/other_cell.log "^FAIL $(VIEWS_CELL).lef: macro named $(VIEWS_CELL) (MACRO $(VIEWS_OTHER_CELL)," \
 	    env $(subst VIEWS_DIR=$(VIEWS),VIEWS_DIR=$(VIEWS_FAULTS)/other_cell,$(VIEWS_CHECK))
+	$(if $(CHANGE),tests/expect_fault.sh $(VIEWS_FAULTS)/moved_pin_abstract.log "^FAIL same abstract: .* differs from" \
+	    python3 tests/same_lef.py $(VIEWS_RELEASE_LEF) $(VIEWS_FAULTS)/moved_pin/$(VIEWS_CELL).lef)
 	tests/maps_fault.sh $(VIEWS) $(VIEWS_FAULTS)/missing_map VDD_Metal5.png
 	tests/expect_fault.sh $(VIEWS_FAULTS)/missing_map.log "^FAIL ir: .*missing VDD_Metal5.png" \
 	    env $(subst VIEWS_DIR=$(VIEWS),VIEWS_DIR=$(VIEWS_FAULTS)/missing_map,$(VIEWS_CHECK))

@@ -459,6 +459,9 @@ foreach block [split [string map {"\n\n" "\f"} [read_file $views/tables.rst]] "\
     }
 }
 set grade "``$cell``, the $lanes-lane grade"
+if {[info exists ::env(RELEASE)] && $::env(RELEASE) ne ""} {
+    append grade " in release $::env(RELEASE)"
+}
 set named [lmap heading $headings {expr {[string match "* of $grade" $heading] ? [continue] : $heading}}]
 check {[llength $headings] == 3 && [llength $tables] == 3 && [llength $named] == 0} \
     "tables.rst: [llength $tables] tables under [llength $headings] headings of $grade[expr {[llength $named] ? " (not [join $named {; }])" : ""}]"

@@ -150,6 +150,9 @@ set lengths [expr {$shortest == $longest ? $shortest : "$shortest to $longest"}]
 
 # Write the tables, each under a heading that names the grade and the view cell
 set grade "``$::env(CELL)``, the $::env(LANES)-lane grade"
+if {[info exists ::env(RELEASE)] && $::env(RELEASE) ne ""} {
+    append grade " in release $::env(RELEASE)"
+}
 set channel [open $::env(OUT_FILE) w]
 puts $channel ".. rubric:: Outline of $grade\n"
 puts $channel [table {Item Value} [list \
