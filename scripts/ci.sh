@@ -14,11 +14,12 @@ threads=${CI_THREADS:-15}
 layout_threads=4
 bench_threads=2
 coverage_threads=2
-mutants_threads=$((threads - 2 * layout_threads - bench_threads - coverage_threads))
+change_threads=2
+mutants_threads=$((threads - 2 * layout_threads - bench_threads - coverage_threads - change_threads))
 if [ "$mutants_threads" -lt 2 ]; then
     mutants_threads=2
 fi
-echo "ci: $threads threads: layout $layout_threads for each grade, bench $bench_threads, coverage $coverage_threads, mutants $mutants_threads"
+echo "ci: $threads threads: layout $layout_threads for each grade, bench $bench_threads, coverage $coverage_threads, release 1.2 $change_threads, mutants $mutants_threads"
 
 # Run one step with a time limit and record its verdict
 # Steps run in parallel groups, so each writes its summary line to a file of its own.
@@ -66,6 +67,15 @@ function_checks() {
     wait
 }
 
+# Release 1.2's lock, design file and testbench on its patched copy, and its mutants
+change_checks() {
+    local make_args=(--no-print-directory LANES=16 CHANGE=score_min)
+    run_step change-src 5 "${MAKE:-make}" "${make_args[@]}" change-src
+    run_signoff bench-1.2 45 signoff run signoff/dmu16_score_min.toml --only lock,design,bench \
+        -j "$change_threads" --out "$build/dmu16_score_min/signoff/ci_bench"
+    run_step mutants-1.2 15 "${MAKE:-make}" "${make_args[@]}" -j "$change_threads" SIM_JOBS=1 check-change-mutants
+}
+
 # Layout through placement and its checks, for one grade
 # Each stage is built once. The steps after it are told not to remake its result (make -o), so a failed stage
 # fails the steps that need it instead of running again in each of them. The 12-lane grade also shows its checks
@@ -94,13 +104,28 @@ layout_checks() {
     fi
 }
 
+# Release 1.1 routed on, and release 1.2 applied to it with its frozen table and supply wiring checked
+# The change's frozen table names the cells of the committed run, so this also shows that the flow repeats it.
+change_layout() {
+    local release_build=$build/dmu16
+    local make_args=(--no-print-directory LANES=16 SYNTH_THREADS="$layout_threads" LAYOUT_THREADS="$layout_threads")
+    run_step route-16 25 "${MAKE:-make}" "${make_args[@]}" BUILD="$release_build" -o "$release_build/synth/dmu.v" \
+        -o "$release_build/flow/results/ihp-sg13g2/dmu/base/2_floorplan.odb" -o "$release_build/layout/placed.def" final
+    run_step change-1.2 15 "${MAKE:-make}" "${make_args[@]}" CHANGE=score_min -o release-final change
+    run_signoff frozen-1.2 15 signoff run signoff/dmu16_score_min.toml --only frozen -j "$layout_threads" \
+        --out "$build/dmu16_score_min/signoff/ci_frozen"
+    run_step supply-1.2 5 "${MAKE:-make}" --no-print-directory LANES=16 CHANGE=score_min -o release-final \
+        -o "$build/dmu16_score_min/layout/final.def" check-supply-wiring
+}
+
 # Check the two grades' design descriptions, which the functional and layout steps read
 run_step check-designs 5 "${MAKE:-make}" --no-print-directory BUILD="$build" check-designs
 
 # Run the three groups
 function_checks &
+change_checks &
 layout_checks 12 "" "$build" signoff/dmu.toml &
-layout_checks 16 -16 "$build/dmu16" signoff/dmu16.toml &
+{ layout_checks 16 -16 "$build/dmu16" signoff/dmu16.toml; change_layout; } &
 wait
 
 # Print the summary
@@ -110,7 +135,7 @@ failed=0
 summary=()
 for name in check-designs bench coverage mutants synthesis floorplan placement equivalence early check-floorplan \
     check-floorplan-fault check-flow-faults synthesis-16 floorplan-16 placement-16 equivalence-16 early-16 \
-    check-floorplan-16; do
+    check-floorplan-16 change-src bench-1.2 mutants-1.2 route-16 change-1.2 frozen-1.2 supply-1.2; do
     if [ -f "$logs/$name.result" ]; then
         line=$(< "$logs/$name.result")
     else
