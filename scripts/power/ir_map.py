@@ -1,6 +1,7 @@
 """Supply drop maps"""
 
 import csv
+import os
 import pathlib
 import re
 import struct
@@ -229,7 +230,8 @@ if len(sys.argv) != 5 or not sys.argv[4].strip():
     fail("usage: ir_map.py <folder> <sign-off file> <DEF> <commit>")
 out = pathlib.Path(sys.argv[1])
 config = tomllib.loads(pathlib.Path(sys.argv[2]).read_text())
-cell = pathlib.Path(sys.argv[2]).stem
+# Title the maps with the view cell, which a change keeps from its release
+cell = os.environ.get("MAP_CELL") or pathlib.Path(sys.argv[2]).stem
 def_path = pathlib.Path(sys.argv[3])
 run = f"{sys.argv[4].strip()} {def_path.name}"
 log_path = out / "power_ir.log"

@@ -85,7 +85,7 @@ $(POWER_OUT)/ir/ir_drop.txt: $(POWER_ACTIVITY)/virus.vcd scripts/power/power_ir.
 	    echo "power: solving the $$net network again"; \
 	    ngspice -b $(@D)/$${net}_solve.sp > $(@D)/$${net}_solve.log 2>&1 & \
 	done; wait
-	python3 scripts/power/ir_map.py $(@D) $(SIGNOFF_CONFIG) $(BUILD)/layout/final.def "$(POWER_COMMIT)" | tee $@.part
+	MAP_CELL=$(VIEWS_CELL) python3 scripts/power/ir_map.py $(@D) $(SIGNOFF_CONFIG) $(BUILD)/layout/final.def "$(POWER_COMMIT)" | tee $@.part
 	mv $@.part $@
 
 # Solve the same drop on OpenROAD's own network, for comparison
