@@ -140,6 +140,16 @@ def read_wire(tokens, net, layer):
         raise DefError(f"line {tokens.line()}: {layer} wire with no points")
 
 
+def read_mask(tokens):
+    """Take an optional '+ MASK n' after a shape or via"""
+    if tokens.peek() != "+":
+        return ""
+    tokens.take()
+    if tokens.take() != "MASK":
+        raise DefError(f"line {tokens.line()}: MASK expected")
+    return tokens.take()
+
+
 def read_net(statement):
     tokens = Tokens(statement)
     if tokens.take() != "-":
@@ -164,24 +174,14 @@ def read_net(statement):
                 read_wire(tokens, net, tokens.take())
         elif keyword in ("RECT", "POLYGON"):
             layer = tokens.take()
-            mask = ""
-            if tokens.peek() == "+":
-                tokens.take()
-                if tokens.take() != "MASK":
-                    raise DefError(f"line {tokens.line()}: MASK expected")
-                mask = tokens.take()
+            mask = read_mask(tokens)
             points = [tokens.point(None)]
             while tokens.peek() == "(":
                 points.append(tokens.point(points[-1]))
             net["shapes"][(layer, 0, keyword, "", mask) + tuple(points)] += 1
         elif keyword == "VIA":
             via = tokens.take()
-            mask = ""
-            if tokens.peek() == "+":
-                tokens.take()
-                if tokens.take() != "MASK":
-                    raise DefError(f"line {tokens.line()}: MASK expected")
-                mask = tokens.take()
+            mask = read_mask(tokens)
             orient = tokens.take() if tokens.peek() in ORIENTS else "N"
             while tokens.peek() == "(":
                 location = tokens.point(None)
