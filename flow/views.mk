@@ -29,17 +29,17 @@ VIEWS_CHECK = VIEWS_DIR=$(VIEWS) CELL=$(VIEWS_CELL) LANES=$(LANES) RELEASE=$(VIE
     OBS_LAYERS="$(VIEWS_OBS_LAYERS)" CORNERS="$(VIEWS_CORNERS)" MODES="$(VIEWS_MODES)" TAP_OFFSET=$(VIEWS_TAP_OFFSET) \
     DOC_FILE=$(VIEWS_DOC) IR_FILES="$(VIEWS_IR_FILES)" tclsh flow/views_check.tcl
 
-.PHONY: views views-faults
-views: $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/gds.log $(VIEWS)/tables.rst $(VIEWS_IR) $(VIEWS_RELEASE_LEF)
-	$(VIEWS_CHECK) | tee $(VIEWS)/check.txt
-	$(if $(CHANGE),python3 tests/same_lef.py $(VIEWS_RELEASE_LEF) $(VIEWS)/$(VIEWS_CELL).lef | tee -a $(VIEWS)/check.txt)
-
 # Keep the release's abstract in a change, so that the chip takes the change without a floorplan change
 ifneq ($(CHANGE),)
 VIEWS_RELEASE_LEF := $(RELEASE_BUILD)/views/$(VIEWS_CELL).lef
 $(VIEWS_RELEASE_LEF): release-final
 	$(MAKE) --no-print-directory LANES=16 CHANGE= $@
 endif
+
+.PHONY: views views-faults
+views: $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/gds.log $(VIEWS)/tables.rst $(VIEWS_IR) $(VIEWS_RELEASE_LEF)
+	$(VIEWS_CHECK) | tee $(VIEWS)/check.txt
+	$(if $(CHANGE),python3 tests/same_lef.py $(VIEWS_RELEASE_LEF) $(VIEWS)/$(VIEWS_CELL).lef | tee -a $(VIEWS)/check.txt)
 
 $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/power_sources.txt: LAYOUT_THREADS = $(VIEWS_THREADS)
 
