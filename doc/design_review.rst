@@ -8,7 +8,8 @@ it and reported only faults they could show (R1 to R10). A second review of the
 fixed plan and the port behaviour found five more (S1 to S5). Writing the
 specification turned up further gaps in the port behaviour and the plan (F1 to
 F13), and the first synthesis showed the plan's cell estimates to be low (F14).
-The review of the full-rate grade found four more (G1 to G4). Each row gives
+The review of the full-rate grade found four more (G1 to G4), and the review
+of the score threshold change of release 1.2 five (E1 to E5). Each row gives
 the failing case, the severity, the fix or the reason for none, and the test
 or run that covers it.
 
@@ -395,3 +396,90 @@ released grade.
        grades, and the 12-lane grade keeps its outline goals.
      - Whole sign-off runs of both grades at the commit that lands the
        change
+
+Review of the score threshold change
+------------------------------------
+
+Release 1.2 adds ``SCORE_MIN`` to the 16-lane grade as an engineering change
+on the routed layout of release 1.1 (Specification, section Grades). Its
+review found faults in the row timing of the threshold, in the repair and
+sign-off set-up of the change, and in the way software finds the register.
+Each test and check named below passed in the whole sign-off run of the
+change at commit 2513f12 (runs/score_min_change.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With one copy of the threshold, sampled when the refinement of a row
+       begins, the last pixels of a row are judged by the next row's value,
+       because the refinement runs on across the period boundary. On a stream
+       with ``FORCE_FOUR``, ``SCORE_MIN`` is written from 0 to 200 in the
+       middle of a row. The next row begins while pixel 1,023 of that row,
+       or up to six pixels with output stalls, are still being evaluated, and
+       their results leave with the valid bit cleared wherever q < 200.
+       ``MARGIN`` escapes this only because each candidate carries its own
+       copy from the read.
+     - High
+     - One copy of the threshold for each of the two rows that can be in
+       flight, and a row tag that travels with each pixel from its candidate
+       fetch through the candidate queue, the current pixel and the pixel
+       entries, where it selects the copy of its row. A third row cannot be
+       in flight (Specification, section Rows in refinement).
+     - score_min_midrow (``SCORE_MIN`` written in the middle of a row of a
+       sustained stream)
+   * - E2
+     - The release's timing repair stage (``flow/eco.tcl``, ``make eco``),
+       rerun as it is, reads the routed database from before the repair. On
+       any miss it takes out every filler, repairs across the die and
+       legalizes with every cell free. On release 1.1 it added, resized or
+       moved 162 cells (Release 1.1 of the 16-lane grade), which would fail
+       the frozen placement check, and left pointed at its old input it
+       would drop the patch.
+     - High
+     - The change has its own repair round in ``flow/score_min.tcl`` on the
+       patched database. The cells of release 1.1 are locked and fixed in
+       size, and only new cells are sized or buffered, each of them listed in
+       the run log. ``make eco`` stops with an error on a change.
+     - ``frozen`` in the whole sign-off run of the change
+       (``signoff/dmu16_score_min.toml``), with no start cell moved
+   * - E3
+     - The configuration of the change named the limits of the 16-lane
+       grade, not its own locked ones. The lock requires a configuration to
+       include the locked limits file of its own name, so the change could
+       not be signed off.
+     - Medium
+     - ``signoff/dmu16_score_min.toml`` includes
+       ``signoff/dmu16_score_min.limits.toml``, which holds the 16-lane
+       limits unchanged.
+     - ``lock`` in the whole sign-off run of the change
+   * - E4
+     - Freezing the layers of the grid also freezes signal wires and vias
+       that the change must reroute. Signals route on Metal2 to TopMetal1,
+       the via stacks of the grid reach from Metal1 to TopMetal1, and every
+       new pin is reached through Via1, so no layer holds the grid alone.
+     - Medium
+     - No layer is frozen. The grid is held by the frozen placement, pins
+       and outline, by the sign-off's grid and drop checks, and by a
+       comparison of the special wiring of the supply nets with that of
+       release 1.1 (``scripts/check_supply_wiring.py``).
+     - ``make LANES=16 CHANGE=score_min check-supply-wiring``, in the own
+       checks, which is also seen failing on a copy of the layout with one
+       ``VDD`` strap removed
+   * - E5
+     - Software that finds the register by a write and a read-back during
+       traffic changes the results of a row. A row begins every 8,211
+       cycles, so a write of 0x80 and a write of 0 that bracket a row start
+       leave that row judged at 128. The same probe is harmless on release
+       1.1, which ignores the write.
+     - Low
+     - The probe is made while ``STATUS.BUSY`` reads 0. The Interface lists
+       a write of ``SCORE_MIN`` during a frame among the requests that meet,
+       with its outcome.
+     - score_min_midrow (the test of E1)

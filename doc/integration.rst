@@ -19,16 +19,25 @@ The block comes in two grades built from the same RTL. They have the same
 ports on the same edges, the same clocks, port budgets, modes and procedures,
 and they differ in lane count, rate, outline and the cell name of their
 views. Release 1.0 is the 12-lane grade, and release 1.1 is the 16-lane
-grade. Each release is built from its own commit, which the README names,
-and the views of a release are those that ``make views`` builds from that
-commit.
+grade. Release 1.2 is the 16-lane grade with the register ``SCORE_MIN``, made
+as an engineering change on release 1.1's routed layout. Each release is built
+from its own commit, which the README names, and the views of a release are
+those that ``make views`` builds from that commit.
 
-=====================  =======  =========  =============  =======================
+=====================  =======  =========  =============  ==================================
 Grade                  Release  Cell name  Rate           Views
-=====================  =======  =========  =============  =======================
+=====================  =======  =========  =============  ==================================
 12 lanes               1.0      ``dmu``    10.9 Mpixel/s  ``build/views``
 16 lanes, full rate    1.1      ``dmu16``  15 Mpixel/s    ``build/dmu16/views``
-=====================  =======  =========  =============  =======================
+16 lanes, SCORE_MIN    1.2      ``dmu16``  15 Mpixel/s    ``build/dmu16_score_min/views``
+=====================  =======  =========  =============  ==================================
+
+Release 1.2 keeps the cell name, abstract, outline, pins and taps of release
+1.1, so you take its GDS, netlist, Liberty views and SPEF in place of release
+1.1's without a floorplan change. Its views check shows that its LEF is
+release 1.1's line for line. The views of the two releases must still not be
+mixed, because the netlist, GDS and SPEF of release 1.2 hold 34 more flops and
+their logic, and its scan chains are 861 and 862 flops long.
 
 The views of the two grades must not be mixed. The 16-lane die is 33.6 um
 wider and 22.7 um taller, its keep-out is larger, its tap points lie up to
@@ -66,6 +75,16 @@ Item        Value
 Die         2241.60 x 1731.24 um
 Keep-out    355.56 x 355.56 um at (0, 0)
 Scan flops  6860 in 8 chains of 857 to 858
+==========  ==============================
+
+.. rubric:: Outline of ``dmu16``, the 16-lane grade in release 1.2
+
+==========  ==============================
+Item        Value
+==========  ==============================
+Die         2241.60 x 1731.24 um
+Keep-out    355.56 x 355.56 um at (0, 0)
+Scan flops  6894 in 8 chains of 861 to 862
 ==========  ==============================
 
 Every signal pin is a 0.2 x 0.72 um shape on the die edge, on Metal2 on the
@@ -107,6 +126,38 @@ East   ``dep_data[*]`` (32)   Metal3  867.30 ([0]) to 987.84 ([31])
 =====  =====================  ======  ===============================
 
 .. rubric:: Signal pins of ``dmu16``, the 16-lane grade
+
+=====  =====================  ======  ===============================
+Edge   Pins                   Layer   Centre along the edge (um)
+=====  =====================  ======  ===============================
+West   ``stk_valid``          Metal3  389.34
+West   ``stk_ready``          Metal3  403.20
+West   ``stk_camera``         Metal3  417.06
+West   ``stk_reread``         Metal3  431.34
+West   ``stk_data[*]`` (64)   Metal3  445.20 ([0]) to 1324.68 ([63])
+North  ``clk``                Metal2  1709.28
+North  ``rst_n``              Metal2  1714.08
+North  ``cfg_clk``            Metal2  1719.36
+North  ``cfg_rst_n``          Metal2  1724.16
+North  ``reg_req``            Metal2  1728.96
+North  ``reg_ack``            Metal2  1734.24
+North  ``reg_write``          Metal2  1739.04
+North  ``reg_addr[*]`` (8)    Metal2  1743.84 ([0]) to 1778.88 ([7])
+North  ``reg_wdata[*]`` (32)  Metal2  1783.68 ([0]) to 1937.76 ([31])
+North  ``reg_rdata[*]`` (32)  Metal2  1943.04 ([0]) to 2097.12 ([31])
+North  ``scan_mode``          Metal2  2101.92
+North  ``scan_en``            Metal2  2106.72
+North  ``scan_in[*]`` (8)     Metal2  2112.00 ([0]) to 2146.56 ([7])
+North  ``scan_out[*]`` (8)    Metal2  2151.36 ([0]) to 2186.40 ([7])
+North  ``bist_mode``          Metal2  2191.20
+North  ``bist_done``          Metal2  2196.48
+North  ``bist_fail``          Metal2  2201.28
+East   ``dep_valid``          Metal3  871.08
+East   ``dep_ready``          Metal3  874.86
+East   ``dep_data[*]`` (32)   Metal3  878.64 ([0]) to 999.18 ([31])
+=====  =====================  ======  ===============================
+
+.. rubric:: Signal pins of ``dmu16``, the 16-lane grade in release 1.2
 
 =====  =====================  ======  ===============================
 Edge   Pins                   Layer   Centre along the edge (um)
@@ -205,6 +256,18 @@ South  2W/3  1472.00     1467.00, 2.00     1477.00, 2.00
 =====  ====  ==========  ================  ================
 
 .. rubric:: Supply taps of ``dmu16``, the 16-lane grade
+
+=====  ====  ==========  ================  ================
+Edge   Tap   Tap x (um)  VDD strap (x, y)  VSS strap (x, y)
+=====  ====  ==========  ================  ================
+North  W/4   560.40      555.40, 1729.24   565.40, 1729.24
+North  W/2   1120.80     1115.80, 1729.24  1125.80, 1729.24
+North  3W/4  1681.20     1676.20, 1729.24  1686.20, 1729.24
+South  W/3   747.20      742.20, 2.00      752.20, 2.00
+South  2W/3  1494.40     1489.40, 2.00     1499.40, 2.00
+=====  ====  ==========  ================  ================
+
+.. rubric:: Supply taps of ``dmu16``, the 16-lane grade in release 1.2
 
 =====  ====  ==========  ================  ================
 Edge   Tap   Tap x (um)  VDD strap (x, y)  VSS strap (x, y)

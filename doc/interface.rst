@@ -103,6 +103,8 @@ Bits      Field            Value
 10:7      Fraction         V & 15, in sixteenths, unsigned
 18:11     Score            ZNCC score q of the selected disparity
 19        Valid            1 when the pixel has at least one valid disparity
+                           and, in release 1.2, its score is at least the
+                           ``SCORE_MIN`` of its row
 20        Mark             The pixel may have used a wrongly tagged beat
 31:21     0
 ========  ===============  =====================================================
@@ -140,6 +142,8 @@ Address  Name              Access  Reset         Fields
 0x20     ``BIST_STATUS``   RO      0             [0] done, [1] fail, [7:4] first failing
                                                  macro, [16:8] first failing address
 0x24     ``ID``            RO      0x444D55nn    [7:0] ``LANES``, [31:8] 0x444D55
+0x28     ``SCORE_MIN``     RW      0             [7:0] minimum score of a valid result,
+                                                 release 1.2 of the 16-lane grade only
 =======  ================  ======  ============  ============================================
 
 RO registers ignore writes. The ``ERROR`` flags are sticky, and writing 1 to a
@@ -147,10 +151,15 @@ flag clears it. ``SLOT_COUNT`` and ``RESULT_COUNT`` wrap to 0 after
 2^32 - 1 and go on counting. ``ID`` reads 0x444D550C at the default of 12
 lanes.
 
-``MARGIN`` and ``FORCE_FOUR`` are sampled when the refinement of a row begins,
-at the period boundary, and a row in refinement keeps the values it started
-with. ``FRAME_ROWS`` is copied when a start becomes pending (Specification,
-section Start acceptance). ``STATUS.BUSY`` is 1 from the acceptance of a start
+``MARGIN``, ``FORCE_FOUR`` and ``SCORE_MIN`` are sampled when the refinement
+of a row begins, at the period boundary, and a row in refinement keeps the
+values it started with. A result of release 1.2 whose score is below the
+``SCORE_MIN`` of its row leaves with its valid bit cleared and all other bits
+unchanged (Specification, section Score threshold). Releases 1.0 and 1.1 read
+0 at 0x28 and ignore a write there, so you can find ``SCORE_MIN`` by writing a
+nonzero value and reading it back while ``STATUS.BUSY`` reads 0.
+``FRAME_ROWS`` is copied when a start becomes pending (Specification, section
+Start acceptance). ``STATUS.BUSY`` is 1 from the acceptance of a start
 until the last result of the last accepted frame has been transferred.
 ``STATUS.START_PENDING`` is 1 while a start waits for acceptance.
 
@@ -252,6 +261,15 @@ a finding.
      - Applies from the next row whose refinement begins after the write. A
        write that takes effect in the cycle of that boundary may apply to that
        row or the next one, and the order is free.
+   * - Write of ``SCORE_MIN`` during a frame
+     - As for ``MARGIN``. Every pixel of a row is judged against the value
+       that its row began with, also the last pixels, which can be judged
+       after the next row has begun.
+   * - ``SCORE_MIN`` written and read back to find the register
+     - Made while ``STATUS.BUSY`` reads 0, the probe changes no result.
+       During a frame, a row whose refinement begins between the probe's
+       write and the write that restores the value is judged against the
+       probe's value (E5).
    * - ``CTRL`` written with ``ENABLE`` at 0 while a frame runs or a start is
        pending
      - No effect on the running frame or the pending start. ``ENABLE`` only

@@ -77,6 +77,18 @@ sign-off run of both grades, and the 12-lane grade keeps its outline goals.
 Release 1.0 rebuilds from the commits that the README names (Design review,
 G4).
 
+Release 1.2 of the 16-lane grade adds the register ``SCORE_MIN`` (section
+Score threshold). It is an engineering change on the routed layout of release
+1.1, built with ``make LANES=16 CHANGE=score_min`` in ``build/dmu16_score_min``
+from the design file ``eco/score_min/design.json`` and signed off with
+``signoff/dmu16_score_min.toml``. The frozen RTL and testbench are not edited.
+The whole RTL change is the patch ``eco/score_min/rtl.patch``, which ``make
+LANES=16 CHANGE=score_min change-src`` applies to a copy in
+``build/dmu16_score_min/src``, so the 12-lane grade does not take it. The
+patched netlist holds 37,474 cells and 6,894 flops, buffers, ties and macros
+aside, against 36,888 cells and 6,860 flops in release 1.1. Throughput, ports,
+``ID`` and every other register are those of release 1.1.
+
 Data flow
 ---------
 
@@ -137,6 +149,11 @@ cycles, or 11.02 cycles a pixel, and at 16 lanes 8,211 cycles, or 8.02 cycles
 a pixel. Pass and frame changes add no bubble. A period that matches no row
 ends as soon as its beats are in, which happens only at the start and the end
 of a stream.
+
+The refinement of a row begins in the first cycle of its period, where it
+samples its row parameters (Interface, section Registers) and starts to fetch
+the candidates from column 0. Its last pixels can still be evaluated after the
+next period has begun (section Rows in refinement).
 
 Each camera has four code rows, one macro each. The slot of stream row n is
 n mod 4, so in period n the slots hold rows n (filling), n-1, n-2 and n-3.
@@ -283,6 +300,19 @@ o = floor(-340/152) = -3 and V = 637, which gives disparity 39 and fraction 13.
 
 Note that the clamp of V cannot act, because an offset needs both neighbours,
 so 1 <= d1 <= 126. It is kept so that the rule is complete in itself.
+
+Score threshold
+~~~~~~~~~~~~~~~
+
+Release 1.2 of the 16-lane grade judges each result against a minimum score.
+A result is valid when nv >= 1 and its score q is at least the ``SCORE_MIN`` of
+its row. Otherwise its valid flag is cleared, and its disparity, fraction,
+score and mark stay as above, so the point-cloud unit can still see what was
+dropped. The ``SCORE_MIN`` of a row is the value sampled when the refinement of
+that row begins, with ``MARGIN`` and ``FORCE_FOUR``. Every pixel of the row is
+judged against it, also the last pixels, which can be judged after the next
+row has begun (section Rows in refinement). With ``SCORE_MIN`` at 0 every
+result is that of release 1.1, bit for bit.
 
 Tag errors
 ~~~~~~~~~~
@@ -735,6 +765,102 @@ refinement has not fetched column x yet, pass P-1 holds and ``HOLD_COUNT``
 counts the held cycles. The workload and the virus run must read
 ``HOLD_COUNT`` = 0.
 
+Rows in refinement
+~~~~~~~~~~~~~~~~~~
+
+In steady state at 16 lanes the refinement of a row begins every 8,211
+cycles. The last pixels of a row can still be evaluated when the next row
+begins, but two rows at most are in the refinement at once.
+
+A row begins only after every candidate of the row before it has been
+fetched. The period that refines the row before ends only when all its
+re-read beats have been taken, and the refinement takes the left beat of
+column x only after it has fetched candidate x. In a period that also matches,
+pass P-1 holds while the refinement has not fetched the column that it is
+about to overwrite, so that pass cannot issue column 1,023, and the period
+cannot end, before the last fetch. At the row start, the pixels of the row
+before that have not been judged yet can only be in these places:
+
+================  ======  ==================================================
+Place             Pixels  Held
+================  ======  ==================================================
+Candidate queue   4       From the fetch until the last slot of the pixel
+                          issues. The two-cycle read of the candidate macro
+                          counts against the same four places.
+Pixel entries     4       From the first slot of the pixel until its result
+                          leaves
+Total             8
+================  ======  ==================================================
+
+A third row cannot be in flight. Before row k+2 begins, all 1,024 candidates
+of row k+1 must be fetched. The four places of the queue allow that only after
+at least 1,020 pixels of row k+1 have issued all their slots, and each of them
+has taken a pixel entry. The entries are taken and freed in order, so every
+result of row k has left by then. The threshold copy of row k is written again
+only when row k+2 begins, after every pixel of row k has been judged.
+
+A probe on the refinement measured the overlap in simulation of the patched
+RTL, on the testbench's streams of two frames joined back to back. The table
+counts, at each row start after the first, the pixels of the row before that
+were judged after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Stream
+     - Row starts
+     - Pixels judged after a start
+     - Last judged (cycles after the start)
+     - Last result on ``dep_*`` (cycles after the start)
+   * - Workload, about three slots a pixel
+     - 7
+     - 0
+     -
+     -
+   * - ``FORCE_FOUR`` without stalls (virus, and 40 seeds with
+       ``SCORE_MIN`` written at random)
+     - 287
+     - 1
+     - 4
+     - 7
+   * - Output stalls and input gaps (backpressure, and 40 seeds with
+       ``FORCE_FOUR`` and ``SCORE_MIN`` written at random)
+     - 400
+     - 3 to 6
+     - 40
+     - 44
+
+With four slots a pixel the refinement needs 8,192 of the 8,211 cycles of a
+period and follows the re-read beats, so only pixel 1,023 is judged after the
+next row begins. With fewer slots and no stalls each row is judged whole
+before the next begins. A test of the threshold across a row start therefore
+needs ``FORCE_FOUR`` or output stalls. In all these runs every pixel was judged
+by the value that its row began with, 245 of them after the next row had begun
+with a value that judges their score otherwise.
+
+The refinement keeps one copy of the threshold for each of the two rows. A
+row tag bit toggles at each row start. It is taken with each candidate fetch
+and travels with the pixel through the read, the candidate queue, the current
+pixel and the pixel entries. In the selection it picks the copy of the pixel's
+row, and the registered comparison clears the valid bit of the result word. In
+a pixel entry the tag takes bit 18 of the word, which holds 0 while the pixel
+waits for its result, so the entries need no new flop.
+
+=====================================  =====
+Flops added                            Count
+=====================================  =====
+``SCORE_MIN`` in the register file     8
+Threshold copies of the two rows       16
+Row tag                                1
+Tags of the candidate read             2
+Tags of the candidate queue            4
+Tag of the current pixel               1
+Tag of the selection stage             1
+Comparison result                      1
+Total                                  34
+=====================================  =====
+
 Right-stack depth
 ~~~~~~~~~~~~~~~~~
 
@@ -887,8 +1013,9 @@ that is 10,240 operations, about 85 us at one operation a cycle.
 Status
 ------
 
-The 12-lane grade is signed off as release 1.0, and the 16-lane grade as
-release 1.1. The README gives the sign-off status and figures of each grade.
+The 12-lane grade is signed off as release 1.0, the 16-lane grade as release
+1.1, and the 16-lane grade with ``SCORE_MIN`` as release 1.2. The README gives
+the sign-off status and figures of each release.
 
 The measured figures in this document come from the run records under runs/
 (First synthesis of the full RTL, First placement and global route, Supply drop

@@ -163,6 +163,54 @@ Runs
      - ``STATUS`` with a start pending, the join back to back, the wait until
        idle, all results. Clearing ``ENABLE`` cancels nothing (F4)
 
+Release 1.2 runs
+----------------
+
+Release 1.2 keeps the twelve runs and their testbench, patched by
+``eco/score_min/tb.patch``. The model judges each result word against the
+``SCORE_MIN`` of its row, and the testbench records that value with ``MARGIN``
+and ``FORCE_FOUR`` for each row, so every run checks the threshold with its
+reset value of 0. The registers run reads 0x28 as a register. Because the
+sign-off allows twelve runs at most, the three new tests follow a run of
+release 1.1 in the same simulation (``+then=``), after both resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Test, after run
+     - Stimulus
+     - Checks
+   * - score_min_register, after registers
+     - Reset value, writes of 0x5A and 0xA5, all ones, bits 31:8 alone, byte
+       offsets. ``cfg_rst_n`` alone during a frame. ``rst_n`` twice in
+       mid-traffic, with a read and then a write in the first cycle after the
+       release
+     - Reads 0 after reset, 0xFF after all ones, 0 at bits 31:8. The value
+       survives ``cfg_rst_n`` and judges that frame's results. 0 after
+       ``rst_n``, and the write in the first cycle applies to the next frame
+   * - score_min_threshold, after borders
+     - One frame of 4 rows judged at 0, at an odd middle threshold at which
+       both q = t and q = t - 1 occur (139 with the default seed), at 255 and
+       at 0 again
+     - The model at 0 equals release 1.1 word for word. Each result against
+       the model, with both sides of each threshold counted and required to
+       be non-empty
+   * - score_min_midrow, after frame_start
+     - Four rows with ``FORCE_FOUR`` on a free stream. ``SCORE_MIN`` written
+       from 0 to 200 in the middle of row 1, and back to 0 in the middle of
+       row 2, whose end falls under a 400-cycle output stall
+     - Every result against the model with its own row's value. The run
+       fails unless some result that the two values would judge differently
+       leaves after the next period has begun (E1, E5)
+
+Each test is seen to fail on a mutant of the patched RTL (``make LANES=16
+CHANGE=score_min check-change-mutants``): a reset value of 1, no reset on
+``rst_n``, all 32 bits stored, a comparison of at most instead of below, the
+lowest score bit dropped, 255 clearing everything, one threshold copy sampled
+at the row start (E1), and the register used unsampled. The sign-off's own
+mutants and coverage run on the patched RTL in its whole run.
+
 Assertions
 ----------
 
@@ -275,12 +323,21 @@ be caught by a test that keeps to the Specification:
   results in capture mode cannot be predicted because the macros are
   bypassed.
 
+The whole sign-off run of release 1.2 in a fresh clone of commit 2513f12
+(runs/score_min_change.rst) ran the twelve runs with the three new tests on
+the patched RTL, on its synthesized netlist and on the changed final netlist,
+from three random starts and from all ones, and all passed. It reached 100%
+of the lines (1,060) and 99.5% of the branches (407 of 409) of the patched
+RTL, and caught 27 of 30 mutants and 19 of 20 in control logic. The same four
+mutants survive as in releases 1.0 and 1.1.
+
 The own simulations run on the final netlist with ``make own-checks``:
 
 * **Scan shift simulation** (``tests/sim/scan_shift_tb.sv``). An alternating
   and a paired pattern are shifted through all eight chains at 40 ns in shift
-  mode. Every chain is 802 flops long at 12 lanes and 857 or 858 at 16, the
-  eight add up to the 6,416 or 6,860 scan flops of the netlist, and
+  mode. Every chain is 802 flops long at 12 lanes, 857 or 858 at 16 and 861
+  or 862 in release 1.2, the eight add up to the 6,416, 6,860 or 6,894 scan
+  flops of the netlist, and
   ``scan_out`` stays 0 while ``scan_mode`` is 0. A copy of the
   netlist with one chain input moved fails with 807 wrong bits.
 * **Four-state reset simulation** (``tests/sim/reset_x_tb.sv``). From an
