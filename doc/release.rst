@@ -2,28 +2,161 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the 16-lane grade with the register ``SCORE_MIN``, which clears
+the valid bit of results that score below it (Specification, section Score
+threshold). It is an engineering change on the routed layout of release 1.1,
+signed off at commit 2513f12 under the level ``dmu16_score_min``. The RTL,
+testbench and layout scripts of release 1.1 are not edited. ``make LANES=16
+CHANGE=score_min`` builds release 1.1 in ``build/dmu16`` with its own stages,
+applies the patches of ``eco/score_min`` to a copy of ``rtl/`` and ``tb/``,
+synthesizes it and runs ``flow/score_min.tcl`` on release 1.1's routed
+database, all in ``build/dmu16_score_min``. The 12-lane grade does not take
+the change.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``SCORE_MIN`` at 0x28 (Interface, section Registers), with a threshold copy
+  for each of the two rows in flight and a row tag on each pixel: 34 new flops,
+  16 registers with new logic, 206 gates copied in and 58 swept.
+* The testbench gains a register test, a threshold test and a mid-row write
+  test, each run after a run of release 1.1 (Verification plan, section
+  Release 1.2 runs), and eight mutants of the patched RTL that they catch.
+* The layout keeps release 1.1's outline, pins, pin order, placement, clock
+  tree and supply wiring. The new flops are scan flops in the eight chains,
+  now of 861 and 862 flops, and the change added 255 cells and removed 58,
+  with no start cell moved (runs/score_min_change.rst).
+* The views keep the cell name ``dmu16`` and release 1.1's abstract, so the
+  chip takes the new GDS, netlist, Liberty views and SPEF without a floorplan
+  change (Integration notes, section Grades).
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+The runs were made in fresh clones beside the lock, with empty build folders.
+
+=======  ==========================================================  =========================
+Commit   Run and result                                              Record
+=======  ==========================================================  =========================
+2513f12  ``make LANES=16 CHANGE=score_min signoff                    runs/score_min_change.rst
+         SIGNOFF_FLAGS=--record``: SIGNOFF PASS, 30 checks passed
+         with ``lock``, ``frozen``, ``equiv`` and the goals judged,
+         own checks pass
+2513f12  ``signoff run signoff/dmu16_score_min.toml --release`` on   runs/score_min_change.rst
+         that layout: SIGNOFF PASS, 31 checks passed with
+         ``record`` compared
+60f75c8  ``make final`` and ``make LANES=16 final`` in a second      runs/score_min_change.rst
+         fresh clone: the routed DEFs of releases 1.0 and 1.1,
+         identical to the signed-off ones
+fb1d8b3  ``make LANES=16 CHANGE=score_min views`` in that clone: 54  runs/score_min_change.rst
+         checks passed, ``views-faults`` shows five failing on bad
+         copies
+=======  ==========================================================  =========================
+
+Deliverables
+~~~~~~~~~~~~
+
+``make LANES=16 CHANGE=score_min views`` builds the views of release 1.2 into
+``build/dmu16_score_min/views``, with the same files and names as release
+1.1's. Its check also shows that ``dmu16.lef`` is release 1.1's line for line.
+The netlist, GDS and SPEF differ from release 1.1's, so the views of the two
+releases must not be mixed.
+
 Release 1.1
 -----------
 
 Release 1.1 is the 16-lane grade ``dmu16``, which returns one result every
-8 cycles (15 Mpixel/s at 120 MHz). Its RTL is that of release 1.0 with the
-lane count set to 16 by the define ``DMU_LANES``, and it was built with
-``make LANES=16`` from commit 8979d39 in a fresh clone with an empty build
-folder. Its whole sign-off run with ``--record`` ended in SIGNOFF PASS with
-its outline goals judged, and its own checks passed. A fresh clone of
-commit c074e5a, which adds only the recorded figures and the documents,
-built the same layout and repeated that run with ``lock`` judged, with the
-same figures, and its run with ``--release`` on that layout ended in
-SIGNOFF PASS (30 checks passed, ``record`` among them). A fresh clone of
-commit 8ea2f1c, which again changes only the documents and the run records,
-built the same routed DEF and netlist and repeated the run with
-``--record``, its own checks, the views and the run with ``--release``, all
-passing with the same figures. On a replaced machine a fresh clone of
-commit 9a5a39b, which adds only documents, run records and the density
-configurations, did all of this again with the same DEF, netlist, figures
-and verdicts. The README's second table of targets gives
-every figure with the run that made it, and runs/signoff16_release.rst
-records the runs. Release 1.0 is unchanged and rebuilds from commit d4cd918.
+8 cycles (15 Mpixel/s at 120 MHz). It is built with ``make LANES=16`` from
+commit 8979d39. Its RTL is that of release 1.0 with the lane count set to 16
+by the define ``DMU_LANES``, frozen at commit 5019a74, which changes no logic:
+the 12-lane netlist synthesized from it is identical to release 1.0's.
+Commits c074e5a and 8ea2f1c add only ``README.rst``, ``doc/`` and ``runs/`` to
+8979d39, and 9a5a39b adds the two density configurations under ``signoff/``
+as well. The layout reads none of these files. The README, section Targets and
+measured results, gives every figure with the run that made it, and the run
+records hold the reports.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The lane count is the define ``DMU_LANES``, and every make target takes
+  ``LANES=16`` to build the 16-lane grade beside the 12-lane one.
+* The 16-lane floorplan takes its outline from the 16-lane netlist (36,888
+  cells and 6,860 flops, runs/synth16.rst) at 52% and 1.3:1, which gives a
+  core of 2,211.36 x 1,701.00 um and the die given under Deliverables. That
+  die area joins the limits as the outline goal (at most 3,885,000 um2). The
+  grid's rows start one site further from the keep-out where a cell's n-well
+  would reach into it.
+* The change stage times and repairs all four modes, and it now times hold as
+  the sign-off does (runs/hold_correlation.rst). It used to read the wires with
+  a thousandth of an ohm in each via, where the kit gives 20 ohms, and to choose
+  the register that the port delays count from before the wires were read,
+  which made it read hold up to 68 ps above the sign-off. It now reads the wires
+  with the kit's cut resistances and the constraints after them, and repairs
+  hold to 0.03 ns instead of 0.05 ns.
+* The change stage changes the layouts of both grades, so the 12-lane grade was
+  signed off whole again at 8979d39 (runs/signoff12_rerun.rst). Setup is
+  +0.557 ns (+0.573 ns before), hold +0.083 ns in every mode (+0.078 ns in
+  shift and capture before) and the cell area 332 um2 smaller, so
+  ``runs/signoff.csv`` was recorded again.
+* ``make signoff`` of either grade also runs the GDS checks of the hand-off
+  views on the routed GDS, the keep-out check among them.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+Each run was made in a fresh clone with an empty build folder. The 12-lane
+runs at the same commits are listed too, because the change stage changed that
+grade's layout.
+
+=======  =====  ==================================================  ==========================
+Commit   Lanes  Run and result                                      Record
+=======  =====  ==================================================  ==========================
+8979d39  16     ``make LANES=16 signoff SIGNOFF_FLAGS=--record``:   runs/signoff16_release.rst
+                SIGNOFF PASS, 28 checks passed, the outline goals
+                on die area and aspect among them, own checks
+                pass. The clone did not lie beside the lock, so
+                ``lock`` was not applicable.
+8979d39  12     ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF    runs/signoff12_rerun.rst
+                PASS, 29 checks passed, five not applicable, own
+                checks pass
+c074e5a  16     The same ``make`` beside the lock: SIGNOFF PASS     runs/signoff16_release.rst
+                with ``lock`` judged, 29 checks passed, the same
+                15 figures, own checks pass, ``make LANES=16
+                views`` passes its 53 checks
+c074e5a  16     ``signoff run signoff/dmu16.toml --release`` on     runs/signoff16_release.rst
+                that layout: SIGNOFF PASS with ``record``
+                compared, 30 checks passed
+c074e5a  12     ``make signoff SIGNOFF_FLAGS=--record`` with        runs/signoff12_rerun.rst
+                ``lock`` judged: SIGNOFF PASS, 29 checks passed,
+                the same figures, own checks pass, ``make views``
+                passes its 53 checks
+c074e5a  16     The kit's maximal DRC deck, apart on a copy of the  runs/extra_drc.rst
+                GDS: no marker in 2 hours 53 minutes
+=======  =====  ==================================================  ==========================
+
+Where the runs were repeated
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The recorded runs of both grades, the release run and the views were
+repeated twice more, each time in a new fresh clone beside the lock with an
+empty build folder. Each grade's routed DEF and synthesized netlist came out
+the same as in the clone of c074e5a. ``make LANES=16 signoff
+SIGNOFF_FLAGS=--record`` and ``make signoff SIGNOFF_FLAGS=--record`` each ended
+in SIGNOFF PASS (29 checks passed, ``lock`` and the outline goals judged) with
+the same 15 figures and their own checks passing, ``signoff run
+signoff/dmu16.toml --release`` ended in SIGNOFF PASS with ``record`` compared
+(30 checks passed), and ``make LANES=16 views`` and ``make views`` each passed
+their 53 checks. The records are runs/signoff16_release.rst and
+runs/signoff12_rerun.rst.
+
+* Commit 8ea2f1c, on the first machine. The GDS differs from that of the
+  c074e5a clone only in the times that the GDS writer stamps. The kit's density
+  rules were run apart on both layouts of this clone (runs/density.rst).
+* Commit 9a5a39b, on a new machine after the first was replaced.
 
 Deliverables
 ~~~~~~~~~~~~
@@ -83,22 +216,6 @@ Coverage and mutants             100% of lines, 99.5% of branches; 90% of
                                  all mutants, 95% in control
 ===============================  ==========================================
 
-Changes since release 1.0
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-* The lane count is the define ``DMU_LANES``, and every make target takes
-  ``LANES=16`` to build the 16-lane grade beside the 12-lane one.
-* The 16-lane floorplan takes its outline from the 16-lane netlist at 52%,
-  and the grid's rows start one site further from the keep-out where a
-  cell's n-well would reach into it.
-* The change stage times and repairs all four modes, reads its wires with
-  the kit's cut resistances and its constraints after the wires, as the
-  sign-off does, and repairs hold to 0.03 ns instead of 0.05 ns
-  (runs/hold_correlation.rst). This changes the layouts of both grades, so
-  the 12-lane grade was signed off whole again at the same commit.
-* ``make signoff`` of either grade also runs the GDS checks of the hand-off
-  views on the routed GDS, the keep-out check among them.
-
 Misses and open points
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -107,7 +224,9 @@ Misses and open points
   on a copy of the release GDS from the fresh clone of c074e5a, on its own
   threads with patience 16 (``signoff/dmu16_extra_drc.toml``), and its 862
   rules with the main deck's found no marker in 2 hours 53 minutes, the
-  latch-up part taking 2 hours 43 minutes (runs/extra_drc.rst).
+  latch-up part taking 2 hours 43 minutes (runs/extra_drc.rst). An earlier
+  start on the GDS of 8979d39 was ended after about 2 hours 15 minutes by a
+  machine shutdown, with the two longest parts unfinished.
 * The block has no fill, and the kit's density rules, which the whole runs
   leave out, fail on it: run apart on the layouts of both grades at
   8ea2f1c, 13 minimum density rules fail in each, Activ and Metal1 to
@@ -134,25 +253,70 @@ Misses and open points
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``.ci/run`` took 565 s (9 minutes) from a fresh clone of commit a65ccb4
-with an empty HOME on the new machine, with 18 of 18 steps passing: the
-check of the two grades' design files, the layout steps of both grades up to
-placement, and the functional checks, whose three testbench builds take most
-of the time (mutants 564 s, coverage 433 s, bench 363 s). On the machine
-before it, fresh clones of commits 5f4a758 and 8ea2f1c took 1,017 s and
-954 s with the 17 steps of those commits.
+``.ci/run`` took 565 s (9 minutes) from a fresh clone of commit a65ccb4 with an
+empty HOME on the new machine, idle otherwise, with 18 of 18 steps passing.
+The steps are the check of the two grades' design files, the layout steps of
+both grades up to placement, which ended after 4 minutes, and the functional
+checks, which took the rest (mutants 564 s, coverage 433 s, bench 363 s).
+Each of their three testbench builds compiles one very large function before
+its runs start. On the machine before it, fresh clones of commits 5f4a758 and
+8ea2f1c took 1,017 s and 954 s with the 17 steps of those commits.
 
 Release 1.0
 -----------
 
 Release 1.0 of ``dmu`` is the 12-lane grade (``LANES`` at its default of
 12), built from commit d4cd918 in a fresh clone with an empty build folder.
-Its whole sign-off run with ``--record`` ended in SIGNOFF PASS, its own checks
-passed (``make own-checks``), and the run with ``--release`` at commit
-3729c0e, which only adds the recorded figures and moves the sign-off's tap
-points onto the released outline, ended in SIGNOFF PASS (30 checks passed).
-The README's table of targets gives every figure with the run that made it,
-and runs/signoff_release.rst records both runs.
+Later commits build the same 12-lane netlist and placement, with the change
+stage's repair in every mode (runs/signoff12_rerun.rst) and its hold timing as
+the sign-off's (runs/hold_correlation.rst), so their routed layout differs
+from release 1.0 (Release 1.1, section Changes since release 1.0). The README's
+table of targets gives every figure with the run that made it.
+
+Changes since the first routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit 8799864, and two changes followed, each with its
+reason in its commit:
+
+* The lane column counters became three named registers, so the sign-off's
+  register check pairs them by name (6cf5ff2).
+* A start in BIST mode is ignored, as the settled F9 case of the Interface and
+  its failing test asked (d4cd918).
+
+Other changes:
+
+* The power grid runs on Metal5 and TopMetal1 across the whole core, with
+  each tap pair centred on its point (Grid on Metal5 and TopMetal1, under
+  runs/).
+* The testbench settles and tests the open interface cases and injects a
+  BIST fault in each of the 13 macros.
+* A change stage on the routed database repairs what extraction at the
+  sign-off's corners still finds.
+
+The outline derived from the frozen netlist was a die of 2,209.44 x
+1,708.56 um (3.775 mm2), which the sign-off limits hold as goals on the die
+area and aspect ratio. The released netlist, 359 cells smaller, gives a die of
+2,208.00 x 1,708.56 um (3.7725 mm2) with a core of 2,178 x 1,678 um, which
+holds its cells and the 13 macros at 52%.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+=======  ==================================================  ========================
+Commit   Run and result                                      Record
+=======  ==================================================  ========================
+d4cd918  ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF    runs/signoff_release.rst
+         PASS, own checks pass (``make own-checks``)
+3729c0e  ``signoff run signoff/dmu.toml --release`` on that  runs/signoff_release.rst
+         layout: SIGNOFF PASS, 30 checks passed
+d4cd918  The kit's maximal DRC deck, apart on a copy of the  runs/extra_drc.rst
+         GDS: no marker in 2 hours 26 minutes
+=======  ==================================================  ========================
+
+Commit 3729c0e only adds the recorded figures and moves the sign-off's tap
+points onto the released outline. The 12-lane runs at later commits read the
+layout of the later change stage and are listed under Release 1.1.
 
 Deliverables
 ~~~~~~~~~~~~
@@ -189,20 +353,6 @@ The repository also builds a 16-lane grade, whose views carry the cell name
 ``dmu16`` and lie in ``build/dmu16/views``. That grade is release 1.1
 (above), and its views must not be mixed with those of release 1.0
 (Integration notes, section Grades).
-
-Changes since the first routed layout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-* The power grid runs on Metal5 and TopMetal1 across the whole core, with
-  each tap pair centred on its point (Grid on Metal5 and TopMetal1, under
-  runs/).
-* The lane column counters are three named registers, so the register
-  checks pair them by name.
-* A start in BIST mode is ignored (Interface, F9).
-* The testbench settles and tests the open interface cases and injects a
-  BIST fault in each of the 13 macros.
-* A change stage on the routed database repairs what extraction at the
-  sign-off's corners still finds.
 
 Misses and open points
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -343,3 +343,48 @@ netlist's cell area before placement.
      - none
      - 0 (extra rules apart)
      - 3.7725 mm2, drop 0.61% (sign-off), 0.90% (router)
+   * - score_min_change.rst, release 1.2, first whole run of the change in the working tree
+     - working tree after 0586d9a, ``LANES=16 CHANGE=score_min``
+     - sign-off, SIGNOFF FAIL: equiv and rtl at ``u_reg_port.read_hold[0]``, the final netlist's workload, the bench's run limit
+     - +0.433
+     - 0
+     - +0.069 (fast)
+     - none
+     - 0 (extra rules apart)
+     - 3.8807 mm2
+   * - score_min_change.rst, release 1.2, whole sign-off with --record in a fresh clone
+     - 2513f12, ``LANES=16 CHANGE=score_min``
+     - sign-off, SIGNOFF PASS; own checks PASS
+     - +0.433
+     - 0
+     - +0.064 (fast)
+     - none
+     - 0 (extra rules apart)
+     - 3.8807 mm2, drop 0.64% (sign-off), 0.98% (router); 255 cells added, 58 removed, 0 moved
+   * - score_min_change.rst, release 1.2, whole sign-off with --release
+     - 2513f12, same layout
+     - sign-off, sign-off, SIGNOFF PASS, record compared (17 of 17)
+     - +0.433
+     - 0
+     - +0.064 (fast)
+     - none
+     - 0 (extra rules apart)
+     - 3.8807 mm2
+   * - score_min_change.rst, releases 1.0 and 1.1 rebuilt in a fresh clone
+     - 60f75c8, ``make final`` and ``make LANES=16 final``
+     - GDS, routed DEFs identical to the signed-off ones
+     -
+     -
+     -
+     -
+     -
+     - 3.7725 and 3.8807 mm2
+   * - score_min_change.rst, release 1.2 views in that clone
+     - fb1d8b3 (documents only after 60f75c8), ``LANES=16 CHANGE=score_min``
+     - views, 54 checks PASS, 5 fault cases fail as they should
+     -
+     -
+     -
+     -
+     -
+     - abstract identical to release 1.1's

@@ -29,3 +29,18 @@ dmu16,setup_slack_ns,0.433348
 dmu16,synth_cells,38336
 dmu16,timed_endpoints,68333
 dmu16,wire_length_um,3.18178e+06
+dmu16_score_min,bench_cycles_per_pixel,8.0176
+dmu16_score_min,cell_area_um2,833381
+dmu16_score_min,core_area_um2,3.76071e+06
+dmu16_score_min,die_area_um2,3.88075e+06
+dmu16_score_min,die_aspect,1.29479
+dmu16_score_min,excepted_endpoints,3584
+dmu16_score_min,exceptions,20
+dmu16_score_min,hold_slack_ns,0.064053
+dmu16_score_min,max_delays_ns,8.333
+dmu16_score_min,period_ns,8.333
+dmu16_score_min,power_mw,91.2292
+dmu16_score_min,setup_slack_ns,0.433294
+dmu16_score_min,synth_cells,38924
+dmu16_score_min,timed_endpoints,68677
+dmu16_score_min,wire_length_um,3.19909e+06
