@@ -37,7 +37,10 @@ endif
 ifeq ($(wildcard eco/$(CHANGE)/rtl.patch),)
 $(error eco/$(CHANGE) holds no change)
 endif
-RELEASE_BUILD := $(BUILD)
+ifeq ($(origin BUILD),command line)
+$(error a change builds in build/dmu16_$(CHANGE) on release 1.1 in build/dmu16: give no BUILD)
+endif
+RELEASE_BUILD := build/dmu16
 CHANGE_RELEASE_score_min := 1.2
 CHANGE_RELEASE := $(CHANGE_RELEASE_$(CHANGE))
 GRADE := dmu16_$(CHANGE)
@@ -184,7 +187,7 @@ eco:
 # Release 1.1's routed database, built by its own unchanged stages
 .PHONY: release-final
 release-final:
-	$(MAKE) --no-print-directory LANES=16 CHANGE= final
+	$(MAKE) --no-print-directory LANES=16 CHANGE= BUILD=$(RELEASE_BUILD) final
 $(RELEASE_BUILD)/synth/dmu.v $(RELEASE_BUILD)/layout/final.def $(RELEASE_BUILD)/layout/final.odb: release-final ;
 
 # The change on release 1.1's routed database: the changed registers' cones copied in, scan, placement, routing,

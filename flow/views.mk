@@ -33,7 +33,7 @@ VIEWS_CHECK = VIEWS_DIR=$(VIEWS) CELL=$(VIEWS_CELL) LANES=$(LANES) RELEASE=$(VIE
 ifneq ($(CHANGE),)
 VIEWS_RELEASE_LEF := $(RELEASE_BUILD)/views/$(VIEWS_CELL).lef
 $(VIEWS_RELEASE_LEF): release-final
-	$(MAKE) --no-print-directory LANES=16 CHANGE= $@
+	$(MAKE) --no-print-directory LANES=16 CHANGE= BUILD=$(RELEASE_BUILD) $@
 endif
 
 .PHONY: views views-faults
