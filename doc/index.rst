@@ -10,11 +10,12 @@ from the same RTL. At 120 MHz the 12-lane grade, release 1.0, returns one
 result about every 11 cycles, about 10.9 Mpixel/s, and the 16-lane grade,
 release 1.1, one every 8 cycles, 15 Mpixel/s. Each is hardened flat
 in IHP SG13G2 with 13 SRAM macros and about 33,000 or 37,000 cells, buffers
-and ties aside.
+and ties aside. Release 1.2 adds the minimum score ``SCORE_MIN`` to the
+16-lane grade as an engineering change on release 1.1's routed layout.
 
 The README gives the status of the sign-off and the table of targets against
 measured results, with the run and commit of every figure. The release notes
-list what releases 1.0 and 1.1 deliver.
+list what releases 1.0, 1.1 and 1.2 deliver.
 
 Documents
 ---------
@@ -34,14 +35,15 @@ Integration notes
    keep-out and the hand-off views.
 
 Verification plan
-   The reference model, the twelve testbench runs, assertions, coverage,
-   gate-level runs, their status and what is not covered.
+   The reference model, the twelve testbench runs and the tests of release
+   1.2, assertions, coverage, gate-level runs, their status and what is not
+   covered.
 
 Design review
    The faults found in the plan, in the port behaviour, at the first
-   synthesis and in the full-rate grade, each with its failing case, fix and
-   covering test.
+   synthesis, in the full-rate grade and in the score threshold change, each
+   with its failing case, fix and covering test.
 
 Release notes
-   What releases 1.0 and 1.1 deliver, the changes that led to each, and the
-   misses with their figures.
+   What releases 1.0, 1.1 and 1.2 deliver, the changes that led to each, and
+   the misses with their figures.

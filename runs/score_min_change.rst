@@ -48,6 +48,10 @@ long. The chains were cut from one serpentine order, so the script moved the
 cuts along that order until the chains were 862 and 861 flops long again,
 which moved 21 links next to the old cuts.
 
+The change cannot be seen at the scale of the layout picture, so
+``runs/dmu16_routed.png`` of release 1.1 stands for release 1.2 too. The new
+cells lie in the refinement, the register file and the register port.
+
 New cells were placed at the middle of the cells they connect to and
 legalized with every start cell locked. Sixteen of them moved more than 12
 rows, the farthest 90 um, because the refinement is full around its logic.
