@@ -56,6 +56,18 @@ fb1d8b3  ``make LANES=16 CHANGE=score_min views`` in that clone: 54  runs/score_
          copies
 =======  ==========================================================  =========================
 
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` took 1,055 s (18 minutes) from a fresh clone of commit bec6444
+with an empty HOME, with 25 of 25 steps passing. Beside the steps of releases
+1.0 and 1.1 it applies the patches, runs the sign-off's lock, design and bench
+checks of release 1.2 on the patched copy (1,039 s on two threads, the longest
+step) and its mutant check (13 s), and routes release 1.1 on from placement
+(174 s), applies the change (85 s), runs the frozen check (73 s) and compares
+the supply wiring (6 s). The frozen check passing there shows that the change
+repeats from a layout built on four threads.
+
 Deliverables
 ~~~~~~~~~~~~
 
