@@ -54,6 +54,12 @@ Commit   Run and result                                              Record
 fb1d8b3  ``make LANES=16 CHANGE=score_min views`` in that clone: 54  runs/score_min_change.rst
          checks passed, ``views-faults`` shows five failing on bad
          copies
+bec6444  A third fresh clone, at the last commit that changes more   runs/score_min_change.rst
+         than documents: ``make final`` and ``make LANES=16
+         CHANGE=score_min final`` gave the same routed DEFs of
+         releases 1.0, 1.1 and 1.2, the own checks passed, and
+         ``--release`` ended in SIGNOFF PASS with 31 checks and
+         ``record`` compared
 =======  ==========================================================  =========================
 
 Continuous integration

@@ -388,3 +388,12 @@ netlist's cell area before placement.
      -
      -
      - abstract identical to release 1.1's
+   * - score_min_change.rst, release 1.2 repeated at the last code commit
+     - bec6444, fresh clone, ``LANES=16 CHANGE=score_min``
+     - sign-off with --release, SIGNOFF PASS, record compared; own checks PASS; DEFs of 1.0, 1.1 and 1.2 unchanged
+     - +0.433
+     - 0
+     - +0.064 (fast)
+     - none
+     - 0 (extra rules apart)
+     - 3.8807 mm2

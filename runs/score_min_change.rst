@@ -130,6 +130,19 @@ that ``dmu16.lef`` is release 1.1's line for line, and ``views-faults``
 showed five checks failing on their bad copies, the abstract comparison on
 the copy with a moved pin among them.
 
+A third fresh clone, of commit bec6444, the last commit that changes more
+than documents, repeated the release. ``make final`` and ``make LANES=16
+CHANGE=score_min final`` gave the same routed DEFs (``688e2e94...``,
+``9fbcaa5a...`` and ``d680f469...``), ``make LANES=16 CHANGE=score_min
+own-checks`` passed, and ``signoff run signoff/dmu16_score_min.toml --release``
+ended in SIGNOFF PASS with 31 checks and ``record`` compared (40 minutes).
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS dmu16_score_min: 31 passed; not applicable: rebuilt, levels, faults
+
 What failed on the way
 ----------------------
 
