@@ -202,10 +202,16 @@ proc chain_loads {net {inverted 0}} {
 }
 
 # Trace the eight scan chains to their gates
+# Spare flops stay off the chains, with their scan pins tied, so they are left out of the count by name.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
-        incr scan_flops
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
     }
 }
 set lengths {}
@@ -287,7 +293,7 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 check [expr {[llength $chain_faults] == 0}] "eight chains run from scan_in to gated scan_out ([join $chain_faults {, }])"
 check [expr {$longest - $shortest <= 1}] "chains are balanced within one flop ($lengths, $inverted_links inverted links)"
-check [expr {[tcl::mathop::+ {*}$lengths] == $scan_flops}] "every scan flop is on a chain ([tcl::mathop::+ {*}$lengths] of $scan_flops)"
+check [expr {[tcl::mathop::+ {*}$lengths] == $scan_flops}] "every scan flop is on a chain ([tcl::mathop::+ {*}$lengths] of $scan_flops[expr {$spare_flops > 0 ? ", $spare_flops spare flops left out" : ""}])"
 
 # Check that routing ends at TopMetal1
 set top_layer [$tech findLayer TopMetal2]
