@@ -26,27 +26,44 @@ else
 $(error LANES must be 12 or 16, the two grades)
 endif
 
-# Functional change on the released 16-lane layout
+# Changes on the released 16-lane layout
 # CHANGE=score_min builds release 1.2 in build/dmu16_score_min: the RTL and testbench patched from eco/score_min,
 # synthesized, and put into release 1.1's routed database by flow/score_min.tcl. Release 1.1 stays in build/dmu16.
+# CHANGE=spares builds release 1.3 in build/dmu16_spares: a field of spare cells added by flow/spares.tcl to release
+# 1.2's routed database, which it builds first in build/dmu16_score_min. The spares change no function, so release
+# 1.3's RTL, testbench and synthesized netlist are release 1.2's.
 CHANGE ?=
+CHANGE_RELEASE_score_min := 1.2
+CHANGE_RELEASE_spares := 1.3
+CHANGE_ON_spares := score_min
 ifneq ($(CHANGE),)
 ifneq ($(LANES),16)
 $(error CHANGE=$(CHANGE) applies to the 16-lane grade: give LANES=16)
 endif
+ifeq ($(CHANGE_RELEASE_$(CHANGE)),)
+$(error no change named $(CHANGE): score_min or spares)
+endif
+ifeq ($(origin BUILD),command line)
+$(error a change builds in build/dmu16_$(CHANGE) on its release: give no BUILD)
+endif
+# Release 1.1, whose abstract and supply wiring every change keeps
+GRADE_BUILD := build/dmu16
+CHANGE_RELEASE := $(CHANGE_RELEASE_$(CHANGE))
+BASE_CHANGE := $(CHANGE_ON_$(CHANGE))
+GRADE := dmu16_$(CHANGE)
+BUILD := build/dmu16_$(CHANGE)
+ifeq ($(BASE_CHANGE),)
 ifeq ($(wildcard eco/$(CHANGE)/rtl.patch),)
 $(error eco/$(CHANGE) holds no change)
 endif
-ifeq ($(origin BUILD),command line)
-$(error a change builds in build/dmu16_$(CHANGE) on release 1.1 in build/dmu16: give no BUILD)
-endif
 RELEASE_BUILD := build/dmu16
-CHANGE_RELEASE_score_min := 1.2
-CHANGE_RELEASE := $(CHANGE_RELEASE_$(CHANGE))
-GRADE := dmu16_$(CHANGE)
 DESIGN_FILE := eco/$(CHANGE)/design.json
-BUILD := build/dmu16_$(CHANGE)
 CHANGE_SRC := $(BUILD)/src
+else
+RELEASE_BUILD := build/dmu16_$(BASE_CHANGE)
+DESIGN_FILE := eco/$(BASE_CHANGE)/design.json
+CHANGE_SRC := $(RELEASE_BUILD)/src
+endif
 endif
 SIGNOFF_CONFIG := signoff/$(GRADE).toml
 export LANES GRADE DESIGN_FILE
@@ -54,10 +71,10 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 SDC_FUNC := constraints/dmu_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 LATE_SCRIPTS := flow/cut_resistance.tcl flow/post_cts.tcl flow/clock_report.tcl flow/route.tcl flow/eco.tcl flow/report_final.tcl flow/power_sources.tcl flow/gds_vias.py \
-    flow/layout_image.tcl flow/corridor_nets.tcl $(wildcard flow/views*.tcl) flow/score_min.tcl
+    flow/layout_image.tcl flow/corridor_nets.tcl $(wildcard flow/views*.tcl) flow/score_min.tcl flow/spares.tcl
 FLOW_SCRIPTS := flow/config.mk $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard tools/hooks/*.tcl) tools/flow.mk
 
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := $(if $(BASE_CHANGE),$(RELEASE_BUILD),$(BUILD))/synth
 FLOW_WORK := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/dmu/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/dmu/base
@@ -93,6 +110,9 @@ $(STAMPS)/route.sha: $(STAMPS)/cts.sha $(FLOW_RESULTS)/4_cts.odb flow/route.tcl 
 ifeq ($(CHANGE),)
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha $(BUILD)/layout/route.odb flow/eco.tcl flow/cut_resistance.tcl flow/spef_scale.py FORCE
 	$(content_stamp)
+else ifneq ($(BASE_CHANGE),)
+$(STAMPS)/eco.sha: $(RELEASE_BUILD)/layout/final.def flow/$(CHANGE).tcl flow/fastroute.tcl FORCE
+	$(content_stamp)
 else
 $(STAMPS)/eco.sha: $(SYNTH_DIR)/dmu.v $(RELEASE_BUILD)/synth/dmu.v $(RELEASE_BUILD)/layout/final.def flow/$(CHANGE).tcl \
     flow/change_cones.py flow/cut_resistance.tcl flow/spef_scale.py flow/fastroute.tcl FORCE
@@ -104,7 +124,13 @@ $(STAMPS)/final.sha: $(STAMPS)/eco.sha $(BUILD)/layout/final.def flow/report_fin
 # The patched copy of the RTL and testbench
 # rtl/ and tb/ are copied into the change's build folder and the change's patches applied there; the frozen files
 # are never edited.
-ifneq ($(CHANGE),)
+ifneq ($(BASE_CHANGE),)
+.PHONY: change-src
+change-src: $(CHANGE_SRC)/applied
+$(CHANGE_SRC)/applied: FORCE
+	$(MAKE) --no-print-directory LANES=16 CHANGE=$(BASE_CHANGE) change-src
+$(filter $(CHANGE_SRC)/%,$(RTL_FILES)): $(CHANGE_SRC)/applied ;
+else ifneq ($(CHANGE),)
 .PHONY: change-src
 change-src: $(CHANGE_SRC)/applied
 $(STAMPS)/src.sha: $(wildcard rtl/*.sv tb/*.sv tb/models/*.v) $(wildcard eco/$(CHANGE)/*.patch) FORCE
@@ -118,13 +144,18 @@ $(filter $(CHANGE_SRC)/%,$(RTL_FILES)): $(CHANGE_SRC)/applied ;
 endif
 
 # Synthesis
+# A layout change takes its release's netlist, which that release's build makes.
 synth: $(SYNTH_DIR)/dmu.v
+ifneq ($(BASE_CHANGE),)
+$(SYNTH_DIR)/dmu.v: release-final ;
+else
 $(SYNTH_DIR)/dmu.v: $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: $(words $(RTL_FILES)) RTL files, LANES=$(LANES)"
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SDC_FUNC) RTL_FILES="$(RTL_FILES)" LANES=$(LANES) \
 	    SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -h "FLOW-040\|^synthesis:" $(SYNTH_DIR)/synth.log
+endif
 
 # Floorplan, grid and scan swap
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -184,16 +215,28 @@ else
 eco:
 	$(error the release's repair stage does not run on a change: make LANES=16 CHANGE=$(CHANGE) change)
 
-# Release 1.1's routed database, built by its own unchanged stages
+# The start release's routed database, built by its own unchanged stages
 .PHONY: release-final
 release-final:
-	$(MAKE) --no-print-directory LANES=16 CHANGE= BUILD=$(RELEASE_BUILD) final
-$(RELEASE_BUILD)/synth/dmu.v $(RELEASE_BUILD)/layout/final.def $(RELEASE_BUILD)/layout/final.odb: release-final ;
+	$(MAKE) --no-print-directory LANES=16 $(if $(BASE_CHANGE),CHANGE=$(BASE_CHANGE),CHANGE= BUILD=$(RELEASE_BUILD)) final
+$(RELEASE_BUILD)/layout/final.def $(RELEASE_BUILD)/layout/final.odb: release-final ;
+ifeq ($(BASE_CHANGE),)
+$(RELEASE_BUILD)/synth/dmu.v: release-final ;
+endif
 
-# The change on release 1.1's routed database: the changed registers' cones copied in, scan, placement, routing,
-# its own repair round and fill
 .PHONY: change
 change: $(BUILD)/layout/final.def
+ifneq ($(BASE_CHANGE),)
+# The spare field on release 1.2's routed database: clusters placed in free sites, inputs tied, tie nets routed,
+# fill put back, spares and ties marked dont_touch
+$(BUILD)/layout/final.def: $(STAMPS)/eco.sha
+	@mkdir -p $(BUILD)/layout
+	OUT=$(BUILD)/layout START_ODB=$(RELEASE_BUILD)/layout/final.odb $(LAYOUT_CMD) flow/$(CHANGE).tcl \
+	    > $(BUILD)/layout/change.log 2>&1 || (tail -20 $(BUILD)/layout/change.log; exit 1)
+	@grep -h "^spares:\|DPL-9537\|DRT-0199" $(BUILD)/layout/change.log | grep -v " band " | tail -16
+else
+# The change on release 1.1's routed database: the changed registers' cones copied in, scan, placement, routing,
+# its own repair round and fill
 $(BUILD)/layout/final.def: $(STAMPS)/eco.sha
 	@mkdir -p $(BUILD)/layout
 	python3 flow/change_cones.py $(RELEASE_BUILD)/synth/dmu.v $(SYNTH_DIR)/dmu.v $(RELEASE_BUILD)/layout/final.def \
@@ -203,6 +246,7 @@ $(BUILD)/layout/final.def: $(STAMPS)/eco.sha
 	OUT=$(BUILD)/layout START_ODB=$(RELEASE_BUILD)/layout/final.odb CONES=$(BUILD)/layout/cones.tcl $(LAYOUT_CMD) flow/$(CHANGE).tcl \
 	    > $(BUILD)/layout/change.log 2>&1 || (tail -20 $(BUILD)/layout/change.log; exit 1)
 	@grep -h "^change:" $(BUILD)/layout/change.log | grep -v " joins \| goes into \|repair added\|repair resized" | tail -24
+endif
 endif
 
 # GDS, extracted timing, clock report and picture of the routed layout
@@ -317,6 +361,7 @@ own-checks: final
 	$(MAKE) --no-print-directory -j2 power-ratio power-ir
 	scripts/check_skew.sh $(BUILD)/layout/clock_final.txt 0.6
 	$(if $(CHANGE),$(MAKE) --no-print-directory check-supply-wiring)
+	$(if $(filter spares,$(CHANGE)),$(MAKE) --no-print-directory check-spares)
 	sed 's/^clock: clk slow skew [0-9.]*/clock: clk slow skew 0.650/' $(BUILD)/layout/clock_final.txt > $(BUILD)/layout/clock_skewed.txt
 	tests/expect_fault.sh $(BUILD)/layout/clock_skewed.log "^FAIL skew: clk slow skew 0.650 ns above 0.6 ns" \
 	    scripts/check_skew.sh $(BUILD)/layout/clock_skewed.txt 0.6
@@ -335,15 +380,18 @@ check-gds: final
 .PHONY: check-supply-wiring
 ifneq ($(CHANGE),)
 check-supply-wiring: $(BUILD)/layout/final.def
-	python3 scripts/check_supply_wiring.py $(RELEASE_BUILD)/layout/final.def $(BUILD)/layout/final.def
+	python3 scripts/check_supply_wiring.py $(GRADE_BUILD)/layout/final.def $(BUILD)/layout/final.def
 	python3 tests/removed_strap.py $(BUILD)/layout/final.def $(BUILD)/layout/removed_strap.def
 	tests/expect_fault.sh $(BUILD)/layout/removed_strap.log "^FAIL supply wiring: VDD: 1 shapes missing, 0 added, 0 vias missing, 0 added" \
-	    python3 scripts/check_supply_wiring.py $(RELEASE_BUILD)/layout/final.def $(BUILD)/layout/removed_strap.def
+	    python3 scripts/check_supply_wiring.py $(GRADE_BUILD)/layout/final.def $(BUILD)/layout/removed_strap.def
 	rm -f $(BUILD)/layout/removed_strap.def
 else
 check-supply-wiring:
 	$(error check-supply-wiring compares a change with its release: give LANES=16 CHANGE=name)
 endif
+
+# The spare field's own check
+include scripts/spares.mk
 
 # Run the testbench through the runs of design.json
 bench: $(if $(CHANGE),$(CHANGE_SRC)/applied)
@@ -372,6 +420,11 @@ ci:
 # The change's mutants, each caught by its testbench runs (make LANES=16 CHANGE=score_min check-change-mutants)
 ifeq ($(CHANGE),score_min)
 include eco/score_min/mutants.mk
+endif
+
+# The metal-only procedure tried on a scratch copy of release 1.3 (make LANES=16 CHANGE=spares spares-trial)
+ifeq ($(CHANGE),spares)
+include flow/spares_trial.mk
 endif
 
 clean:

@@ -29,11 +29,11 @@ VIEWS_CHECK = VIEWS_DIR=$(VIEWS) CELL=$(VIEWS_CELL) LANES=$(LANES) RELEASE=$(VIE
     OBS_LAYERS="$(VIEWS_OBS_LAYERS)" CORNERS="$(VIEWS_CORNERS)" MODES="$(VIEWS_MODES)" TAP_OFFSET=$(VIEWS_TAP_OFFSET) \
     DOC_FILE=$(VIEWS_DOC) IR_FILES="$(VIEWS_IR_FILES)" tclsh flow/views_check.tcl
 
-# Keep the release's abstract in a change, so that the chip takes the change without a floorplan change
+# Keep release 1.1's abstract in a change, so that the chip takes the change without a floorplan change
 ifneq ($(CHANGE),)
-VIEWS_RELEASE_LEF := $(RELEASE_BUILD)/views/$(VIEWS_CELL).lef
+VIEWS_RELEASE_LEF := $(GRADE_BUILD)/views/$(VIEWS_CELL).lef
 $(VIEWS_RELEASE_LEF): release-final
-	$(MAKE) --no-print-directory LANES=16 CHANGE= BUILD=$(RELEASE_BUILD) $@
+	$(MAKE) --no-print-directory LANES=16 CHANGE= BUILD=$(GRADE_BUILD) $@
 endif
 
 .PHONY: views views-faults
