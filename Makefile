@@ -71,7 +71,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 SDC_FUNC := constraints/dmu_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 LATE_SCRIPTS := flow/cut_resistance.tcl flow/post_cts.tcl flow/clock_report.tcl flow/route.tcl flow/eco.tcl flow/report_final.tcl flow/power_sources.tcl flow/gds_vias.py \
-    flow/layout_image.tcl flow/corridor_nets.tcl $(wildcard flow/views*.tcl) flow/score_min.tcl flow/spares.tcl
+    flow/layout_image.tcl flow/corridor_nets.tcl $(wildcard flow/views*.tcl) flow/score_min.tcl flow/spares.tcl flow/spares_trial.tcl
 FLOW_SCRIPTS := flow/config.mk $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard tools/hooks/*.tcl) tools/flow.mk
 
 SYNTH_DIR := $(if $(BASE_CHANGE),$(RELEASE_BUILD),$(BUILD))/synth
@@ -309,6 +309,26 @@ check-floorplan-fault: $(BUILD)/layout/placed.def
 	tests/expect_fault.sh $(BUILD)/layout/inverted_gate.log "^FAIL eight chains .*chain 0 is gated by inverted scan_mode" \
 	    env DEF_FILE=$(BUILD)/layout/inverted_gate.def FLOW_CONFIG=flow/config.mk $(LAYOUT_CMD) scripts/check_floorplan.tcl
 
+# Show the scan checks failing on the routed layout and netlist: the floorplan check on a swapped chain and an inverted
+# scan-out gate, and the shift simulation on a moved chain input and on a count that takes in the spare flops
+.PHONY: check-scan-faults
+SCAN_FAULTS := $(BUILD)/faults/scan
+check-scan-faults: $(BUILD)/layout/final.gds
+	@rm -rf $(SCAN_FAULTS) && mkdir -p $(SCAN_FAULTS)
+	DEF_FILE=$(BUILD)/layout/final.def FAULT_DEF=$(SCAN_FAULTS)/swapped_chain.def $(LAYOUT_CMD) tests/swapped_chain.tcl
+	tests/expect_fault.sh $(SCAN_FAULTS)/swapped_chain.log "^FAIL eight chains .*chain 0 ends at the wrong port" \
+	    env DEF_FILE=$(SCAN_FAULTS)/swapped_chain.def FLOW_CONFIG=flow/config.mk $(LAYOUT_CMD) scripts/check_floorplan.tcl
+	DEF_FILE=$(BUILD)/layout/final.def FAULT_DEF=$(SCAN_FAULTS)/inverted_gate.def $(LAYOUT_CMD) tests/inverted_gate.tcl
+	tests/expect_fault.sh $(SCAN_FAULTS)/inverted_gate.log "^FAIL eight chains .*chain 0 is gated by inverted scan_mode" \
+	    env DEF_FILE=$(SCAN_FAULTS)/inverted_gate.def FLOW_CONFIG=flow/config.mk $(LAYOUT_CMD) scripts/check_floorplan.tcl
+	python3 tests/moved_chain_input.py $(BUILD)/layout/final.v $(SCAN_FAULTS)/moved_chain_input.v
+	tests/expect_fault.sh $(SCAN_FAULTS)/moved_chain_input.log "^scan: [0-9]* passed, [1-9][0-9]* failed" \
+	    $(MAKE) --no-print-directory sim-scan SCAN_NETLIST=$(SCAN_FAULTS)/moved_chain_input.v SIM_OUT=$(SCAN_FAULTS)/moved_chain_input
+	$(if $(filter spares,$(CHANGE)),tests/expect_fault.sh $(SCAN_FAULTS)/spare_flops_counted.log "ERROR: .*scan: chains hold [0-9]* flops of [0-9]*" \
+	    $(MAKE) --no-print-directory sim-scan SCAN_NETLIST=$(BUILD)/layout/final.v SIM_OUT=$(SCAN_FAULTS)/spare_flops_counted \
+	    SCAN_FLOPS='$$$$(grep -c "^ *sg13g2_sdf" $(BUILD)/layout/final.v)')
+	rm -f $(SCAN_FAULTS)/*.def $(SCAN_FAULTS)/*.v
+
 # The 16-lane description is the 12-lane one with the lane define, release 1.2's is the 16-lane one on its patched
 # copy, and each check fails on a description that differs
 .PHONY: check-designs
@@ -362,6 +382,7 @@ own-checks: final
 	scripts/check_skew.sh $(BUILD)/layout/clock_final.txt 0.6
 	$(if $(CHANGE),$(MAKE) --no-print-directory check-supply-wiring)
 	$(if $(filter spares,$(CHANGE)),$(MAKE) --no-print-directory check-spares)
+	$(if $(filter spares,$(CHANGE)),$(MAKE) --no-print-directory check-scan-faults)
 	sed 's/^clock: clk slow skew [0-9.]*/clock: clk slow skew 0.650/' $(BUILD)/layout/clock_final.txt > $(BUILD)/layout/clock_skewed.txt
 	tests/expect_fault.sh $(BUILD)/layout/clock_skewed.log "^FAIL skew: clk slow skew 0.650 ns above 0.6 ns" \
 	    scripts/check_skew.sh $(BUILD)/layout/clock_skewed.txt 0.6

@@ -24,8 +24,9 @@ sim-reset-x-netlist: $(NETLIST)
 
 # Shift through every chain of a netlist with scan stitched
 # Spare flops are on no chain and are left out of the count by name.
+SCAN_FLOPS = $$(grep '^ *sg13g2_sdf' $(SCAN_NETLIST) | grep -vc ' \\\?spare_')
 sim-scan: $(if $(filter $(BUILD)/layout/placed.v,$(SCAN_NETLIST)),$(BUILD)/layout/placed.def,$(SCAN_NETLIST))
 	@mkdir -p $(SIM_OUT)
 	$(SIM_NETLIST) --top scan_shift_tb tests/sim/scan_shift_tb.sv $(SRAM_MODELS) $(CELL_MODELS) $(SCAN_NETLIST) \
-	    +scan_flops=$$(grep '^ *sg13g2_sdf' $(SCAN_NETLIST) | grep -vc ' \\\?spare_') > $(SIM_OUT)/scan_shift.log 2>&1; status=$$?; \
+	    +scan_flops=$(SCAN_FLOPS) > $(SIM_OUT)/scan_shift.log 2>&1; status=$$?; \
 	    grep -h "^scan:\|ERROR" $(SIM_OUT)/scan_shift.log; exit $$status
