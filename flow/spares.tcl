@@ -374,6 +374,58 @@ foreach point $points {
 puts "spares: [llength $new_cells] cells made in [llength $clusters] clusters"
 write_db $out/spares_1_cells.odb
 
+# List a wire's shapes: a layer and its box, or a via and its place
+proc wire_shapes {wire} {
+    set shapes {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+            set box [$shape cget -shape]
+            if {[$box isVia]} {
+                set point [$shape cget -point]
+                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getVia]}]
+                lappend shapes [list $via [$point getX] [$point getY]]
+            } else {
+                lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+
+    # Add the patches, which the path walk leaves out
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $::odb::dbWireDecoder_RECT} {
+            lassign [$decoder getPoint] x y
+            lassign [$decoder getRect] x0 y0 x1 y1
+            lappend shapes [list [$decoder getLayer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+        }
+    }
+    return $shapes
+}
+
+# Keep the spares from under the port nets' Metal1 and Metal2 wires
+# The port wires stay where they are while the tie nets are routed, so a pin under one would have no access.
+set margin [expr {round(0.5 * $dbu)}]
+set port_blockages {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    foreach item [wire_shapes [$net getWire]] {
+        if {[llength $item] == 5 && [[lindex $item 0] getName] in {Metal1 Metal2}} {
+            lassign $item layer x0 y0 x1 y1
+            lappend port_blockages [odb::dbBlockage_create $block [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+                [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+        }
+    }
+}
+puts "spares: [llength $port_blockages] port wires on Metal1 and Metal2 kept clear"
+
 # Place the spares and ties in the free sites nearest their points, with every start cell locked
 foreach inst [$block getInsts] {
     if {[dict exists $start_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -381,6 +433,9 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+foreach blockage $port_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start_places $name] && [$inst getPlacementStatus] eq "LOCKED"} {
@@ -460,7 +515,36 @@ foreach net [$block getNets] {
 }
 puts "spares: [llength $tie_nets] tie nets to route"
 global_route -end_incremental -congestion_report_file $out/spares_congestion.rpt
+
+# Hold the port nets' wires as special wires while the router runs
+# The router moves neighbouring wires to make room for the tie nets, and a moved port wire changes the antenna
+# figures of the abstract, which must stay release 1.1's. Special wires are never ripped up.
+set held {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -exact -index 0 $held $net] >= 0} {
+        continue
+    }
+    set wire [$net getWire]
+    set shapes [wire_shapes $wire]
+    $wire detach
+    $net setSpecial
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach item $shapes {
+        odb::dbSBox_create $swire {*}$item NONE
+    }
+    lappend held [list $net $wire $swire]
+}
+puts "spares: [llength $held] port nets held"
 detailed_route -output_drc $out/spares_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
+
+# Give the port nets their own wires back
+foreach item $held {
+    lassign $item net wire swire
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+}
 check_antennas -report_file $out/spares_antenna.txt
 write_db $out/spares_4_route.odb
 
