@@ -25,9 +25,11 @@ VIEWS_IR_FILES := $(foreach net,VDD VSS,$(foreach map,pins Metal5 TopMetal1,$(ne
 VIEWS_IR := $(addprefix $(VIEWS)/ir/,$(VIEWS_IR_FILES))
 VIEW_FILES := $(VIEWS)/$(VIEWS_CELL).gds $(VIEWS)/$(VIEWS_CELL).lef $(VIEWS_LIBS) $(VIEWS)/$(VIEWS_CELL).v $(VIEWS)/$(VIEWS_CELL).spef \
     $(VIEWS_SDC)
+# A layout with a spare field hands off the list of its spares, and the releases without one do not
+VIEWS_SPARES := $(if $(filter spares,$(CHANGE))$(wildcard $(VIEWS_LAYOUT)/spares_cells.txt),$(VIEWS)/$(VIEWS_CELL)_spares.csv)
 VIEWS_CHECK = VIEWS_DIR=$(VIEWS) CELL=$(VIEWS_CELL) LANES=$(LANES) RELEASE=$(VIEWS_RELEASE) DEF_FILE=$(VIEWS_LAYOUT)/final.def TOP_LAYER=$(VIEWS_TOP_LAYER) \
     OBS_LAYERS="$(VIEWS_OBS_LAYERS)" CORNERS="$(VIEWS_CORNERS)" MODES="$(VIEWS_MODES)" TAP_OFFSET=$(VIEWS_TAP_OFFSET) \
-    DOC_FILE=$(VIEWS_DOC) IR_FILES="$(VIEWS_IR_FILES)" tclsh flow/views_check.tcl
+    DOC_FILE=$(VIEWS_DOC) IR_FILES="$(VIEWS_IR_FILES)" SPARE_LIST=$(notdir $(VIEWS_SPARES)) tclsh flow/views_check.tcl
 
 # Keep release 1.1's abstract in a change, so that the chip takes the change without a floorplan change
 ifneq ($(CHANGE),)
@@ -37,7 +39,8 @@ $(VIEWS_RELEASE_LEF): release-final
 endif
 
 .PHONY: views views-faults
-views: $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/gds.log $(VIEWS)/tables.rst $(VIEWS_IR) $(VIEWS_RELEASE_LEF)
+views: $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/gds.log $(VIEWS)/tables.rst $(VIEWS_IR) $(VIEWS_RELEASE_LEF) \
+    $(VIEWS_SPARES)
 	$(VIEWS_CHECK) | tee $(VIEWS)/check.txt
 	$(if $(CHANGE),python3 tests/same_lef.py $(VIEWS_RELEASE_LEF) $(VIEWS)/$(VIEWS_CELL).lef | tee -a $(VIEWS)/check.txt)
 
@@ -118,6 +121,14 @@ $(VIEWS)/tables.rst: $(VIEWS_LAYOUT)/final.def $(VIEWS_WORK)/power_sources.txt $
 	CELL=$(VIEWS_CELL) LANES=$(LANES) RELEASE=$(VIEWS_RELEASE) DEF_FILE=$(VIEWS_LAYOUT)/final.def SOURCES_FILE=$(VIEWS_WORK)/power_sources.txt \
 	    NETLIST_FILE=$(VIEWS)/$(VIEWS_CELL).v OUT_FILE=$@ tclsh flow/views_figures.tcl
 
+# List the spare cells as the DEF places them
+# The list must agree with the field's own report of what it placed, which stays beside the DEF.
+ifneq ($(VIEWS_SPARES),)
+$(VIEWS_SPARES): $(VIEWS_LAYOUT)/final.gds flow/views_spares.py
+	@mkdir -p $(@D)
+	python3 flow/views_spares.py $(VIEWS_LAYOUT)/final.def $(VIEWS_LAYOUT)/spares_cells.txt $(VIEWS_CELL) $@
+endif
+
 # Copy the supply drop maps and their tables from the last drop run
 # The drop run takes about 17 minutes, so the views never start it and stop instead on a missing map or table.
 $(VIEWS)/ir/%: FORCE
@@ -126,10 +137,12 @@ $(VIEWS)/ir/%: FORCE
 	cp $(VIEWS_IR_SOURCE)/$* $@
 
 # Show the view check failing on a pin moved off its edge, on an obstruction in the keep-out, on an abstract that
-# carries the other grade's cell name and on a missing drop map
+# carries the other grade's cell name, on a missing drop map and on a spare list short of one spare
 VIEWS_FAULTS := $(VIEWS)/faults
 VIEWS_OTHER_CELL := $(if $(filter dmu16,$(VIEWS_CELL)),dmu,dmu16)
-views-faults: $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/gds.log $(VIEWS)/tables.rst $(VIEWS_IR) $(VIEWS_RELEASE_LEF)
+VIEWS_DROPPED_SPARE := spare_c080_flop0
+views-faults: $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/gds.log $(VIEWS)/tables.rst $(VIEWS_IR) $(VIEWS_RELEASE_LEF) \
+    $(VIEWS_SPARES)
 	@rm -rf $(VIEWS_FAULTS) && mkdir -p $(VIEWS_FAULTS)
 	tests/views_fault.sh $(VIEWS) $(VIEWS_FAULTS)/moved_pin moved_pin $(VIEWS_CELL)
 	tests/expect_fault.sh $(VIEWS_FAULTS)/moved_pin.log "^FAIL $(VIEWS_CELL).lef: pins on their layers and edges" \
@@ -145,3 +158,8 @@ views-faults: $(VIEW_FILES) $(VIEWS_BARE_LIBS) $(VIEWS_SESSIONS) $(VIEWS_WORK)/g
 	tests/maps_fault.sh $(VIEWS) $(VIEWS_FAULTS)/missing_map VDD_Metal5.png
 	tests/expect_fault.sh $(VIEWS_FAULTS)/missing_map.log "^FAIL ir: .*missing VDD_Metal5.png" \
 	    env $(subst VIEWS_DIR=$(VIEWS),VIEWS_DIR=$(VIEWS_FAULTS)/missing_map,$(VIEWS_CHECK))
+ifneq ($(VIEWS_SPARES),)
+	tests/spares_fault.sh $(VIEWS) $(VIEWS_FAULTS)/dropped_spare $(notdir $(VIEWS_SPARES)) $(VIEWS_DROPPED_SPARE)
+	tests/expect_fault.sh $(VIEWS_FAULTS)/dropped_spare.log "^FAIL $(notdir $(VIEWS_SPARES)): .*(missing $(VIEWS_DROPPED_SPARE))" \
+	    env $(subst VIEWS_DIR=$(VIEWS),VIEWS_DIR=$(VIEWS_FAULTS)/dropped_spare,$(VIEWS_CHECK))
+endif

@@ -139,10 +139,12 @@ foreach {edge name x} $taps {
 }
 
 # Count the scan flops of the netlist
-# The scan ports give eight chains, cut to equal lengths within one flop.
+# The scan ports give eight chains, cut to equal lengths within one flop. Spare flops stay off the chains with their
+# scan pins tied, so they are left out of the count by name.
 set channel [open $::env(NETLIST_FILE)]
-set flops [regexp -all -line {^\s*sg13g2_sdf\w*\s} [read $channel]]
+set text [read $channel]
 close $channel
+set flops [expr {[regexp -all -line {^\s*sg13g2_sdf\w*\s} $text] - [regexp -all -line {^\s*sg13g2_sdf\w*\s+\\?spare_} $text]}]
 set chains 8
 set shortest [expr {$flops / $chains}]
 set longest [expr {($flops + $chains - 1) / $chains}]
