@@ -18,3 +18,11 @@ check-spares:
 	@grep "^open_spare_input" $(SPARES_FAULT)_make.log
 	tests/expect_fault.sh $(SPARES_FAULT).log "^FAIL spare inputs: 1 spare input on no tie net: spare_c017_nand0/A$$" \
 	    $(SPARES_CHECK) $(SPARES_FAULT).odb $(SPARES_LISTS); status=$$?; rm -f $(SPARES_FAULT).odb; exit $$status
+
+# Picture of the spare field for the run record, drawn by KLayout's layout view
+SPARES_IMAGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SPARES_IMAGE_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+.PHONY: spares-image
+spares-image:
+	$(SPARES_IMAGE_PYTHON) scripts/spares_image.py $(BUILD)/layout/final.def $(BUILD)/layout/spares_field.png \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SPARES_IMAGE_MACROS),--lef $(SRAM_DIR)/lef/$(macro).lef)
