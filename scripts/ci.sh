@@ -116,6 +116,17 @@ change_layout() {
         --out "$build/dmu16_score_min/signoff/ci_frozen"
     run_step supply-1.2 5 "${MAKE:-make}" --no-print-directory LANES=16 CHANGE=score_min -o release-final \
         -o "$build/dmu16_score_min/layout/final.def" check-supply-wiring
+    spares_layout
+}
+
+# Release 1.3's spare field added to release 1.2's routed database, with its frozen table and its own check
+# The field's frozen table and goals name the cells of the committed run, so this also shows that the field repeats.
+spares_layout() {
+    local make_args=(--no-print-directory LANES=16 CHANGE=spares LAYOUT_THREADS="$layout_threads")
+    run_step change-1.3 15 "${MAKE:-make}" "${make_args[@]}" -o release-final change
+    run_signoff frozen-1.3 15 signoff run signoff/dmu16_spares.toml --only frozen,goals -j "$layout_threads" \
+        --out "$build/dmu16_spares/signoff/ci_frozen"
+    run_step spares-1.3 10 "${MAKE:-make}" "${make_args[@]}" check-spares
 }
 
 # Check the two grades' design descriptions, which the functional and layout steps read
@@ -135,7 +146,8 @@ failed=0
 summary=()
 for name in check-designs bench coverage mutants synthesis floorplan placement equivalence early check-floorplan \
     check-floorplan-fault check-flow-faults synthesis-16 floorplan-16 placement-16 equivalence-16 early-16 \
-    check-floorplan-16 change-src bench-1.2 mutants-1.2 route-16 change-1.2 frozen-1.2 supply-1.2; do
+    check-floorplan-16 change-src bench-1.2 mutants-1.2 route-16 change-1.2 frozen-1.2 supply-1.2 change-1.3 \
+    frozen-1.3 spares-1.3; do
     if [ -f "$logs/$name.result" ]; then
         line=$(< "$logs/$name.result")
     else
