@@ -8,8 +8,10 @@ it and reported only faults they could show (R1 to R10). A second review of the
 fixed plan and the port behaviour found five more (S1 to S5). Writing the
 specification turned up further gaps in the port behaviour and the plan (F1 to
 F13), and the first synthesis showed the plan's cell estimates to be low (F14).
-The review of the full-rate grade found four more (G1 to G4), and the review
-of the score threshold change of release 1.2 five (E1 to E5). Each row gives
+The review of the full-rate grade found four more (G1 to G4), the review
+of the score threshold change of release 1.2 five (E1 to E5), and the review
+of the spare-cell field of release 1.3 five, numbered S1 to S5 in their own
+section apart from those of the second plan review. Each row gives
 the failing case, the severity, the fix or the reason for none, and the test
 or run that covers it.
 
@@ -483,3 +485,96 @@ change at commit 2513f12 (runs/score_min_change.rst).
        a write of ``SCORE_MIN`` during a frame among the requests that meet,
        with its outcome.
      - score_min_midrow (the test of E1)
+
+Review of the spare-cell field
+------------------------------
+
+Release 1.3 adds a field of spare cells to the routed layout of release 1.2,
+so that later fixes can be made in the metal layers alone (Integration notes,
+section Spare cells). Its review found faults in the project's own scan
+checks, in the order of the field's last edits, in the reach of the field
+into the macro channels, and in what the clusters hold for a metal-only
+change. The numbers S1 to S5 in this table belong to this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The floorplan check counts every scan flop of the layout and requires
+       the chains to hold them all, and the scan shift simulation takes its
+       flop count from the netlist's scan flops. The spare flops are on no
+       chain, so with the field in place the floorplan check finds 6,894 of
+       7,087 flops on chains and the shift simulation fails, and
+       ``make signoff`` fails on release 1.3.
+     - High
+     - Both checks leave the spare flops out by name (``spare_*``). The
+       spare-field check finds the clock, reset, scan input and scan enable
+       of every spare flop on a tie net instead.
+     - The own checks of release 1.3 (6,894 of 6,894 on chains, 193 spare
+       flops left out). ``make LANES=16 CHANGE=spares check-scan-faults``
+       shows the floorplan check failing on a swapped chain and an inverted
+       scan-out gate, and the shift simulation failing on a moved chain
+       input and on a count that takes in the spare flops.
+   * - S2
+     - The database refuses to connect or disconnect a pin of a
+       ``dont_touch`` cell, and the supply connection skips such cells. Marked
+       when they are made, the spares can't take their ties. Marked before
+       the fill goes back and the supplies are joined, they keep their
+       ``VDD`` and ``VSS`` pins on no net, and the grid and LVS checks fail.
+     - Medium
+     - The mark is the last edit of ``flow/spares.tcl``, after the tie nets,
+       the fill and the supply connection. A metal-only change clears it on
+       each spare that it uses.
+     - The spare-field check (every spare and tie supply pin on its rail,
+       every spare and tie marked), the ``grid`` and ``lvs`` checks of the
+       whole sign-off run, and the metal-only trial, which reconnected seven
+       spares after clearing their marks
+   * - S3
+     - The floorplan leaves 60 um for cells in each macro channel between
+       halos and 40 um in the corridors and in the strip east of the
+       candidate macros. A 150 um grid misses such a band about 40% of the
+       time, and the code banks' channel, the accumulator channel and the
+       candidate channel with the depth output then lie 190 to 290 um from a
+       spare.
+     - Medium
+     - A grid point on a macro, a halo or the keep-out moves to the nearest
+       free point. The script finds every free band narrower than the pitch
+       between two halos, or between a halo and the core's edge, and puts a
+       cluster every pitch along its middle (8 channels and 9 corridors). One
+       cluster stands beside the depth output's registers.
+     - The reach report of the spare-field check: the channel logic within
+       111.7 um of a spare gate and 134.5 um of a spare flop, the depth
+       output within 113.2 um and 118.1 um, and every unit within 139.3 um
+       and 161.2 um
+   * - S4
+     - The route of release 1.2 needed antenna diodes beside layer jumpers,
+       and a metal-only change can add none, while its long new nets are the
+       ones most likely to break the antenna ratio.
+     - Medium
+     - One antenna diode in every cluster and a second in each large one
+       (171), their pins left open.
+     - The metal-only trial's 233 um net through the 4x buffer passed the
+       antenna check with ``base_layers`` kept. It needed no diode, so a
+       diode's connection was not exercised.
+   * - S5
+     - A register of several bits needs a flop for each bit, and each flop a
+       clock leaf with room, a reset and a scan enable within the fanout limit
+       of 8. Release 1.2's 34 flops met 22 fanout misses and took 14 new
+       buffers, which a metal-only change can take only from spares.
+     - Medium
+     - The 11 clusters nearest the registers of the register file, the
+       register port, the refinement's result stage and the depth output
+       hold four flops, a buffer each for reset and scan enable and three
+       more gates. Every cluster holds a buffer of the master that drives
+       most buffered clock leaves (``sg13g2_buf_2``).
+     - The metal-only trial: a spare flop clocked through its cluster's
+       clock buffer from the parent net of a buffered leaf, its reset and
+       scan enable through the cluster's spare buffers, and the frozen,
+       routing, antenna, timing and electrical checks passed with
+       ``base_layers`` kept
