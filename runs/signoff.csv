@@ -44,3 +44,18 @@ dmu16_score_min,setup_slack_ns,0.433294
 dmu16_score_min,synth_cells,38924
 dmu16_score_min,timed_endpoints,68677
 dmu16_score_min,wire_length_um,3.19909e+06
+dmu16_spares,bench_cycles_per_pixel,8.0176
+dmu16_spares,cell_area_um2,874595
+dmu16_spares,core_area_um2,3.76071e+06
+dmu16_spares,die_area_um2,3.88075e+06
+dmu16_spares,die_aspect,1.29479
+dmu16_spares,excepted_endpoints,3584
+dmu16_spares,exceptions,20
+dmu16_spares,hold_slack_ns,0.064142
+dmu16_spares,max_delays_ns,8.333
+dmu16_spares,period_ns,8.333
+dmu16_spares,power_mw,91.2483
+dmu16_spares,setup_slack_ns,0.433581
+dmu16_spares,synth_cells,38924
+dmu16_spares,timed_endpoints,68677
+dmu16_spares,wire_length_um,3.22886e+06
