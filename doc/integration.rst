@@ -20,7 +20,9 @@ ports on the same edges, the same clocks, port budgets, modes and procedures,
 and they differ in lane count, rate, outline and the cell name of their
 views. Release 1.0 is the 12-lane grade, and release 1.1 is the 16-lane
 grade. Release 1.2 is the 16-lane grade with the register ``SCORE_MIN``, made
-as an engineering change on release 1.1's routed layout. Each release is built
+as an engineering change on release 1.1's routed layout, and release 1.3 is
+release 1.2 with a field of spare cells for metal-only changes (section Spare
+cells). Each release is built
 from its own commit, which the README names, and the views of a release are
 those that ``make views`` builds from that commit.
 
@@ -30,6 +32,7 @@ Grade                  Release  Cell name  Rate           Views
 12 lanes               1.0      ``dmu``    10.9 Mpixel/s  ``build/views``
 16 lanes, full rate    1.1      ``dmu16``  15 Mpixel/s    ``build/dmu16/views``
 16 lanes, SCORE_MIN    1.2      ``dmu16``  15 Mpixel/s    ``build/dmu16_score_min/views``
+16 lanes, spare cells  1.3      ``dmu16``  15 Mpixel/s    ``build/dmu16_spares/views``
 =====================  =======  =========  =============  ==================================
 
 Release 1.2 keeps the cell name, abstract, outline, pins and taps of release
@@ -38,6 +41,14 @@ Release 1.2 keeps the cell name, abstract, outline, pins and taps of release
 release 1.1's line for line. The views of the two releases must still not be
 mixed, because the netlist, GDS and SPEF of release 1.2 hold 34 more flops and
 their logic, and its scan chains are 861 and 862 flops long.
+
+Release 1.3 keeps the function, cell name, abstract, outline, pins, taps and
+scan chains of release 1.2, and every cell of release 1.2 in its place. Its
+views check shows its LEF to be release 1.1's line for line. Its GDS, netlist,
+SPEF and Liberty views hold the 3,492 spare and tie cells of the field, so
+they replace release 1.2's as a set, and its spare list
+(``dmu16_spares.csv``) belongs to it alone. Release 1.3 is the layout that the
+chip takes.
 
 The views of the two grades must not be mixed. The 16-lane die is 33.6 um
 wider and 22.7 um taller, its keep-out is larger, its tap points lie up to
@@ -78,6 +89,16 @@ Scan flops  6860 in 8 chains of 857 to 858
 ==========  ==============================
 
 .. rubric:: Outline of ``dmu16``, the 16-lane grade in release 1.2
+
+==========  ==============================
+Item        Value
+==========  ==============================
+Die         2241.60 x 1731.24 um
+Keep-out    355.56 x 355.56 um at (0, 0)
+Scan flops  6894 in 8 chains of 861 to 862
+==========  ==============================
+
+.. rubric:: Outline of ``dmu16``, the 16-lane grade in release 1.3
 
 ==========  ==============================
 Item        Value
@@ -189,6 +210,38 @@ East   ``dep_ready``          Metal3  874.86
 East   ``dep_data[*]`` (32)   Metal3  878.64 ([0]) to 999.18 ([31])
 =====  =====================  ======  ===============================
 
+.. rubric:: Signal pins of ``dmu16``, the 16-lane grade in release 1.3
+
+=====  =====================  ======  ===============================
+Edge   Pins                   Layer   Centre along the edge (um)
+=====  =====================  ======  ===============================
+West   ``stk_valid``          Metal3  389.34
+West   ``stk_ready``          Metal3  403.20
+West   ``stk_camera``         Metal3  417.06
+West   ``stk_reread``         Metal3  431.34
+West   ``stk_data[*]`` (64)   Metal3  445.20 ([0]) to 1324.68 ([63])
+North  ``clk``                Metal2  1709.28
+North  ``rst_n``              Metal2  1714.08
+North  ``cfg_clk``            Metal2  1719.36
+North  ``cfg_rst_n``          Metal2  1724.16
+North  ``reg_req``            Metal2  1728.96
+North  ``reg_ack``            Metal2  1734.24
+North  ``reg_write``          Metal2  1739.04
+North  ``reg_addr[*]`` (8)    Metal2  1743.84 ([0]) to 1778.88 ([7])
+North  ``reg_wdata[*]`` (32)  Metal2  1783.68 ([0]) to 1937.76 ([31])
+North  ``reg_rdata[*]`` (32)  Metal2  1943.04 ([0]) to 2097.12 ([31])
+North  ``scan_mode``          Metal2  2101.92
+North  ``scan_en``            Metal2  2106.72
+North  ``scan_in[*]`` (8)     Metal2  2112.00 ([0]) to 2146.56 ([7])
+North  ``scan_out[*]`` (8)    Metal2  2151.36 ([0]) to 2186.40 ([7])
+North  ``bist_mode``          Metal2  2191.20
+North  ``bist_done``          Metal2  2196.48
+North  ``bist_fail``          Metal2  2201.28
+East   ``dep_valid``          Metal3  871.08
+East   ``dep_ready``          Metal3  874.86
+East   ``dep_data[*]`` (32)   Metal3  878.64 ([0]) to 999.18 ([31])
+=====  =====================  ======  ===============================
+
 The LEF pins carry the antenna gate and diffusion areas of the block's side
 of each net, so that the chip's router can repair the nets that it adds.
 Check the merged chip GDS with the kit's antenna deck all the same, because
@@ -214,7 +267,10 @@ Metal5 at 26.5% (each 35% to 60%), TopMetal1 at 26.9% and TopMetal2 at 0%
 (each 25% to 70%), and the 800 um windows over the keep-out and along the
 east edge fall below 25% on Metal1 to Metal5 (Density rules on the release
 layouts, under runs/). No layer is above its maximum. The 12-lane grade
-reads within 0.5% of these figures on every layer.
+reads within 0.5% of these figures on every layer. Release 1.3, the layout
+that the chip takes, reads Activ at 27.5%, GatPoly at 15.9%, Metal1 at
+26.0%, Metal2 at 16.3%, Metal3 at 19.6%, Metal4 at 19.3%, Metal5 at 26.5%,
+TopMetal1 at 26.9% and TopMetal2 at 0%, and the same 13 minimum rules fail.
 
 The chip's fill step must therefore fill Activ, GatPoly and Metal1 to
 TopMetal2 over the block as over the rest of the die, with the kit's spacing
@@ -268,6 +324,18 @@ South  2W/3  1494.40     1489.40, 2.00     1499.40, 2.00
 =====  ====  ==========  ================  ================
 
 .. rubric:: Supply taps of ``dmu16``, the 16-lane grade in release 1.2
+
+=====  ====  ==========  ================  ================
+Edge   Tap   Tap x (um)  VDD strap (x, y)  VSS strap (x, y)
+=====  ====  ==========  ================  ================
+North  W/4   560.40      555.40, 1729.24   565.40, 1729.24
+North  W/2   1120.80     1115.80, 1729.24  1125.80, 1729.24
+North  3W/4  1681.20     1676.20, 1729.24  1686.20, 1729.24
+South  W/3   747.20      742.20, 2.00      752.20, 2.00
+South  2W/3  1494.40     1489.40, 2.00     1499.40, 2.00
+=====  ====  ==========  ================  ================
+
+.. rubric:: Supply taps of ``dmu16``, the 16-lane grade in release 1.3
 
 =====  ====  ==========  ================  ================
 Edge   Tap   Tap x (um)  VDD strap (x, y)  VSS strap (x, y)
@@ -457,13 +525,125 @@ The BIST runs March C- at core clock on all 13 macros at once.
 During BIST ``stk_ready`` and ``dep_valid`` stay 0, so the DMA and the
 point-cloud unit may stay connected.
 
+Spare cells
+-----------
+
+Release 1.3 carries a field of unused cells, so that a fault found after the
+masks are made can be mended in the metal and via layers alone. Releases 1.0,
+1.1 and 1.2 have no spare cells. The field was added to release 1.2's routed
+layout with every cell, wire of a functional net, pin and supply strap of
+release 1.2 kept (``flow/spares.tcl``): the spares took the place of fillers.
+
+The field has 160 clusters of 3,492 cells: 2,659 spare cells (171 of them
+antenna diodes) and 833 tie cells. There are two kinds of cluster. The 149
+small clusters each hold 21 cells. The 11 large clusters, those nearest the
+registers of the register file, the register port, the refinement's result
+stage and the depth output, which are the units most likely to change, hold
+33 cells each, with four flops and buffers for their reset and scan enable.
+
+.. rubric:: Spare cells per cluster
+
+==========================  ====================  =====  =====  =====
+Cell name ends in           Master                Small  Large  Total
+==========================  ====================  =====  =====  =====
+``inv0``                    ``sg13g2_inv_1``      1      1      160
+``inv1``                    ``sg13g2_inv_2``      1      1      160
+``buf0``                    ``sg13g2_buf_1``      1      1      160
+``nand0`` to ``nand2``      ``sg13g2_nand2_1``    2      3      331
+``nor0``, ``nor1``          ``sg13g2_nor2_1``     2      2      320
+``aoi0``                    ``sg13g2_a21oi_1``    1      1      160
+``aoi1``, ``aoi2``          ``sg13g2_a22oi_1``    1      2      171
+``oai0``, ``oai1``          ``sg13g2_o21ai_1``    1      2      171
+``mux0``                    ``sg13g2_mux2_1``     1      1      160
+``xor0``                    ``sg13g2_xor2_1``     1      1      160
+``bigbuf0``                 ``sg13g2_buf_4``      1      1      160
+``clkbuf0``                 ``sg13g2_buf_2``      1      1      160
+``rstbuf0``                 ``sg13g2_buf_2``      0      1      11
+``sebuf0``                  ``sg13g2_buf_2``      0      1      11
+``flop0`` to ``flop3``      ``sg13g2_sdfrbpq_1``  1      4      193
+``diode0``, ``diode1``      ``sg13g2_antennanp``  1      2      171
+``tie0`` to ``tie7``        ``sg13g2_tielo``      5      8      833
+All cells                                         21     33     3,492
+==========================  ====================  =====  =====  =====
+
+The mix follows the gates that the units most likely to change use, counted
+by ``scripts/spare_mix.py`` on release 1.2's routed netlist: the register file
+(383 gates, 113 flops), the register port (300 gates, 116 flops), the
+refinement's result stage (764 gates and 195 flops, the registers of its
+selection, offset, result word and pixels in flight and the cones of their
+data inputs) and the depth output (274 gates, 102 flops), together 1,721 gates
+and 526 flops, leaving out clock tree cells, ties, diodes and repair buffers.
+And-or-invert gates are the commonest class there (33.6% of the gates, most
+of them ``sg13g2_a22oi_1``), then inverters (17.1%), NAND (15.0%), NOR
+(12.6%), or-and-invert (9.5%) and XOR (6.5%). Every cluster holds a gate of
+each class that the units use for 5% or more of their gates, and two of each
+of the two commonest. The units have 3.27 gates a flop, and a large cluster
+has 3.75 (15 gates to four flops). The 4x buffer drives a long new net, and
+the clock buffer is the master that drives most buffered clock leaves
+(``sg13g2_buf_2``), so that a new flop can take a leaf of its own.
+
+The clusters stand on a grid of 150 um from the core's south-west corner
+(82 clusters). A grid point on a macro, its halo or the keep-out moves to the
+nearest free place (32 clusters). Every free band narrower than the pitch,
+between two halos or between a halo and the core's edge, has a cluster every
+150 um along its middle: 33 clusters in 8 macro channels and 12 in the 9
+corridors. The ninth channel, south of the west macros between the keep-out
+and the south corridor, has the grid row at y = 190.6 um along its middle,
+with six clusters. One large cluster stands at the centre of the depth output's
+registers. A grid point that a cluster of a channel or corridor already
+serves gets none. Each cluster's cells lie in the free sites nearest its
+point. In 52 clusters every cell lies within 15 um of it and in 92 more
+within 40 um; 16 clusters have a cell farther away, and the farthest cell, ``spare_c103_flop2`` of the large cluster in the
+corridor east of the candidate macros, lies 219.5 um from its point. The
+clusters are numbered from ``c000`` row by row from the south-west, and the
+spare list of the views gives each cell's master, place and cluster.
+
+Every cell of the field is named ``spare_<cluster>_<kind><n>``, for example
+``spare_c017_nand0``. Every input of a spare, the flops' clock, reset, scan
+input and scan enable included, is tied low through a ``sg13g2_tielo`` of its
+own cluster, at most eight inputs to a tie, on nets named
+``spare_<cluster>_lo<n>``. No spare input is tied to a rail. Spare outputs and
+the diodes' pins are left open. The spare flops are on no scan chain, and
+the chain lengths in the tables above leave them out. Every spare and tie cell
+is marked ``dont_touch``. A change must clear the mark on each cell that it
+uses, take the inputs that it needs off their tie nets, and may remove a tie
+cell whose loads it has all taken.
+
+The field's own check measures the reach of the field on release 1.3, as the
+Manhattan distance from the centre of every standard cell of a unit to the
+nearest spare gate and the nearest spare flop. Every unit lies within
+139.3 um of a spare gate and 161.2 um of a spare flop (the largest are in the
+window and in the lanes), against the plan's about 150 um and 300 um; the
+channel logic lies within 111.7 um and 134.5 um, and the depth output within
+113.2 um and 118.1 um. In every unit 95% of the cells lie within 114.5 um of
+a spare gate and 129.4 um of a spare flop (the largest 95th percentiles, of
+the window and the lanes), and in the channel logic and the depth output
+within 71.7 and 93.2 um and within 93.6 and 94.8 um.
+
+A change that reuses spares must keep the library's fanout limit of 8, and
+the clock leaves, resets and scan enables of release 1.2 have little room
+left: the trial of the procedure found the parent net of the nearest buffered
+clock leaf at seven loads. A new flop therefore takes its clock from its
+cluster's clock buffer on a parent net with room, and its reset and scan
+enable through a large cluster's buffers, as that trial did (Design review,
+findings S1 to S5 of the spare-cell field, and the record of the field under
+runs/).
+
 Hand-off views
 --------------
 
 ``make views`` writes the views of the 12-lane grade from its routed layout
 into ``build/views/``, and ``make LANES=16 views`` writes those of the 16-lane
-grade into ``build/dmu16/views/``. Each then checks its views against its own
-layout. A failed check stops the target with ``views: N failed``, and the
+grade into ``build/dmu16/views/``. ``make LANES=16 CHANGE=score_min views``
+and ``make LANES=16 CHANGE=spares views`` write the views of releases 1.2 and
+1.3 into ``build/dmu16_score_min/views/`` and ``build/dmu16_spares/views/``,
+under the cell name ``dmu16``. Each then checks its views against its own
+layout, and the views of releases 1.2 and 1.3 also check that their abstract
+is release 1.1's line for line. Release 1.3's views add the spare list
+``dmu16_spares.csv``, one row a spare or tie cell with its name, master, place
+(lower-left corner in um, and orientation), cluster and kind. It is generated
+from the routed DEF by ``flow/views_spares.py``, says so in its first line,
+and must not be edited. A failed check stops the target with ``views: N failed``, and the
 results stand in ``check.txt`` in the views folder.
 
 .. list-table::
@@ -535,6 +715,12 @@ name.
      - One nominal extraction of the routed layout.
      - Design named after the grade, ports as in the LEF, and every net with
        a load annotated.
+   * - Spare list (release 1.3)
+     - ``flow/views_spares.py`` from the spare cells of the routed DEF,
+       after comparing them with the field's own list of what it placed.
+     - Marked as generated, with its header row, and the same cells,
+       masters, places and clusters as the DEF, none missing and none
+       added.
    * - Constraints
      - The block's own constraints. Each mode file sources
        ``dmu_common.sdc`` from its own folder.
@@ -550,7 +736,10 @@ with the layout and checks that this guide carries the three tables
 unchanged. ``make views-faults`` (with ``LANES=16`` for the 16-lane grade)
 shows the check failing on an abstract with a pin moved 5 um off the west
 edge, on one with a Metal3 obstruction in the keep-out, on one that carries
-the other grade's cell name and on a missing drop map.
+the other grade's cell name and on a missing drop map. For releases 1.2 and
+1.3 it also shows the abstract comparison failing on the copy with the moved
+pin, and for release 1.3 the spare list check failing on a list without
+``spare_c080_flop0``.
 
 To time the block from its views, set ``::clock_tree_built`` to 1 before you
 read a mode's SDC, because the constraints propagate the clocks only then.
