@@ -120,11 +120,11 @@ change_layout() {
 }
 
 # Release 1.3's spare field added to release 1.2's routed database, with its frozen table and its own check
-# The field's frozen table and goals name the cells of the committed run, so this also shows that the field repeats.
+# The goals need figures of the whole run (throughput, die), so they are judged there and not here.
 spares_layout() {
     local make_args=(--no-print-directory LANES=16 CHANGE=spares LAYOUT_THREADS="$layout_threads")
     run_step change-1.3 15 "${MAKE:-make}" "${make_args[@]}" -o release-final change
-    run_signoff frozen-1.3 15 signoff run signoff/dmu16_spares.toml --only frozen,goals -j "$layout_threads" \
+    run_signoff frozen-1.3 15 signoff run signoff/dmu16_spares.toml --only frozen -j "$layout_threads" \
         --out "$build/dmu16_spares/signoff/ci_frozen"
     run_step spares-1.3 10 "${MAKE:-make}" "${make_args[@]}" check-spares
 }
