@@ -134,3 +134,56 @@ bring Activ, GatPoly and Metal1 to TopMetal2 within the kit's ranges over the
 block as over the rest of the die, keeping out of the keep-out square
 (Integration notes, section Fill and density). Density is an open item of
 both releases.
+
+Release 1.3
+-----------
+
+``signoff/dmu16_spares_density.toml`` is ``signoff/dmu16_spares.toml`` with
+the density rules switched on and patience 16. It ran on the release 1.3
+layout that ``make LANES=16 CHANGE=spares final`` built in a fresh clone of
+commit 891ba63 (routed DEF ``625dc3df...``, the layout of the recorded run in
+runs/spares_field.rst), beside the whole sign-off of the same layout in
+another clone and the maximal deck:
+
+.. code-block:: text
+
+   signoff run signoff/dmu16_spares_density.toml --only drc --out build/signoff/density_spares
+
+The drc check took 2,121 s. The main rules found no marker, the GDS held
+every shape and cell of the database, and the same 13 minimum density rules
+failed as on release 1.1, ``rule/TM2.c`` the last. Against release 1.1,
+the cells that releases 1.2 and 1.3 put in place of fillers raised Activ and
+Metal1 a little, and one fewer 800 um window of Metal1 fails (release 1.2
+was not measured alone):
+
+.. code-block:: text
+
+   FAIL  drc          3 of 16 items passed, 2121 s
+           fail rule/M1Fil.h: 1 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (400.00, 400.00) in dmu
+           fail rule/M2Fil.h: 19 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (800.00, 1331.24) in dmu, (400.00, 1331.24) in dmu, (1600.00, 400.00) in dmu and 16 more
+           fail rule/M3Fil.h: 13 of '5.18. M3Fil.h: Min. Metal3 and Metal3:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1841.60, 1331.24) in dmu, (1841.60, 1200.00) in dmu, (1841.60, 400.00) in dmu and 10 more
+           fail rule/M4Fil.h: 14 of '5.18. M4Fil.h: Min. Metal4 and Metal4:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1841.60, 1331.24) in dmu, (400.00, 400.00) in dmu, (1841.60, 1200.00) in dmu and 11 more
+           fail rule/M5Fil.h: 3 of '5.18. M5Fil.h: Min. Metal5 and Metal5:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (400.00, 400.00) in dmu, (1841.60, 1200.00) in dmu, (1841.60, 1331.24) in dmu
+   SIGNOFF FAIL dmu16_spares_density (not signed off): 0 passed; failed: drc; not run: lock, design, ...
+
+with AFil.g, AFil.g2, M1.j to M5.j and TM2.c failing once each. The kit's
+density table, from the deck's log:
+
+======================  ===========  ===========  ============
+Layer                   Release 1.1  Release 1.3  Kit's range
+======================  ===========  ===========  ============
+Activ                   27.25%       27.50%       35% to 55%
+GatPoly                 15.95%       15.85%       at least 15%
+Metal1                  25.70%       26.03%       35% to 60%
+Metal2                  16.21%       16.31%       35% to 60%
+Metal3                  19.48%       19.60%       35% to 60%
+Metal4                  19.29%       19.33%       35% to 60%
+Metal5                  26.50%       26.50%       35% to 60%
+TopMetal1               26.86%       26.86%       25% to 70%
+TopMetal2               0.00%        0.00%        25% to 70%
+======================  ===========  ===========  ============
+
+As on releases 1.0 and 1.1, every failure is a minimum that the chip's fill
+must meet over the block. Release 1.3 is the layout that the chip takes, so
+these are the figures that the chip's fill starts from (Integration notes,
+section Fill and density).

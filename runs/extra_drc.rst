@@ -55,3 +55,38 @@ The part with the latch-up rules LU.c and LU.c1 took longest, 2 hours 43 minutes
 The whole command took 173 minutes (2 hours 53 minutes).
 The 862 rules of the main and the extra decks found no marker on the 16-lane layout, the latch-up rules LU.a, LU.c, LU.c1, LU.d and LU.d1 among them, and the GDS holds every shape and cell of the database.
 Density and metal fill were not checked.
+
+Release 1.3, the layout that the chip takes
+-------------------------------------------
+
+The deck ran on a copy of the release 1.3 layout that ``make LANES=16
+CHANGE=spares final`` built in a fresh clone of commit 891ba63 with an empty
+build folder (GDS sha256 ``35d767f8...``, DEF ``625dc3df...``, the routed DEF
+of the recorded run in runs/spares_field.rst, and release 1.2's netlist from
+synthesis ``7a7d0f8c...``), with patience 16, beside the whole sign-off runs
+of release 1.3 in another clone and the density run:
+
+.. code-block:: text
+
+   signoff run signoff/dmu16_extra_drc.toml --only drc -D layout=build/dmu16_spares/extra_drc \
+       -D synth=build/dmu16_spares/extra_drc/dmu.v --out build/signoff/extra_drc_spares
+
+The six parts of the maximal deck ran on one thread each, four at a time,
+beside the main rules. The part with the latch-up rules LU.c and LU.c1 took
+longest, 1 hour 56 minutes:
+
+.. code-block:: text
+
+   Rule LU.c: 0 error(s)
+   Rule LU.c1: 0 error(s)
+   Number of DRC errors for maximum rule set: 0
+   2026-12-22 14:55:17 +0000: Memory Usage (1832112K) : KLayout DRC run for maximum ruleSet completed in 6956.2 seconds
+   PASS  drc          3 of 3 items passed, 7516 s
+           note: density was not checked
+   SIGNOFF PARTIAL dmu16_extra_drc (not signed off): 1 passed; not run: lock, design, ...
+
+The whole command took 125 minutes. The 862 rules of the main and the extra
+decks found no marker on release 1.3's layout, the latch-up rules LU.a, LU.c,
+LU.c1, LU.d and LU.d1 among them, so the 3,492 spare and tie cells added no
+fault, and the GDS holds every shape and cell of the database. Density was
+run apart (runs/density.rst).

@@ -397,3 +397,75 @@ netlist's cell area before placement.
      - none
      - 0 (extra rules apart)
      - 3.8807 mm2
+   * - spares_field.rst, release 1.3, whole sign-off with --record in a fresh clone
+     - 7312047, ``LANES=16 CHANGE=spares``
+     - sign-off, SIGNOFF PASS (30 checks); own checks PASS, spare-field check 7 of 7
+     - +0.434
+     - 0
+     - +0.064 (fast)
+     - none
+     - 0 (extra rules apart)
+     - 3.8807 mm2, drop 0.64% (sign-off), 0.98% (router); 3,321 cells added, 0 removed, 0 moved, 1,289 nets rerouted
+   * - spares_field.rst, release 1.3, whole sign-off with --release
+     - 7312047, same layout
+     - sign-off, SIGNOFF PASS (31 checks), record compared (17 of 17)
+     - +0.434
+     - 0
+     - +0.064 (fast)
+     - none
+     - 0 (extra rules apart)
+     - 3.8807 mm2
+   * - spares_field.rst, release 1.3 views in that clone
+     - 7312047, ``LANES=16 CHANGE=spares``
+     - views, 54 checks PASS, 1 FAIL: this guide did not yet carry release 1.3's tables at that commit; abstract identical to release 1.1's
+     -
+     -
+     -
+     -
+     -
+     - 3,492 rows in the spare list
+   * - spares_field.rst, release 1.0 rebuilt in a fresh clone
+     - 891ba63, ``make final``
+     - GDS, routed DEF ``688e2e94...`` identical to the signed-off one
+     -
+     -
+     -
+     -
+     -
+     - 3.7725 mm2
+   * - spares_field.rst, metal-only trial on a scratch copy of release 1.3
+     - 891ba63 (trial files unchanged at 7312047), ``make LANES=16 CHANGE=spares spares-trial``
+     - partial sign-off, 8 of 8 checks PASS with ``base_layers`` kept; not released
+     - +0.434
+     - 0
+     - +0.064 (fast)
+     - none
+     - 0 router violations (kit DRC not run)
+     - 16 nets rerouted, 0 cells changed; 232.6 um net through the 4x buffer
+   * - density.rst, the kit's density rules on the release 1.3 layout
+     - 891ba63, ``LANES=16 CHANGE=spares``, fresh clone
+     - DRC with the density rules, FAIL (no fill)
+     -
+     -
+     -
+     -
+     - 0 main-rule markers; 13 minimum density rules fail
+     - 3.8807 mm2
+   * - extra_drc.rst, release 1.3, maximal deck
+     - 891ba63, ``LANES=16 CHANGE=spares``, copy of the layout in a fresh clone
+     - DRC, maximal deck with the latch-up rules, PASS (SIGNOFF PARTIAL, drc alone)
+     -
+     -
+     -
+     -
+     - 0 markers in 862 rules
+     - 3.8807 mm2
+   * - spares_field.rst, release 1.3 repeated at the last code commit
+     - 7c124ac (fresh clone built at 9676b71, then moved on; CI script only), ``LANES=16 CHANGE=spares``
+     - sign-off with --release, SIGNOFF PASS (31), record compared; own checks PASS; DEFs of 1.0 to 1.3 unchanged; views 56 checks PASS, 6 fault cases fail as they should
+     - +0.434
+     - 0
+     - +0.064 (fast)
+     - none
+     - 0 (extra rules apart)
+     - 3.8807 mm2
