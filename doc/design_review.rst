@@ -546,7 +546,8 @@ change. The numbers S1 to S5 in this table belong to this review.
      - A grid point on a macro, a halo or the keep-out moves to the nearest
        free point. The script finds every free band narrower than the pitch
        between two halos, or between a halo and the core's edge, and puts a
-       cluster every pitch along its middle (8 channels and 9 corridors). One
+       cluster every pitch along its middle (8 channels and 9 corridors; the
+       ninth channel has a grid row along its middle). One
        cluster stands beside the depth output's registers.
      - The reach report of the spare-field check: the channel logic within
        111.7 um of a spare gate and 134.5 um of a spare flop, the depth

@@ -11,11 +11,13 @@ result about every 11 cycles, about 10.9 Mpixel/s, and the 16-lane grade,
 release 1.1, one every 8 cycles, 15 Mpixel/s. Each is hardened flat
 in IHP SG13G2 with 13 SRAM macros and about 33,000 or 37,000 cells, buffers
 and ties aside. Release 1.2 adds the minimum score ``SCORE_MIN`` to the
-16-lane grade as an engineering change on release 1.1's routed layout.
+16-lane grade as an engineering change on release 1.1's routed layout, and
+release 1.3 adds a field of spare cells to release 1.2's routed layout, so
+that later fixes can be made in the metal layers alone.
 
 The README gives the status of the sign-off and the table of targets against
 measured results, with the run and commit of every figure. The release notes
-list what releases 1.0, 1.1 and 1.2 deliver.
+list what releases 1.0 to 1.3 deliver.
 
 Documents
 ---------
@@ -32,7 +34,7 @@ Interface
 Integration notes
    What the chip must provide and what the block hands over in each grade:
    pins, clocks, reset sequence, BIST and scan procedures, power taps, the
-   keep-out and the hand-off views.
+   keep-out, the spare cells of release 1.3 and the hand-off views.
 
 Verification plan
    The reference model, the twelve testbench runs and the tests of release
@@ -41,9 +43,9 @@ Verification plan
 
 Design review
    The faults found in the plan, in the port behaviour, at the first
-   synthesis, in the full-rate grade and in the score threshold change, each
-   with its failing case, fix and covering test.
+   synthesis, in the full-rate grade, in the score threshold change and in
+   the spare-cell field, each with its failing case, fix and covering test.
 
 Release notes
-   What releases 1.0, 1.1 and 1.2 deliver, the changes that led to each, and
+   What releases 1.0 to 1.3 deliver, the changes that led to each, and
    the misses with their figures.

@@ -2,6 +2,104 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with a field of spare cells, so that a fault found
+after the masks are made can be mended in the metal and via layers alone
+(Integration notes, section Spare cells). It keeps release 1.2's function,
+cells, places, clock tree, pins, outline and supply wiring, and it is the
+layout that the chip takes. It is signed off at commit 7312047 under the level
+``dmu16_spares``. ``make LANES=16 CHANGE=spares`` builds release 1.1 in
+``build/dmu16`` and release 1.2 in ``build/dmu16_score_min`` with their own
+stages, and runs ``flow/spares.tcl`` on release 1.2's routed database in
+``build/dmu16_spares``.
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* 160 clusters of spare cells, 3,492 cells with their ties, on a 150 um grid
+  and along every macro channel and corridor, with a large cluster beside
+  the depth output's registers; the 11 clusters nearest the units most likely
+  to change hold four flops with buffers for reset and scan enable
+  (runs/spares_field.rst).
+* Every spare input is tied low through a tie cell of its own cluster, spare
+  outputs are open, and every spare and tie is ``dont_touch``.
+* The own scan checks leave the spare flops out by name, and the spare-field
+  check measures the field (Verification plan, section Status).
+* The views add the spare list ``dmu16_spares.csv`` and keep the cell name
+  ``dmu16`` and release 1.1's abstract, so the chip takes the new GDS,
+  netlist, Liberty views and SPEF without a floorplan change.
+* A metal-only change on the field was tried once on a scratch copy and is
+  not released (runs/spares_field.rst, section Trial of the metal-only
+  procedure).
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+The runs were made in fresh clones beside the lock, with empty build folders.
+
+=======  ==========================================================  =========================
+Commit   Run and result                                              Record
+=======  ==========================================================  =========================
+7312047  ``make LANES=16 CHANGE=spares signoff                       runs/spares_field.rst
+         SIGNOFF_FLAGS=--record``: releases 1.1 and 1.2 rebuilt to
+         their signed-off routed DEFs, then the field; SIGNOFF
+         PASS, 30 checks passed with ``lock``, ``frozen``,
+         ``equiv`` and the goals judged, own checks pass
+7312047  ``signoff run signoff/dmu16_spares.toml --release`` on      runs/spares_field.rst
+         that layout: SIGNOFF PASS, 31 checks passed with
+         ``record`` compared
+7312047  ``make LANES=16 CHANGE=spares views`` in that clone: 54      runs/spares_field.rst
+         checks passed and one failed, because the Integration
+         notes did not yet carry release 1.3's tables at that
+         commit; the abstract is release 1.1's line for line
+891ba63  ``make final`` in another fresh clone: release 1.0's        runs/spares_field.rst
+         routed DEF ``688e2e94...``, as signed off
+891ba63  ``make LANES=16 CHANGE=spares spares-trial``: the           runs/spares_field.rst
+         metal-only trial, 8 of 8 checks of a partial sign-off
+         passed with ``base_layers`` kept; not released
+891ba63  The kit's density rules on release 1.3's GDS: 13 minimum    runs/density.rst
+         rules fail for want of fill, as on releases 1.0 and 1.1
+891ba63  The maximal deck with the latch-up rules on a copy of       runs/extra_drc.rst
+         release 1.3's GDS: no marker in 862 rules, the
+         latch-up rules among them (2 hours 5 minutes)
+7c124ac  A fresh clone built at 9676b71 and moved on to 7c124ac,     runs/spares_field.rst
+         the last commit that changes more than documents (the CI
+         script): ``make final`` and ``make LANES=16
+         CHANGE=spares final`` gave the routed DEFs of releases
+         1.0 to 1.3 unchanged, ``make LANES=16 CHANGE=spares
+         signoff SIGNOFF_FLAGS=--release`` ended in SIGNOFF PASS
+         with 31 checks and ``record`` compared, the own checks
+         passed, and ``make LANES=16 CHANGE=spares
+         views`` passed 56 checks, ``views-faults`` six failing on
+         bad copies
+=======  ==========================================================  =========================
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` took 1,998 s (33 minutes) from a fresh clone of commit 7c124ac
+with an empty HOME, with 28 of 28 steps passing, while a whole sign-off of
+release 1.3 ran beside it on the same machine; at bec6444, alone, it took
+1,055 s. Beside the steps of releases 1.0 to 1.2 it adds release 1.3's field
+on the release 1.2 layout that it builds (15 s), the field's frozen table
+(158 s) and the spare-field check with its fault case (10 s). The frozen
+check passing there shows that the field repeats on a layout built on four
+threads. A first run at 9676b71 failed its frozen step, because it asked for
+the goals with ``--only``, where the locked goals on throughput and die have
+no figures; the step now runs the frozen check alone.
+
+Deliverables
+~~~~~~~~~~~~
+
+``make LANES=16 CHANGE=spares views`` builds the views of release 1.3 into
+``build/dmu16_spares/views``, with the same files and names as release 1.2's
+and the spare list ``dmu16_spares.csv``. Its check shows that ``dmu16.lef``
+is release 1.1's line for line, so the chip takes the new GDS, netlist,
+Liberty views and SPEF without a floorplan change. They replace release
+1.2's views as a set.
+
 Release 1.2
 -----------
 

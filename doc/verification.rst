@@ -331,21 +331,45 @@ of the lines (1,060) and 99.5% of the branches (407 of 409) of the patched
 RTL, and caught 27 of 30 mutants and 19 of 20 in control logic. The same four
 mutants survive as in releases 1.0 and 1.1.
 
+Release 1.3 has release 1.2's function, RTL and testbench. The whole sign-off
+run of release 1.3 in a fresh clone of commit 7312047
+(runs/spares_field.rst) ran the same runs on the patched RTL, on its
+synthesized netlist and on release 1.3's final netlist, with the spare cells,
+from three random starts and from all ones, and all passed, with the same
+coverage and mutant figures as release 1.2. Equivalence proved the final
+netlist equal to release 1.2's synthesized netlist.
+
 The own simulations run on the final netlist with ``make own-checks``:
 
 * **Scan shift simulation** (``tests/sim/scan_shift_tb.sv``). An alternating
   and a paired pattern are shifted through all eight chains at 40 ns in shift
   mode. Every chain is 802 flops long at 12 lanes, 857 or 858 at 16 and 861
-  or 862 in release 1.2, the eight add up to the 6,416, 6,860 or 6,894 scan
-  flops of the netlist, and
+  or 862 in releases 1.2 and 1.3, the eight add up to the 6,416, 6,860 or
+  6,894 scan flops of the netlist, and
   ``scan_out`` stays 0 while ``scan_mode`` is 0. A copy of the
-  netlist with one chain input moved fails with 807 wrong bits.
+  netlist with one chain input moved fails with 807 wrong bits. In release
+  1.3 the 193 spare flops, which are on no chain, are left out of the count
+  by name (``spare_*``). ``make LANES=16 CHANGE=spares check-scan-faults``
+  shows the simulation failing on release 1.3's netlist with a chain input
+  moved and on a count that takes the spare flops in, and the floorplan
+  check's chain count failing on a swapped chain and an inverted scan-out
+  gate.
 * **Four-state reset simulation** (``tests/sim/reset_x_tb.sv``). From an
   unknown state, with both resets, with each alone and in BIST mode,
   ``stk_ready``, ``dep_valid``, ``bist_done``, ``bist_fail``, ``scan_out``,
   ``reg_ack`` and ``reg_rdata`` are known from the first edge after the
   reset. ``dep_data`` is judged only while ``dep_valid`` is 1, because its
   output queue holds no reset.
+* **Spare-field check** (``scripts/check_spares.py``, release 1.3 only). On
+  the routed database it counts the spares and ties of each kind against the
+  field's own list, measures the reach of every unit to the nearest spare
+  gate and spare flop against 150 um and 300 um, and finds every spare input
+  on a tie net of its own cluster within the fanout limit, every spare and
+  tie supply pin on its rail, no spare output connected, no spare in the
+  keep-out or on a macro halo, and every spare and tie ``dont_touch``. It
+  fails on a copy with one spare input (``spare_c017_nand0/A``) taken off its
+  tie net. The check can't tell a spare that a later change has used from a
+  fault, so it fails on a layout with used spares, as on the trial's.
 
 Misses
 ------
