@@ -1,0 +1,103 @@
+{
+  "top": "dmu",
+  "files": [
+    "build/dmu16_regfix/src/rtl/dmu_pkg.sv",
+    "build/dmu16_regfix/src/rtl/dmu_sync.sv",
+    "build/dmu16_regfix/src/rtl/dmu_reset_sync.sv",
+    "build/dmu16_regfix/src/rtl/dmu_clock_gate.sv",
+    "build/dmu16_regfix/src/rtl/dmu_clock_mux.sv",
+    "build/dmu16_regfix/src/rtl/dmu_sram_1p256x64.sv",
+    "build/dmu16_regfix/src/rtl/dmu_sram_1p512x32.sv",
+    "build/dmu16_regfix/src/rtl/dmu_sram_2p512x32.sv",
+    "build/dmu16_regfix/src/rtl/dmu_reg_port.sv",
+    "build/dmu16_regfix/src/rtl/dmu_regs.sv",
+    "build/dmu16_regfix/src/rtl/dmu_mbist.sv",
+    "build/dmu16_regfix/src/rtl/dmu_stack_in.sv",
+    "build/dmu16_regfix/src/rtl/dmu_codegen.sv",
+    "build/dmu16_regfix/src/rtl/dmu_code_rows.sv",
+    "build/dmu16_regfix/src/rtl/dmu_window.sv",
+    "build/dmu16_regfix/src/rtl/dmu_lane.sv",
+    "build/dmu16_regfix/src/rtl/dmu_select.sv",
+    "build/dmu16_regfix/src/rtl/dmu_accum.sv",
+    "build/dmu16_regfix/src/rtl/dmu_rstack.sv",
+    "build/dmu16_regfix/src/rtl/dmu_refine.sv",
+    "build/dmu16_regfix/src/rtl/dmu_depth_out.sv",
+    "build/dmu16_regfix/src/rtl/dmu_sched.sv",
+    "build/dmu16_regfix/src/rtl/dmu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 33.333,
+      "target_ns": 33.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "defines": [
+    "DMU_LANES=16"
+  ],
+  "bench": {
+    "top": "dmu_tb",
+    "files": [
+      "build/dmu16_regfix/src/tb/dmu_model.sv",
+      "build/dmu16_regfix/src/tb/dmu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=virus",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_race",
+      "+test=registers +then=score_min_register",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=u_cand1:77:5",
+      "+test=bad_tag",
+      "+test=backpressure",
+      "+test=borders +then=score_min_threshold",
+      "+test=frame_start +then=score_min_midrow"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/dmu16_regfix/src/tb/dmu_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/dmu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_pixel",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
