@@ -26,44 +26,57 @@ else
 $(error LANES must be 12 or 16, the two grades)
 endif
 
-# Changes on the released 16-lane layout
+# Changes on the released layouts
 # CHANGE=score_min builds release 1.2 in build/dmu16_score_min: the RTL and testbench patched from eco/score_min,
 # synthesized, and put into release 1.1's routed database by flow/score_min.tcl. Release 1.1 stays in build/dmu16.
 # CHANGE=spares builds release 1.3 in build/dmu16_spares: a field of spare cells added by flow/spares.tcl to release
 # 1.2's routed database, which it builds first in build/dmu16_score_min. The spares change no function, so release
 # 1.3's RTL, testbench and synthesized netlist are release 1.2's.
+# CHANGE=regfix builds release 1.4 of either grade: the register port patched from eco/regfix on release 1.2's
+# patched copy at 16 lanes or on the frozen RTL at 12, synthesized, and put by flow/regfix.tcl into release 1.3's
+# routed database in build/dmu16_regfix or release 1.0's in build/dmu_regfix.
 CHANGE ?=
+GRADE_CELL := $(GRADE)
 CHANGE_RELEASE_score_min := 1.2
 CHANGE_RELEASE_spares := 1.3
-CHANGE_ON_spares := score_min
+CHANGE_RELEASE_regfix := 1.4
+CHANGE_LANES_score_min := 16
+CHANGE_LANES_spares := 16
+CHANGE_LANES_regfix := 12 16
+CHANGE_ON_spares_16 := score_min
+CHANGE_ON_regfix_16 := spares
+# The patched copy that a change's own patch applies to, where it is not the frozen RTL
+SOURCE_CHANGE_spares := score_min
 ifneq ($(CHANGE),)
-ifneq ($(LANES),16)
-$(error CHANGE=$(CHANGE) applies to the 16-lane grade: give LANES=16)
-endif
 ifeq ($(CHANGE_RELEASE_$(CHANGE)),)
-$(error no change named $(CHANGE): score_min or spares)
+$(error no change named $(CHANGE): score_min, spares or regfix)
+endif
+ifeq ($(filter $(LANES),$(CHANGE_LANES_$(CHANGE))),)
+$(error CHANGE=$(CHANGE) applies to LANES=$(CHANGE_LANES_$(CHANGE)))
 endif
 ifeq ($(origin BUILD),command line)
-$(error a change builds in build/dmu16_$(CHANGE) on its release: give no BUILD)
+$(error a change builds in build/$(GRADE)_$(CHANGE) on its release: give no BUILD)
 endif
-# Release 1.1, whose abstract and supply wiring every change keeps
-GRADE_BUILD := build/dmu16
+# Release 1.0 or 1.1, whose abstract and supply wiring every change keeps
+GRADE_BUILD := $(BUILD)
 CHANGE_RELEASE := $(CHANGE_RELEASE_$(CHANGE))
-BASE_CHANGE := $(CHANGE_ON_$(CHANGE))
-GRADE := dmu16_$(CHANGE)
-BUILD := build/dmu16_$(CHANGE)
-ifeq ($(BASE_CHANGE),)
-ifeq ($(wildcard eco/$(CHANGE)/rtl.patch),)
-$(error eco/$(CHANGE) holds no change)
-endif
-RELEASE_BUILD := build/dmu16
-DESIGN_FILE := eco/$(CHANGE)/design.json
-CHANGE_SRC := $(BUILD)/src
-else
-RELEASE_BUILD := build/dmu16_$(BASE_CHANGE)
+BASE_CHANGE := $(CHANGE_ON_$(CHANGE)_$(LANES))
+GRADE := $(GRADE)_$(CHANGE)
+BUILD := build/$(GRADE)
+RELEASE_BUILD := $(if $(BASE_CHANGE),build/$(GRADE_CELL)_$(BASE_CHANGE),$(GRADE_BUILD))
+# A change without a patch of its own keeps its release's RTL, testbench and netlist
+LAYOUT_ONLY := $(if $(wildcard eco/$(CHANGE)/rtl.patch),,yes)
+ifneq ($(LAYOUT_ONLY),)
 DESIGN_FILE := eco/$(BASE_CHANGE)/design.json
 CHANGE_SRC := $(RELEASE_BUILD)/src
+else
+DESIGN_FILE := $(firstword $(wildcard eco/$(CHANGE)/$(GRADE).json) eco/$(CHANGE)/design.json)
+CHANGE_SRC := $(BUILD)/src
+SOURCE_CHANGE := $(SOURCE_CHANGE_$(BASE_CHANGE))
+SOURCE_DIR := $(if $(SOURCE_CHANGE),build/$(GRADE_CELL)_$(SOURCE_CHANGE)/src,.)
 endif
+# A 16-lane change on release 1.3 keeps its spare field
+SPARE_FIELD := $(if $(filter spares,$(CHANGE) $(BASE_CHANGE)),yes)
 endif
 SIGNOFF_CONFIG := signoff/$(GRADE).toml
 export LANES GRADE DESIGN_FILE
@@ -71,10 +84,10 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 SDC_FUNC := constraints/dmu_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 LATE_SCRIPTS := flow/cut_resistance.tcl flow/post_cts.tcl flow/clock_report.tcl flow/route.tcl flow/eco.tcl flow/report_final.tcl flow/power_sources.tcl flow/gds_vias.py \
-    flow/layout_image.tcl flow/corridor_nets.tcl $(wildcard flow/views*.tcl) flow/score_min.tcl flow/spares.tcl flow/spares_trial.tcl
+    flow/layout_image.tcl flow/corridor_nets.tcl $(wildcard flow/views*.tcl) flow/score_min.tcl flow/spares.tcl flow/spares_trial.tcl flow/regfix.tcl
 FLOW_SCRIPTS := flow/config.mk $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard tools/hooks/*.tcl) tools/flow.mk
 
-SYNTH_DIR := $(if $(BASE_CHANGE),$(RELEASE_BUILD),$(BUILD))/synth
+SYNTH_DIR := $(if $(LAYOUT_ONLY),$(RELEASE_BUILD),$(BUILD))/synth
 FLOW_WORK := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/dmu/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/dmu/base
@@ -110,34 +123,43 @@ $(STAMPS)/route.sha: $(STAMPS)/cts.sha $(FLOW_RESULTS)/4_cts.odb flow/route.tcl 
 ifeq ($(CHANGE),)
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha $(BUILD)/layout/route.odb flow/eco.tcl flow/cut_resistance.tcl flow/spef_scale.py FORCE
 	$(content_stamp)
-else ifneq ($(BASE_CHANGE),)
+else ifneq ($(LAYOUT_ONLY),)
 $(STAMPS)/eco.sha: $(RELEASE_BUILD)/layout/final.def flow/$(CHANGE).tcl flow/fastroute.tcl FORCE
 	$(content_stamp)
-else
+else ifeq ($(CHANGE),score_min)
 $(STAMPS)/eco.sha: $(SYNTH_DIR)/dmu.v $(RELEASE_BUILD)/synth/dmu.v $(RELEASE_BUILD)/layout/final.def flow/$(CHANGE).tcl \
     flow/change_cones.py flow/cut_resistance.tcl flow/spef_scale.py flow/fastroute.tcl FORCE
+	$(content_stamp)
+else
+$(STAMPS)/eco.sha: $(SYNTH_DIR)/dmu.v $(RELEASE_BUILD)/layout/final.def flow/$(CHANGE).tcl flow/cut_resistance.tcl \
+    flow/spef_scale.py flow/fastroute.tcl FORCE
 	$(content_stamp)
 endif
 $(STAMPS)/final.sha: $(STAMPS)/eco.sha $(BUILD)/layout/final.def flow/report_final.tcl flow/cut_resistance.tcl flow/gds_vias.py flow/power_sources.tcl FORCE
 	$(content_stamp)
 
 # The patched copy of the RTL and testbench
-# rtl/ and tb/ are copied into the change's build folder and the change's patches applied there; the frozen files
-# are never edited.
-ifneq ($(BASE_CHANGE),)
+# rtl/ and tb/, or the patched copy of the change named in SOURCE_CHANGE, are copied into the change's build folder
+# and the change's patches applied there; the frozen files are never edited.
+ifneq ($(LAYOUT_ONLY),)
 .PHONY: change-src
 change-src: $(CHANGE_SRC)/applied
 $(CHANGE_SRC)/applied: FORCE
-	$(MAKE) --no-print-directory LANES=16 CHANGE=$(BASE_CHANGE) change-src
+	$(MAKE) --no-print-directory LANES=$(LANES) CHANGE=$(BASE_CHANGE) change-src
 $(filter $(CHANGE_SRC)/%,$(RTL_FILES)): $(CHANGE_SRC)/applied ;
 else ifneq ($(CHANGE),)
 .PHONY: change-src
 change-src: $(CHANGE_SRC)/applied
-$(STAMPS)/src.sha: $(wildcard rtl/*.sv tb/*.sv tb/models/*.v) $(wildcard eco/$(CHANGE)/*.patch) FORCE
+ifneq ($(SOURCE_CHANGE),)
+$(SOURCE_DIR)/applied: FORCE
+	$(MAKE) --no-print-directory LANES=$(LANES) CHANGE=$(SOURCE_CHANGE) change-src
+endif
+$(STAMPS)/src.sha: $(wildcard rtl/*.sv tb/*.sv tb/models/*.v) $(wildcard eco/$(SOURCE_CHANGE)/*.patch eco/$(CHANGE)/*.patch) \
+    $(if $(SOURCE_CHANGE),$(SOURCE_DIR)/applied) FORCE
 	$(content_stamp)
 $(CHANGE_SRC)/applied: $(STAMPS)/src.sha
 	rm -rf $(CHANGE_SRC) && mkdir -p $(CHANGE_SRC)
-	cp -r rtl tb $(CHANGE_SRC)/
+	cp -r $(SOURCE_DIR)/rtl $(SOURCE_DIR)/tb $(CHANGE_SRC)/
 	for patch in eco/$(CHANGE)/*.patch; do patch -p1 --no-backup-if-mismatch -d $(CHANGE_SRC) < $$patch || exit 1; done
 	touch $@
 $(filter $(CHANGE_SRC)/%,$(RTL_FILES)): $(CHANGE_SRC)/applied ;
@@ -146,7 +168,7 @@ endif
 # Synthesis
 # A layout change takes its release's netlist, which that release's build makes.
 synth: $(SYNTH_DIR)/dmu.v
-ifneq ($(BASE_CHANGE),)
+ifneq ($(LAYOUT_ONLY),)
 $(SYNTH_DIR)/dmu.v: release-final ;
 else
 $(SYNTH_DIR)/dmu.v: $(STAMPS)/synth.sha
@@ -213,12 +235,12 @@ $(BUILD)/layout/final.def: $(STAMPS)/eco.sha
 	@grep -h "^eco:\|DRT-0199" $(BUILD)/layout/eco.log | tail -8
 else
 eco:
-	$(error the release's repair stage does not run on a change: make LANES=16 CHANGE=$(CHANGE) change)
+	$(error the release's repair stage does not run on a change: make LANES=$(LANES) CHANGE=$(CHANGE) change)
 
 # The start release's routed database, built by its own unchanged stages
 .PHONY: release-final
 release-final:
-	$(MAKE) --no-print-directory LANES=16 $(if $(BASE_CHANGE),CHANGE=$(BASE_CHANGE),CHANGE= BUILD=$(RELEASE_BUILD)) final
+	$(MAKE) --no-print-directory LANES=$(LANES) $(if $(BASE_CHANGE),CHANGE=$(BASE_CHANGE),CHANGE= BUILD=$(RELEASE_BUILD)) final
 $(RELEASE_BUILD)/layout/final.def $(RELEASE_BUILD)/layout/final.odb: release-final ;
 ifeq ($(BASE_CHANGE),)
 $(RELEASE_BUILD)/synth/dmu.v: release-final ;
@@ -226,7 +248,7 @@ endif
 
 .PHONY: change
 change: $(BUILD)/layout/final.def
-ifneq ($(BASE_CHANGE),)
+ifneq ($(LAYOUT_ONLY),)
 # The spare field on release 1.2's routed database: clusters placed in free sites, inputs tied, tie nets routed,
 # fill put back, spares and ties marked dont_touch
 $(BUILD)/layout/final.def: $(STAMPS)/eco.sha
@@ -234,6 +256,14 @@ $(BUILD)/layout/final.def: $(STAMPS)/eco.sha
 	OUT=$(BUILD)/layout START_ODB=$(RELEASE_BUILD)/layout/final.odb $(LAYOUT_CMD) flow/$(CHANGE).tcl \
 	    > $(BUILD)/layout/change.log 2>&1 || (tail -20 $(BUILD)/layout/change.log; exit 1)
 	@grep -h "^spares:\|DPL-9537\|DRT-0199" $(BUILD)/layout/change.log | grep -v " band " | tail -16
+else ifeq ($(CHANGE),regfix)
+# The register port's reset change on the release's routed database: three gates, three reset pins moved, the
+# acknowledge register renamed, the changed nets rerouted and the layout timed
+$(BUILD)/layout/final.def: $(STAMPS)/eco.sha
+	@mkdir -p $(BUILD)/layout
+	OUT=$(BUILD)/layout START_ODB=$(RELEASE_BUILD)/layout/final.odb $(LAYOUT_CMD) flow/$(CHANGE).tcl \
+	    > $(BUILD)/layout/change.log 2>&1 || (tail -20 $(BUILD)/layout/change.log; exit 1)
+	@grep -h "^regfix:\|DRT-0199" $(BUILD)/layout/change.log | grep -v "nets changed" | tail -24
 else
 # The change on release 1.1's routed database: the changed registers' cones copied in, scan, placement, routing,
 # its own repair round and fill
@@ -324,13 +354,13 @@ check-scan-faults: $(BUILD)/layout/final.gds
 	python3 tests/moved_chain_input.py $(BUILD)/layout/final.v $(SCAN_FAULTS)/moved_chain_input.v
 	tests/expect_fault.sh $(SCAN_FAULTS)/moved_chain_input.log "^scan: [0-9]* passed, [1-9][0-9]* failed" \
 	    $(MAKE) --no-print-directory sim-scan SCAN_NETLIST=$(SCAN_FAULTS)/moved_chain_input.v SIM_OUT=$(SCAN_FAULTS)/moved_chain_input
-	$(if $(filter spares,$(CHANGE)),tests/expect_fault.sh $(SCAN_FAULTS)/spare_flops_counted.log "ERROR: .*scan: chains hold [0-9]* flops of [0-9]*" \
+	$(if $(SPARE_FIELD),tests/expect_fault.sh $(SCAN_FAULTS)/spare_flops_counted.log "ERROR: .*scan: chains hold [0-9]* flops of [0-9]*" \
 	    $(MAKE) --no-print-directory sim-scan SCAN_NETLIST=$(BUILD)/layout/final.v SIM_OUT=$(SCAN_FAULTS)/spare_flops_counted \
 	    SCAN_FLOPS='$$$$(grep -c "^ *sg13g2_sdf" $(BUILD)/layout/final.v)')
 	rm -f $(SCAN_FAULTS)/*.def $(SCAN_FAULTS)/*.v
 
 # The 16-lane description is the 12-lane one with the lane define, release 1.2's is the 16-lane one on its patched
-# copy, and each check fails on a description that differs
+# copy, release 1.4's are their start's on their own copies, and each check fails on a description that differs
 .PHONY: check-designs
 check-designs:
 	@mkdir -p $(BUILD)/designs
@@ -341,6 +371,10 @@ check-designs:
 	python3 tests/design_change.py designs/dmu16.json eco/score_min/design.json build/dmu16_score_min/src score_min
 	tests/expect_fault.sh $(BUILD)/designs/design_change.log "^FAIL design change: designs/dmu16.json differs from designs/dmu16.json" \
 	    python3 tests/design_change.py designs/dmu16.json designs/dmu16.json build/dmu16_score_min/src score_min
+	python3 tests/design_copy.py design.json eco/regfix/dmu_regfix.json . build/dmu_regfix/src
+	python3 tests/design_copy.py eco/score_min/design.json eco/regfix/dmu16_regfix.json build/dmu16_score_min/src build/dmu16_regfix/src
+	tests/expect_fault.sh $(BUILD)/designs/design_copy.log "^FAIL design copy: eco/regfix/dmu16_regfix.json differs from design.json in 2 places" \
+	    python3 tests/design_copy.py design.json eco/regfix/dmu16_regfix.json . build/dmu16_regfix/src
 
 # Show the placement checks failing on broken constraints, macros and supplies
 .PHONY: check-flow-faults ci
@@ -381,8 +415,9 @@ own-checks: final
 	$(MAKE) --no-print-directory -j2 power-ratio power-ir
 	scripts/check_skew.sh $(BUILD)/layout/clock_final.txt 0.6
 	$(if $(CHANGE),$(MAKE) --no-print-directory check-supply-wiring)
-	$(if $(filter spares,$(CHANGE)),$(MAKE) --no-print-directory check-spares)
-	$(if $(filter spares,$(CHANGE)),$(MAKE) --no-print-directory check-scan-faults)
+	$(if $(SPARE_FIELD),$(MAKE) --no-print-directory check-spares)
+	$(if $(SPARE_FIELD),$(MAKE) --no-print-directory check-scan-faults)
+	$(if $(filter regfix,$(CHANGE)),$(MAKE) --no-print-directory check-reg-reset)
 	sed 's/^clock: clk slow skew [0-9.]*/clock: clk slow skew 0.650/' $(BUILD)/layout/clock_final.txt > $(BUILD)/layout/clock_skewed.txt
 	tests/expect_fault.sh $(BUILD)/layout/clock_skewed.log "^FAIL skew: clk slow skew 0.650 ns above 0.6 ns" \
 	    scripts/check_skew.sh $(BUILD)/layout/clock_skewed.txt 0.6
@@ -408,11 +443,25 @@ check-supply-wiring: $(BUILD)/layout/final.def
 	rm -f $(BUILD)/layout/removed_strap.def
 else
 check-supply-wiring:
-	$(error check-supply-wiring compares a change with its release: give LANES=16 CHANGE=name)
+	$(error check-supply-wiring compares a change with its release: give CHANGE=name)
 endif
 
 # The spare field's own check
 include scripts/spares.mk
+
+# The register port's reset test on the change's copy, and the same test failing on the frozen port
+.PHONY: check-reg-reset
+ifeq ($(CHANGE),regfix)
+check-reg-reset:
+	$(MAKE) --no-print-directory sim-reg-reset
+	@mkdir -p $(SIM_OUT)/frozen
+	tests/expect_fault.sh $(SIM_OUT)/frozen/reg_reset_frozen.log "^reg_reset: .*launch [1-9][0-9]*, core access" \
+	    $(MAKE) --no-print-directory sim-reg-reset SIM_OUT=$(SIM_OUT)/frozen \
+	    REG_PORT_RTL="rtl/dmu_sync.sv rtl/dmu_reset_sync.sv rtl/dmu_clock_mux.sv rtl/dmu_reg_port.sv"
+else
+check-reg-reset:
+	$(error check-reg-reset tests the register port of release 1.4: give CHANGE=regfix)
+endif
 
 # Run the testbench through the runs of design.json
 bench: $(if $(CHANGE),$(CHANGE_SRC)/applied)

@@ -12,8 +12,8 @@ VIEWS_THREADS ?= 1
 VIEWS_DOC ?= doc/integration.rst
 VIEWS_IR_SOURCE ?= $(BUILD)/power/ir
 VIEWS_LAYOUT_CELL := dmu
-# A change on the 16-lane grade keeps that grade's cell name, and its tables name its release
-VIEWS_CELL := $(if $(CHANGE),dmu16,$(GRADE))
+# A change keeps its grade's cell name, and its tables name its release
+VIEWS_CELL := $(GRADE_CELL)
 VIEWS_RELEASE := $(CHANGE_RELEASE)
 
 VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(VIEWS_CELL)_$(corner).lib)
@@ -26,16 +26,16 @@ VIEWS_IR := $(addprefix $(VIEWS)/ir/,$(VIEWS_IR_FILES))
 VIEW_FILES := $(VIEWS)/$(VIEWS_CELL).gds $(VIEWS)/$(VIEWS_CELL).lef $(VIEWS_LIBS) $(VIEWS)/$(VIEWS_CELL).v $(VIEWS)/$(VIEWS_CELL).spef \
     $(VIEWS_SDC)
 # A layout with a spare field hands off the list of its spares, and the releases without one do not
-VIEWS_SPARES := $(if $(filter spares,$(CHANGE))$(wildcard $(VIEWS_LAYOUT)/spares_cells.txt),$(VIEWS)/$(VIEWS_CELL)_spares.csv)
+VIEWS_SPARES := $(if $(SPARE_FIELD)$(wildcard $(VIEWS_LAYOUT)/spares_cells.txt),$(VIEWS)/$(VIEWS_CELL)_spares.csv)
 VIEWS_CHECK = VIEWS_DIR=$(VIEWS) CELL=$(VIEWS_CELL) LANES=$(LANES) RELEASE=$(VIEWS_RELEASE) DEF_FILE=$(VIEWS_LAYOUT)/final.def TOP_LAYER=$(VIEWS_TOP_LAYER) \
     OBS_LAYERS="$(VIEWS_OBS_LAYERS)" CORNERS="$(VIEWS_CORNERS)" MODES="$(VIEWS_MODES)" TAP_OFFSET=$(VIEWS_TAP_OFFSET) \
     DOC_FILE=$(VIEWS_DOC) IR_FILES="$(VIEWS_IR_FILES)" SPARE_LIST=$(notdir $(VIEWS_SPARES)) tclsh flow/views_check.tcl
 
-# Keep release 1.1's abstract in a change, so that the chip takes the change without a floorplan change
+# Keep the abstract of release 1.0 or 1.1 in a change, so that the chip takes the change without a floorplan change
 ifneq ($(CHANGE),)
 VIEWS_RELEASE_LEF := $(GRADE_BUILD)/views/$(VIEWS_CELL).lef
 $(VIEWS_RELEASE_LEF): release-final
-	$(MAKE) --no-print-directory LANES=16 CHANGE= BUILD=$(GRADE_BUILD) $@
+	$(MAKE) --no-print-directory LANES=$(LANES) CHANGE= BUILD=$(GRADE_BUILD) $@
 endif
 
 .PHONY: views views-faults
