@@ -67,13 +67,15 @@ function_checks() {
     wait
 }
 
-# Release 1.2's lock, design file and testbench on its patched copy, and its mutants
+# Release 1.4's lock, design file and testbench on the 16-lane patched copy, which holds release 1.2's patch too,
+# release 1.2's mutants, and the register port test on release 1.4's port and failing on the frozen one
 change_checks() {
     local make_args=(--no-print-directory LANES=16 CHANGE=score_min)
-    run_step change-src 5 "${MAKE:-make}" "${make_args[@]}" change-src
-    run_signoff bench-1.2 45 signoff run signoff/dmu16_score_min.toml --only lock,design,bench \
-        -j "$change_threads" --out "$build/dmu16_score_min/signoff/ci_bench"
+    run_step change-src 5 "${MAKE:-make}" --no-print-directory LANES=16 CHANGE=regfix change-src
+    run_signoff bench-1.4 45 signoff run signoff/dmu16_regfix.toml --only lock,design,bench \
+        -j "$change_threads" --out "$build/dmu16_regfix/signoff/ci_bench"
     run_step mutants-1.2 15 "${MAKE:-make}" "${make_args[@]}" -j "$change_threads" SIM_JOBS=1 check-change-mutants
+    run_step reg-reset 5 "${MAKE:-make}" --no-print-directory CHANGE=regfix check-reg-reset
 }
 
 # Layout through placement and its checks, for one grade
@@ -104,6 +106,18 @@ layout_checks() {
     fi
 }
 
+# Release 1.0 routed on, and release 1.4 applied to it with its frozen table and supply wiring checked
+regfix_layout_12() {
+    local make_args=(--no-print-directory SYNTH_THREADS="$layout_threads" LAYOUT_THREADS="$layout_threads")
+    run_step route-12 25 "${MAKE:-make}" "${make_args[@]}" BUILD="$build" -o "$build/synth/dmu.v" \
+        -o "$build/flow/results/ihp-sg13g2/dmu/base/2_floorplan.odb" -o "$build/layout/placed.def" eco
+    run_step change-1.4-12 15 "${MAKE:-make}" "${make_args[@]}" CHANGE=regfix -o release-final change
+    run_signoff frozen-1.4-12 15 signoff run signoff/dmu_regfix.toml --only frozen -j "$layout_threads" \
+        --out "$build/dmu_regfix/signoff/ci_frozen"
+    run_step supply-1.4-12 5 "${MAKE:-make}" --no-print-directory CHANGE=regfix -o release-final \
+        -o "$build/dmu_regfix/layout/final.def" check-supply-wiring
+}
+
 # Release 1.1 routed on, and release 1.2 applied to it with its frozen table and supply wiring checked
 # The change's frozen table names the cells of the committed run, so this also shows that the flow repeats it.
 change_layout() {
@@ -127,6 +141,15 @@ spares_layout() {
     run_signoff frozen-1.3 15 signoff run signoff/dmu16_spares.toml --only frozen -j "$layout_threads" \
         --out "$build/dmu16_spares/signoff/ci_frozen"
     run_step spares-1.3 10 "${MAKE:-make}" "${make_args[@]}" check-spares
+    regfix_layout_16
+}
+
+# Release 1.4 applied to release 1.3's routed database, with its frozen table
+regfix_layout_16() {
+    local make_args=(--no-print-directory LANES=16 CHANGE=regfix LAYOUT_THREADS="$layout_threads")
+    run_step change-1.4-16 15 "${MAKE:-make}" "${make_args[@]}" SYNTH_THREADS="$layout_threads" -o release-final change
+    run_signoff frozen-1.4-16 15 signoff run signoff/dmu16_regfix.toml --only frozen -j "$layout_threads" \
+        --out "$build/dmu16_regfix/signoff/ci_frozen"
 }
 
 # Check the two grades' design descriptions, which the functional and layout steps read
@@ -135,7 +158,7 @@ run_step check-designs 5 "${MAKE:-make}" --no-print-directory BUILD="$build" che
 # Run the three groups
 function_checks &
 change_checks &
-layout_checks 12 "" "$build" signoff/dmu.toml &
+{ layout_checks 12 "" "$build" signoff/dmu.toml; regfix_layout_12; } &
 { layout_checks 16 -16 "$build/dmu16" signoff/dmu16.toml; change_layout; } &
 wait
 
@@ -146,8 +169,8 @@ failed=0
 summary=()
 for name in check-designs bench coverage mutants synthesis floorplan placement equivalence early check-floorplan \
     check-floorplan-fault check-flow-faults synthesis-16 floorplan-16 placement-16 equivalence-16 early-16 \
-    check-floorplan-16 change-src bench-1.2 mutants-1.2 route-16 change-1.2 frozen-1.2 supply-1.2 change-1.3 \
-    frozen-1.3 spares-1.3; do
+    check-floorplan-16 change-src bench-1.4 mutants-1.2 reg-reset route-12 change-1.4-12 frozen-1.4-12 supply-1.4-12 \
+    route-16 change-1.2 frozen-1.2 supply-1.2 change-1.3 frozen-1.3 spares-1.3 change-1.4-16 frozen-1.4-16; do
     if [ -f "$logs/$name.result" ]; then
         line=$(< "$logs/$name.result")
     else
