@@ -75,8 +75,9 @@ CHANGE_SRC := $(BUILD)/src
 SOURCE_CHANGE := $(SOURCE_CHANGE_$(BASE_CHANGE))
 SOURCE_DIR := $(if $(SOURCE_CHANGE),build/$(GRADE_CELL)_$(SOURCE_CHANGE)/src,.)
 endif
-# A 16-lane change on release 1.3 keeps its spare field
+# A 16-lane change on release 1.3 keeps its spare field, whose lists stay beside release 1.3's DEF
 SPARE_FIELD := $(if $(filter spares,$(CHANGE) $(BASE_CHANGE)),yes)
+SPARE_LISTS_DIR := $(if $(filter spares,$(CHANGE)),$(BUILD),$(RELEASE_BUILD))/layout
 endif
 SIGNOFF_CONFIG := signoff/$(GRADE).toml
 export LANES GRADE DESIGN_FILE

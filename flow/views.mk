@@ -26,7 +26,7 @@ VIEWS_IR := $(addprefix $(VIEWS)/ir/,$(VIEWS_IR_FILES))
 VIEW_FILES := $(VIEWS)/$(VIEWS_CELL).gds $(VIEWS)/$(VIEWS_CELL).lef $(VIEWS_LIBS) $(VIEWS)/$(VIEWS_CELL).v $(VIEWS)/$(VIEWS_CELL).spef \
     $(VIEWS_SDC)
 # A layout with a spare field hands off the list of its spares, and the releases without one do not
-VIEWS_SPARES := $(if $(SPARE_FIELD)$(wildcard $(VIEWS_LAYOUT)/spares_cells.txt),$(VIEWS)/$(VIEWS_CELL)_spares.csv)
+VIEWS_SPARES := $(if $(SPARE_FIELD),$(VIEWS)/$(VIEWS_CELL)_spares.csv)
 VIEWS_CHECK = VIEWS_DIR=$(VIEWS) CELL=$(VIEWS_CELL) LANES=$(LANES) RELEASE=$(VIEWS_RELEASE) DEF_FILE=$(VIEWS_LAYOUT)/final.def TOP_LAYER=$(VIEWS_TOP_LAYER) \
     OBS_LAYERS="$(VIEWS_OBS_LAYERS)" CORNERS="$(VIEWS_CORNERS)" MODES="$(VIEWS_MODES)" TAP_OFFSET=$(VIEWS_TAP_OFFSET) \
     DOC_FILE=$(VIEWS_DOC) IR_FILES="$(VIEWS_IR_FILES)" SPARE_LIST=$(notdir $(VIEWS_SPARES)) tclsh flow/views_check.tcl
@@ -122,11 +122,11 @@ $(VIEWS)/tables.rst: $(VIEWS_LAYOUT)/final.def $(VIEWS_WORK)/power_sources.txt $
 	    NETLIST_FILE=$(VIEWS)/$(VIEWS_CELL).v OUT_FILE=$@ tclsh flow/views_figures.tcl
 
 # List the spare cells as the DEF places them
-# The list must agree with the field's own report of what it placed, which stays beside the DEF.
+# The list must agree with the field's own report of what it placed, which stays beside release 1.3's DEF.
 ifneq ($(VIEWS_SPARES),)
 $(VIEWS_SPARES): $(VIEWS_LAYOUT)/final.gds flow/views_spares.py
 	@mkdir -p $(@D)
-	python3 flow/views_spares.py $(VIEWS_LAYOUT)/final.def $(VIEWS_LAYOUT)/spares_cells.txt $(VIEWS_CELL) $@
+	python3 flow/views_spares.py $(VIEWS_LAYOUT)/final.def $(SPARE_LISTS_DIR)/spares_cells.txt $(VIEWS_CELL) $@
 endif
 
 # Copy the supply drop maps and their tables from the last drop run

@@ -5,7 +5,7 @@ GATE_REACH ?= 150
 FLOP_REACH ?= 300
 
 SPARES_CHECK = env LAYOUT_CMD="$(LAYOUT_CMD)" python3 scripts/check_spares.py --gate-reach $(GATE_REACH) --flop-reach $(FLOP_REACH)
-SPARES_LISTS = $(BUILD)/layout/spares_clusters.txt $(BUILD)/layout/spares_cells.txt
+SPARES_LISTS = $(SPARE_LISTS_DIR)/spares_clusters.txt $(SPARE_LISTS_DIR)/spares_cells.txt
 SPARES_FAULT = $(BUILD)/layout/open_spare_input
 
 # Check the spare field of the routed layout, then show the check failing on one open spare input
