@@ -185,11 +185,18 @@ Second review
      - workload and borders against the model, which implements the rule
    * - S5
      - ``cfg_rst_n`` alone could corrupt a configuration write in the middle
-       of its crossing to ``clk``.
+       of its crossing to ``clk``, or at the ``cfg_clk`` edge that launches it,
+       where the reset cleared the request and the acknowledge behind the load
+       enable between edges and each crossing register could take a different
+       value.
      - High
      - The crossing registers have no reset and are loaded only for a new
-       request, after request and acknowledge have returned low.
-     - reset_cfg
+       request, after request and acknowledge have returned low. The request
+       and the host flag take the port reset only at a ``cfg_clk`` edge, and
+       the load enable reads a held acknowledge that the reset does not clear
+       (release 1.4). Releases 1.0 to 1.3 lack the second part.
+     - reset_cfg, and the register port reset test (``make sim-reg-reset``),
+       which fails on the port of releases 1.0 to 1.3
 
 Further findings
 ----------------

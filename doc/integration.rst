@@ -22,7 +22,9 @@ views. Release 1.0 is the 12-lane grade, and release 1.1 is the 16-lane
 grade. Release 1.2 is the 16-lane grade with the register ``SCORE_MIN``, made
 as an engineering change on release 1.1's routed layout, and release 1.3 is
 release 1.2 with a field of spare cells for metal-only changes (section Spare
-cells). Each release is built
+cells). Release 1.4 mends the register port's reset in both grades, as an
+engineering change on the routed layouts of releases 1.0 and 1.3. Each
+release is built
 from its own commit, which the README names, and the views of a release are
 those that ``make views`` builds from that commit.
 
@@ -33,6 +35,8 @@ Grade                  Release  Cell name  Rate           Views
 16 lanes, full rate    1.1      ``dmu16``  15 Mpixel/s    ``build/dmu16/views``
 16 lanes, SCORE_MIN    1.2      ``dmu16``  15 Mpixel/s    ``build/dmu16_score_min/views``
 16 lanes, spare cells  1.3      ``dmu16``  15 Mpixel/s    ``build/dmu16_spares/views``
+12 lanes, port reset   1.4      ``dmu``    10.9 Mpixel/s  ``build/dmu_regfix/views``
+16 lanes, port reset   1.4      ``dmu16``  15 Mpixel/s    ``build/dmu16_regfix/views``
 =====================  =======  =========  =============  ==================================
 
 Release 1.2 keeps the cell name, abstract, outline, pins and taps of release
@@ -47,8 +51,16 @@ scan chains of release 1.2, and every cell of release 1.2 in its place. Its
 views check shows its LEF to be release 1.1's line for line. Its GDS, netlist,
 SPEF and Liberty views hold the 3,492 spare and tie cells of the field, so
 they replace release 1.2's as a set, and its spare list
-(``dmu16_spares.csv``) belongs to it alone. Release 1.3 is the layout that the
-chip takes.
+(``dmu16_spares.csv``) belongs to it alone.
+
+Release 1.4 keeps the cell name, abstract, outline, pins, taps, scan chains and
+every placed cell of its start release, release 1.0 at 12 lanes and release 1.3
+at 16 lanes, with its spare field. Its views check shows its LEF to be that
+of release 1.0 or 1.1 line for line. Its GDS, netlist, SPEF and Liberty views
+hold one more register and four or five more cells in the register port, so
+they replace the start release's as a set. The 16-lane views keep release
+1.3's spare list. Release 1.4 is the layout that the chip takes in either
+grade.
 
 The views of the two grades must not be mixed. The 16-lane die is 33.6 um
 wider and 22.7 um taller, its keep-out is larger, its tap points lie up to
@@ -99,6 +111,26 @@ Scan flops  6894 in 8 chains of 861 to 862
 ==========  ==============================
 
 .. rubric:: Outline of ``dmu16``, the 16-lane grade in release 1.3
+
+==========  ==============================
+Item        Value
+==========  ==============================
+Die         2241.60 x 1731.24 um
+Keep-out    355.56 x 355.56 um at (0, 0)
+Scan flops  6894 in 8 chains of 861 to 862
+==========  ==============================
+
+.. rubric:: Outline of ``dmu``, the 12-lane grade in release 1.4
+
+==========  ============================
+Item        Value
+==========  ============================
+Die         2208.00 x 1708.56 um
+Keep-out    351.02 x 351.02 um at (0, 0)
+Scan flops  6416 in 8 chains of 802
+==========  ============================
+
+.. rubric:: Outline of ``dmu16``, the 16-lane grade in release 1.4
 
 ==========  ==============================
 Item        Value
@@ -242,6 +274,70 @@ East   ``dep_ready``          Metal3  874.86
 East   ``dep_data[*]`` (32)   Metal3  878.64 ([0]) to 999.18 ([31])
 =====  =====================  ======  ===============================
 
+.. rubric:: Signal pins of ``dmu``, the 12-lane grade in release 1.4
+
+=====  =====================  ======  ===============================
+Edge   Pins                   Layer   Centre along the edge (um)
+=====  =====================  ======  ===============================
+West   ``stk_valid``          Metal3  384.30
+West   ``stk_ready``          Metal3  398.16
+West   ``stk_camera``         Metal3  412.02
+West   ``stk_reread``         Metal3  425.46
+West   ``stk_data[*]`` (64)   Metal3  439.32 ([0]) to 1302.00 ([63])
+North  ``clk``                Metal2  1708.80
+North  ``rst_n``              Metal2  1713.60
+North  ``cfg_clk``            Metal2  1718.40
+North  ``cfg_rst_n``          Metal2  1722.72
+North  ``reg_req``            Metal2  1727.52
+North  ``reg_ack``            Metal2  1732.32
+North  ``reg_write``          Metal2  1736.64
+North  ``reg_addr[*]`` (8)    Metal2  1741.44 ([0]) to 1774.08 ([7])
+North  ``reg_wdata[*]`` (32)  Metal2  1778.40 ([0]) to 1922.40 ([31])
+North  ``reg_rdata[*]`` (32)  Metal2  1926.72 ([0]) to 2070.72 ([31])
+North  ``scan_mode``          Metal2  2075.04
+North  ``scan_en``            Metal2  2079.84
+North  ``scan_in[*]`` (8)     Metal2  2084.64 ([0]) to 2116.80 ([7])
+North  ``scan_out[*]`` (8)    Metal2  2121.60 ([0]) to 2154.24 ([7])
+North  ``bist_mode``          Metal2  2158.56
+North  ``bist_done``          Metal2  2163.36
+North  ``bist_fail``          Metal2  2168.16
+East   ``dep_valid``          Metal3  859.74
+East   ``dep_ready``          Metal3  863.52
+East   ``dep_data[*]`` (32)   Metal3  867.30 ([0]) to 987.84 ([31])
+=====  =====================  ======  ===============================
+
+.. rubric:: Signal pins of ``dmu16``, the 16-lane grade in release 1.4
+
+=====  =====================  ======  ===============================
+Edge   Pins                   Layer   Centre along the edge (um)
+=====  =====================  ======  ===============================
+West   ``stk_valid``          Metal3  389.34
+West   ``stk_ready``          Metal3  403.20
+West   ``stk_camera``         Metal3  417.06
+West   ``stk_reread``         Metal3  431.34
+West   ``stk_data[*]`` (64)   Metal3  445.20 ([0]) to 1324.68 ([63])
+North  ``clk``                Metal2  1709.28
+North  ``rst_n``              Metal2  1714.08
+North  ``cfg_clk``            Metal2  1719.36
+North  ``cfg_rst_n``          Metal2  1724.16
+North  ``reg_req``            Metal2  1728.96
+North  ``reg_ack``            Metal2  1734.24
+North  ``reg_write``          Metal2  1739.04
+North  ``reg_addr[*]`` (8)    Metal2  1743.84 ([0]) to 1778.88 ([7])
+North  ``reg_wdata[*]`` (32)  Metal2  1783.68 ([0]) to 1937.76 ([31])
+North  ``reg_rdata[*]`` (32)  Metal2  1943.04 ([0]) to 2097.12 ([31])
+North  ``scan_mode``          Metal2  2101.92
+North  ``scan_en``            Metal2  2106.72
+North  ``scan_in[*]`` (8)     Metal2  2112.00 ([0]) to 2146.56 ([7])
+North  ``scan_out[*]`` (8)    Metal2  2151.36 ([0]) to 2186.40 ([7])
+North  ``bist_mode``          Metal2  2191.20
+North  ``bist_done``          Metal2  2196.48
+North  ``bist_fail``          Metal2  2201.28
+East   ``dep_valid``          Metal3  871.08
+East   ``dep_ready``          Metal3  874.86
+East   ``dep_data[*]`` (32)   Metal3  878.64 ([0]) to 999.18 ([31])
+=====  =====================  ======  ===============================
+
 The LEF pins carry the antenna gate and diffusion areas of the block's side
 of each net, so that the chip's router can repair the nets that it adds.
 Check the merged chip GDS with the kit's antenna deck all the same, because
@@ -347,6 +443,30 @@ South  W/3   747.20      742.20, 2.00      752.20, 2.00
 South  2W/3  1494.40     1489.40, 2.00     1499.40, 2.00
 =====  ====  ==========  ================  ================
 
+.. rubric:: Supply taps of ``dmu``, the 12-lane grade in release 1.4
+
+=====  ====  ==========  ================  ================
+Edge   Tap   Tap x (um)  VDD strap (x, y)  VSS strap (x, y)
+=====  ====  ==========  ================  ================
+North  W/4   552.00      547.00, 1706.56   557.00, 1706.56
+North  W/2   1104.00     1099.00, 1706.56  1109.00, 1706.56
+North  3W/4  1656.00     1651.00, 1706.56  1661.00, 1706.56
+South  W/3   736.00      731.00, 2.00      741.00, 2.00
+South  2W/3  1472.00     1467.00, 2.00     1477.00, 2.00
+=====  ====  ==========  ================  ================
+
+.. rubric:: Supply taps of ``dmu16``, the 16-lane grade in release 1.4
+
+=====  ====  ==========  ================  ================
+Edge   Tap   Tap x (um)  VDD strap (x, y)  VSS strap (x, y)
+=====  ====  ==========  ================  ================
+North  W/4   560.40      555.40, 1729.24   565.40, 1729.24
+North  W/2   1120.80     1115.80, 1729.24  1125.80, 1729.24
+North  3W/4  1681.20     1676.20, 1729.24  1686.20, 1729.24
+South  W/3   747.20      742.20, 2.00      752.20, 2.00
+South  2W/3  1494.40     1489.40, 2.00     1499.40, 2.00
+=====  ====  ==========  ================  ================
+
 The block's share of the static drop is at most 1.6% per rail (19.2 mV) at
 the power-virus power, which is 2% at 1.25 times that power, because static
 drop is linear in current. The measured drop and the virus power are in the
@@ -374,7 +494,7 @@ Clocks
        run on ``clk`` or on a clock in fixed phase with it at the block
        boundary.
    * - ``cfg_clk``
-     - 30 MHz (33.333 ns)
+     - 30 MHz or slower (33.333 ns)
      - The register host, asynchronous to ``clk``. The register port crosses
        to ``clk`` through two-stage synchronizers inside the block.
    * - ``clk`` in scan
@@ -463,7 +583,8 @@ inside. An access in the first cycle after the release works.
      - Resets the ``cfg_clk`` front end of the register port, so ``reg_ack``
        and ``reg_rdata`` are 0. The matcher runs on and the registers keep
        their values. A write in flight is applied whole or not at all. Lower
-       ``reg_req`` while ``cfg_rst_n`` is asserted.
+       ``reg_req`` while ``cfg_rst_n`` is asserted. Hold ``cfg_rst_n`` low for
+       at least two ``cfg_clk`` cycles.
 
 The Interface, section Resets, gives the full behaviour. At power-up, hold
 both resets low with both clocks running and the mode pins at their
@@ -515,8 +636,8 @@ The BIST runs March C- at core clock on all 13 macros at once.
 1. Hold ``rst_n`` low, set ``bist_mode`` to 1 and keep ``scan_mode`` and
    ``scan_en`` at 0.
 2. Release ``rst_n`` with ``clk`` at 120 MHz.
-3. Wait for ``bist_done``, about 10,240 cycles (85 us) later (Specification,
-   section BIST time).
+3. Wait for ``bist_done``, which rises at the 10,249th ``clk`` edge after the
+   release, 85 us later (Specification, section BIST time).
 4. Read ``bist_fail``. For the first failing macro and address, read
    ``BIST_STATUS`` over the register port, which works in BIST mode.
 5. To leave BIST mode, assert ``rst_n``, set ``bist_mode`` to 0 and release

@@ -19,8 +19,8 @@ Port            Dir   Width  Clock      Description
 ==============  ====  =====  =========  ====================================================
 ``clk``         in    1                 Core clock, 8.333 ns (40 ns in scan)
 ``rst_n``       in    1                 Reset of the ``clk`` domain, active low
-``cfg_clk``     in    1                 Register port clock, 33.333 ns, asynchronous to
-                                        ``clk``
+``cfg_clk``     in    1                 Register port clock, 33.333 ns or slower,
+                                        asynchronous to ``clk``
 ``cfg_rst_n``   in    1                 Reset of the ``cfg_clk`` front end, active low
 ``stk_valid``   in    1      clk        Stack beat valid
 ``stk_ready``   out   1      clk        Stack beat ready, registered
@@ -80,8 +80,10 @@ rows therefore have periods with no beats (Specification, section Periods).
 Back-to-back frames continue the same pattern with no gap.
 
 The beats of a period are taken only once that period has begun. ``stk_ready``
-is low while ``rst_n`` is asserted, in BIST mode, while the stream is idle and
-between the end of one period and the start of the next.
+is low while ``rst_n`` is asserted, in BIST mode and while the stream is idle.
+``stk_ready`` rises when a period begins, also while ``stk_valid`` is low.
+``stk_ready`` falls at the ``clk`` edge that takes a period's last beat and
+stays low until the next period begins.
 
 The block knows the kind of each beat from the order. A beat whose
 ``stk_camera`` and ``stk_reread`` differ from the expected kind is taken as the
@@ -137,10 +139,13 @@ Address  Name              Access  Reset         Fields
                                                  clears
 0x18     ``RESULT_COUNT``  RW      0             [31:0] results transferred on the depth port,
                                                  any write clears
-0x1C     ``HOLD_COUNT``    RW      0             [15:0] cycles the last pass was held for the
-                                                 refinement, saturates, any write clears
+0x1C     ``HOLD_COUNT``    RW      0             [15:0] cycles in which the last pass was held
+                                                 for the refinement since the last write or
+                                                 ``rst_n``, saturating at 0xFFFF, any write
+                                                 clears
 0x20     ``BIST_STATUS``   RO      0             [0] done, [1] fail, [7:4] first failing
-                                                 macro, [16:8] first failing address
+                                                 macro, [16:8] first failing address. [7:4]
+                                                 and [16:8] read 0 while [1] is 0
 0x24     ``ID``            RO      0x444D55nn    [7:0] ``LANES``, [31:8] 0x444D55
 0x28     ``SCORE_MIN``     RW      0             [7:0] minimum score of a valid result,
                                                  release 1.2 of the 16-lane grade only
@@ -189,7 +194,13 @@ The register port uses a four-phase handshake on ``cfg_clk``:
 4. The next request may start once ``reg_ack`` is low.
 
 The request and the acknowledge each cross through a two-stage synchronizer.
-A read samples all 32 bits of the register in one ``clk`` cycle.
+A read samples all 32 bits of the register in one ``clk`` cycle. At the rated
+clocks ``reg_ack`` rises at the fifth ``cfg_clk`` edge after ``reg_req``
+rises, or the sixth where a synchronizer resolves a cycle late, and falls at
+the second edge after ``reg_req`` falls. A request held high through either
+reset is acknowledged at the seventh ``cfg_clk`` edge after the release, or
+up to three edges later where ``cfg_rst_n`` ends while an access still
+crosses (two edges in releases 1.0 to 1.3).
 
 Resets
 ------
@@ -209,7 +220,8 @@ is released works.
        stream goes idle, a pending start is dropped, the counters read 0 and
        the BIST state is cleared. Beats and results in flight are lost.
        ``stk_ready`` and ``dep_valid`` are 0. ``rst_n`` also holds the register
-       handshake idle through a second synchronizer, so ``reg_ack`` stays 0. A
+       handshake idle through a second synchronizer, so ``reg_ack`` falls at
+       once and stays 0. A
        request that is pending is repeated after ``rst_n`` is released, with
        the values after reset. A pending write is therefore applied after the
        reset, even when it had already taken effect before it, and a pending
@@ -218,8 +230,11 @@ is released works.
      - The ``cfg_clk`` front end is reset, so ``reg_ack`` and ``reg_rdata`` are
        0. The matcher goes on unharmed and the registers keep their values. A
        write in flight is applied whole or not at all, never in part, because
-       the crossing registers for address, data and write flag have no reset
-       and are loaded only for a new request. A read in flight is not
+       the crossing registers for address, data and write flag have no reset,
+       are loaded only for a new request, and see the reset only at a
+       ``cfg_clk`` edge (release 1.4). In releases 1.0 to 1.3 a ``cfg_rst_n``
+       that asserts just before the edge that launches a write can apply it in
+       part (Release notes, section Release 1.4). A read in flight is not
        acknowledged if you lower ``reg_req`` during the reset. A request that
        you keep high is taken as a new request after the release (section
        Where requests meet).
@@ -232,8 +247,9 @@ Memory BIST
 
 ``bist_mode`` is static while ``rst_n`` is released. With ``bist_mode`` at 1,
 the controller runs March C- once on all 13 macros after ``rst_n`` is
-released (Specification, section Test). ``bist_done`` rises about 10,240
-cycles later and stays high, and ``bist_fail`` is sticky. The first failing
+released (Specification, section Test). ``bist_done`` rises at the 10,249th
+rising edge of ``clk`` after ``rst_n`` is released and stays high, and
+``bist_fail`` is sticky. The first failing
 macro and address are in ``BIST_STATUS``, and the same done and fail bits are
 in ``STATUS``. The first failure is the first read in the March order that
 returns a wrong word. In BIST mode ``stk_ready`` and ``dep_valid`` stay 0,
@@ -283,17 +299,26 @@ a finding.
      - The new error wins and the flag stays 1, so no error is lost (F5).
    * - ``START`` while the stream is idle
      - The start becomes pending and is accepted at once. ``STATUS.BUSY``
-       rises.
+       rises, and ``stk_ready`` rises at the third ``clk`` edge after the
+       write takes effect.
    * - ``START`` during the fill of a frame (its periods 0 to H-1)
      - Pending, and accepted at the boundary into period H of the running
        frame, so the new frame joins back to back. With two frames in flight
-       the running frame is the one accepted last (F2).
+       the running frame is the one accepted last (F2). The frame-store DMA
+       holds the beats of period H until ``stk_ready`` has risen and
+       ``STATUS.START_PENDING`` has been read after the ``START`` write was
+       acknowledged: 0 means that the new frame joined, 1 that it waits until
+       idle.
    * - ``START`` during the drain of a frame (its periods H to H+2)
      - Pending until the stream is idle, then accepted.
    * - ``START`` that becomes pending in the cycle of the boundary into
        period H
      - It joins at period H or waits until idle, and the order is free. The
-       results are the same, only the gap between the frames differs.
+       results are the same, only the gap between the frames differs. The
+       frame-store DMA holds the beats of period H until ``stk_ready`` has
+       risen and ``STATUS.START_PENDING`` has been read after the ``START``
+       write was acknowledged: 0 means that the new frame joined, 1 that it
+       waits until idle.
    * - ``START`` while a start is pending
      - Dropped, and ``ERROR.START_LOST`` is set. The pending start keeps its
        ``FRAME_ROWS`` copy.

@@ -148,7 +148,12 @@ timing), and the period lasts 16 cycles more. At 12 lanes that is 11,283
 cycles, or 11.02 cycles a pixel, and at 16 lanes 8,211 cycles, or 8.02 cycles
 a pixel. Pass and frame changes add no bubble. A period that matches no row
 ends as soon as its beats are in, which happens only at the start and the end
-of a stream.
+of a stream. With ``stk_valid`` held at 1, such a period takes two beats every
+three cycles while it fills a row, and the re-read beats of the stream's last
+period come as fast as the refinement takes them, which depends on the data.
+The next period takes its first beat 7 cycles after the last beat of a period
+that fills a row, and 10 cycles after the last beat of the stream's last
+period when a start waits.
 
 The refinement of a row begins in the first cycle of its period, where it
 samples its row parameters (Interface, section Registers) and starts to fetch
@@ -494,7 +499,14 @@ design. ``rst_n`` also enters the ``cfg_clk`` domain through a second
 synchronizer and holds the register handshake idle while the core is in reset.
 The crossing registers for address, data and write flag have no reset and are
 loaded only for a new request, after request and acknowledge have returned
-low. Datapath pipeline registers that no output can
+low. In release 1.4 the registers behind their load enable (``launch``) take
+``cfg_rst_n`` only at a ``cfg_clk`` edge. The request and the host flag are
+cleared by the synchronized port reset as data, with the core reset as their
+asynchronous reset, and the load enable reads a held copy of the acknowledge
+(``ack_held``) in place of ``reg_ack``, which still clears at once. The load
+enable therefore keeps its value from one edge to the next while the reset
+asserts. Releases 1.0 to 1.3 clear the request and ``reg_ack`` asynchronously,
+so a reset just before the launch edge can load part of a request. Datapath pipeline registers that no output can
 see before they are written need no reset. What each reset does at the ports
 is given in the Interface, section Resets.
 
@@ -1014,8 +1026,10 @@ Status
 ------
 
 The 12-lane grade is signed off as release 1.0, the 16-lane grade as release
-1.1, and the 16-lane grade with ``SCORE_MIN`` as release 1.2. The README gives
-the sign-off status and figures of each release.
+1.1, the 16-lane grade with ``SCORE_MIN`` as release 1.2 and with the spare
+field as release 1.3, and the register port's reset change on both grades as
+release 1.4. The README gives the sign-off status and figures of release 1.4,
+and the Release notes those of the earlier releases.
 
 The measured figures in this document come from the run records under runs/
 (First synthesis of the full RTL, First placement and global route, Supply drop

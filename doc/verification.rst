@@ -370,6 +370,22 @@ The own simulations run on the final netlist with ``make own-checks``:
   fails on a copy with one spare input (``spare_c017_nand0/A``) taken off its
   tie net. The check can't tell a spare that a later change has used from a
   fault, so it fails on a layout with used spares, as on the trial's.
+  Release 1.4 uses no spare, and the check runs on its 16-lane layout with
+  release 1.3's lists.
+* **Register port reset test** (``tests/sim/reg_reset_tb.sv``, release 1.4,
+  on the RTL of ``dmu_reg_port`` alone). It asserts ``cfg_rst_n`` for one to
+  five ``cfg_clk`` cycles at a random point in the cycle before a launch
+  edge, while an access crosses, or after ``reg_ack`` while the host keeps
+  ``reg_req`` high and changes the other pins, 200 cases of each in a run. It
+  checks that ``launch``, the load enable of the crossing registers, keeps
+  the value that it had just after one ``cfg_clk`` edge until the next, that
+  every access that reaches the core is one that the host issued, whole,
+  that ``reg_ack`` and ``reg_rdata`` read 0 during the reset, that a request
+  held through the reset is acknowledged again after it, and that normal
+  accesses between the cases read back what they wrote. ``make
+  CHANGE=regfix check-reg-reset`` runs it on release 1.4's port, where it
+  passes, and on the port of releases 1.0 to 1.3, where ``launch`` changes
+  between edges in all 200 cases before a launch edge.
 
 Misses
 ------
@@ -413,6 +429,12 @@ What is not covered
   (stuck at 0, coupling) are not injected.
 * The crossings are checked by the sign-off command's crossing check and, in
   simulation, only at the phases that the drifting ``cfg_clk`` visits.
+* The register port reset test runs without delays, so it sees a reset that
+  changes the load enable between edges, which is the cause, but not a part
+  write itself, which needs the skew between the crossing registers. A reset
+  less than 10 ps after or 33 ps before an edge is not drawn, and the
+  registers that sample the reset as data can be undecided for a while after
+  such an edge, which no simulation here shows.
 * The macros themselves are represented by behavioural models and by the
   kit's timing views, so their internal behaviour, including the BIST pins, is
   not verified here.
