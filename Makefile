@@ -58,7 +58,8 @@ ifeq ($(origin BUILD),command line)
 $(error a change builds in build/$(GRADE)_$(CHANGE) on its release: give no BUILD)
 endif
 # Release 1.0 or 1.1, whose abstract and supply wiring every change keeps
-GRADE_BUILD := $(BUILD)
+# The folder is named here and not taken from BUILD, which a calling make or script may pass down in the environment.
+GRADE_BUILD := $(if $(filter 16,$(LANES)),build/dmu16,build)
 CHANGE_RELEASE := $(CHANGE_RELEASE_$(CHANGE))
 BASE_CHANGE := $(CHANGE_ON_$(CHANGE)_$(LANES))
 GRADE := $(GRADE)_$(CHANGE)
