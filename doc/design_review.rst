@@ -11,7 +11,8 @@ F13), and the first synthesis showed the plan's cell estimates to be low (F14).
 The review of the full-rate grade found four more (G1 to G4), the review
 of the score threshold change of release 1.2 five (E1 to E5), and the review
 of the spare-cell field of release 1.3 five, numbered S1 to S5 in their own
-section apart from those of the second plan review. Each row gives
+section apart from those of the second plan review, and the review of the
+register port change of release 1.4 two (P1, P2). Each row gives
 the failing case, the severity, the fix or the reason for none, and the test
 or run that covers it.
 
@@ -586,3 +587,48 @@ change. The numbers S1 to S5 in this table belong to this review.
        scan enable through the cluster's spare buffers, and the frozen,
        routing, antenna, timing and electrical checks passed with
        ``base_layers`` kept
+
+Review of the register port change
+----------------------------------
+
+Release 1.4 changes the register port so that the port reset reaches the
+registers behind the load enable of the crossing registers only at a
+``cfg_clk`` edge (S5 above). Its review worked resets at every point of an
+access through the patched port, in functional and scan mode, and found no
+part write, no reset output other than 0 and no acknowledge without its
+access in functional mode. It found the two faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - In the scan modes the reset synchronizers are bypassed, so a
+       ``cfg_rst_n`` pulse that holds no rising ``clk`` edge clears
+       ``reg_ack`` but not the request or the held acknowledge. A request
+       held through such a pulse is never acknowledged again, and a request
+       dropped in it can still be carried out and acknowledged for the next
+       one. Releases 1.0 to 1.3 clear all three at once.
+     - Low
+     - None in the RTL, because the register port is not used in the scan
+       modes. The Integration notes (section Modes) say that a ``cfg_rst_n``
+       in scan must hold a rising ``clk`` edge to reach the handshake.
+     - The review's sweep of reset pulses in scan mode, which passes with
+       pulses of 50 ns or more
+   * - P2
+     - The Interface gave the acknowledge of a request held through a reset
+       as up to three edges later where an access still crosses at the
+       release. An access that crosses at the release makes it at most two
+       edges later, as in releases 1.0 to 1.3, and the third edge comes from
+       a ``cfg_rst_n`` that holds no ``cfg_clk`` edge, after which a request
+       captured before the pulse is carried out unacknowledged first.
+     - Low
+     - The Interface, section Register handshake, gives both conditions.
+     - The review's sweep of reset points and widths, which counts the edges
+       to each acknowledge
+

@@ -613,7 +613,9 @@ Set the mode pins in this order:
 
 Never change ``bist_mode`` or ``scan_mode`` while ``rst_n`` is released. In
 the scan modes the synchronizers are bypassed and both resets act straight
-from the pins, so the tester controls them.
+from the pins, so the tester controls them. In release 1.4 a ``cfg_rst_n`` in
+the scan modes reaches the register handshake only if it holds a rising
+``clk`` edge.
 
 Scan
 ----

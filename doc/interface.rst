@@ -198,9 +198,10 @@ A read samples all 32 bits of the register in one ``clk`` cycle. At the rated
 clocks ``reg_ack`` rises at the fifth ``cfg_clk`` edge after ``reg_req``
 rises, or the sixth where a synchronizer resolves a cycle late, and falls at
 the second edge after ``reg_req`` falls. A request held high through either
-reset is acknowledged at the seventh ``cfg_clk`` edge after the release, or
-up to three edges later where ``cfg_rst_n`` ends while an access still
-crosses (two edges in releases 1.0 to 1.3).
+reset is acknowledged at the seventh ``cfg_clk`` edge after the release, up
+to two edges later where an access still crosses at the release, and up to
+three edges later where ``cfg_rst_n`` holds no ``cfg_clk`` edge (release
+1.4).
 
 Resets
 ------

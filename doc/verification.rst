@@ -339,6 +339,17 @@ from three random starts and from all ones, and all passed, with the same
 coverage and mutant figures as release 1.2. Equivalence proved the final
 netlist equal to release 1.2's synthesized netlist.
 
+Release 1.4 keeps the testbench of its start release, release 1.0's at 12
+lanes and release 1.2's patched one at 16 lanes. The whole sign-off runs in
+fresh clones of 8311a27 and d2f001b (runs/regfix_change.rst) ran the twelve
+runs on the patched RTL, on its synthesized netlist and on the changed final
+netlist, from three random starts and from all ones, and all passed. They
+reached 99.8% of the lines and 99.0% of the branches at 12 lanes and 100% and
+99.5% at 16, and caught 27 of 30 mutants and 19 of 20 in control logic in
+each grade. Equivalence proved each final netlist equal, register for
+register, to the netlist that synthesis made from the patched RTL, with
+``ack_held`` among the registers.
+
 The own simulations run on the final netlist with ``make own-checks``:
 
 * **Scan shift simulation** (``tests/sim/scan_shift_tb.sv``). An alternating
@@ -373,19 +384,21 @@ The own simulations run on the final netlist with ``make own-checks``:
   Release 1.4 uses no spare, and the check runs on its 16-lane layout with
   release 1.3's lists.
 * **Register port reset test** (``tests/sim/reg_reset_tb.sv``, release 1.4,
-  on the RTL of ``dmu_reg_port`` alone). It asserts ``cfg_rst_n`` for one to
-  five ``cfg_clk`` cycles at a random point in the cycle before a launch
-  edge, while an access crosses, or after ``reg_ack`` while the host keeps
-  ``reg_req`` high and changes the other pins, 200 cases of each in a run. It
-  checks that ``launch``, the load enable of the crossing registers, keeps
-  the value that it had just after one ``cfg_clk`` edge until the next, that
-  every access that reaches the core is one that the host issued, whole,
-  that ``reg_ack`` and ``reg_rdata`` read 0 during the reset, that a request
-  held through the reset is acknowledged again after it, and that normal
-  accesses between the cases read back what they wrote. ``make
-  CHANGE=regfix check-reg-reset`` runs it on release 1.4's port, where it
-  passes, and on the port of releases 1.0 to 1.3, where ``launch`` changes
-  between edges in all 200 cases before a launch edge.
+  on the RTL of ``dmu_reg_port`` alone, in functional mode). It asserts
+  ``cfg_rst_n`` for one to five ``cfg_clk`` cycles at a random point in the
+  cycle before a launch edge, while an access crosses, or after ``reg_ack``
+  while the host keeps ``reg_req`` high and changes the other pins, 200 cases
+  of each in a run. It checks that ``launch``, the load enable of the
+  crossing registers, keeps the value that it had just after one ``cfg_clk``
+  edge until the next, that every access that reaches the core is one that
+  the host issued, whole, that ``reg_ack`` and ``reg_rdata`` read 0 during the
+  reset, that a request held through the reset is acknowledged again after
+  it, and that normal accesses between the cases read back what they wrote.
+  ``make CHANGE=regfix check-reg-reset`` runs it on release 1.4's port, where
+  it passes, and on the port of releases 1.0 to 1.3, where ``launch`` changes
+  between edges in all 200 cases before a launch edge. It does not count the
+  edges to each acknowledge, and it does not run in scan mode (Design
+  review, P1 and P2).
 
 Misses
 ------
