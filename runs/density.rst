@@ -187,3 +187,26 @@ As on releases 1.0 and 1.1, every failure is a minimum that the chip's fill
 must meet over the block. Release 1.3 is the layout that the chip takes, so
 these are the figures that the chip's fill starts from (Integration notes,
 section Fill and density).
+
+Release 1.4, the 16-lane layout that the chip takes
+---------------------------------------------------
+
+``signoff/dmu16_regfix_density.toml`` is ``signoff/dmu16_regfix.toml`` with
+the density rules switched on and patience 16. It ran on the release 1.4
+layout that ``make LANES=16 CHANGE=regfix final`` built in the working copy
+with the files of commit d2f001b, whose routed DEF (``bc049e7c...``) is that of
+the recorded run in runs/regfix_change.rst, beside that whole sign-off in a
+fresh clone:
+
+.. code-block:: text
+
+   signoff run signoff/dmu16_regfix_density.toml --only drc --out build/signoff/density_regfix
+
+The drc check took 1,174 s. The main rules found no marker, the GDS held
+every shape and cell of the database, and the same 13 minimum density rules
+failed as on release 1.3, with the same counts of failing 800 um windows
+(Metal1 1, Metal2 19, Metal3 13, Metal4 14, Metal5 3). The five cells of the
+change leave every layer's density as on release 1.3 to two decimals:
+Activ 27.50%, GatPoly 15.85%, Metal1 26.03%, Metal2 16.31%, Metal3 19.60%,
+Metal4 19.33%, Metal5 26.50%, TopMetal1 26.86% and TopMetal2 0.00%. The
+12-lane layout of release 1.4 was not measured.

@@ -90,3 +90,30 @@ decks found no marker on release 1.3's layout, the latch-up rules LU.a, LU.c,
 LU.c1, LU.d and LU.d1 among them, so the 3,492 spare and tie cells added no
 fault, and the GDS holds every shape and cell of the database. Density was
 run apart (runs/density.rst).
+
+Release 1.4, the 16-lane layout that the chip takes
+---------------------------------------------------
+
+The deck ran on a copy of the release 1.4 layout that ``make LANES=16
+CHANGE=regfix final`` built in the working copy with the files of commit
+d2f001b (GDS sha256 ``984e5ae2...``, DEF ``bc049e7c...``, the routed DEF of
+the recorded run in runs/regfix_change.rst, and release 1.4's netlist from
+synthesis ``e83ed47d...``), with patience 16, beside the whole sign-off runs
+of release 1.4 in fresh clones, the density run and CI:
+
+.. code-block:: text
+
+   signoff run signoff/dmu16_extra_drc.toml --only drc -D layout=build/dmu16_regfix/extra_drc \
+       -D synth=build/dmu16_regfix/extra_drc/dmu.v --out build/signoff/extra_drc_regfix
+
+.. code-block:: text
+
+   Rule LU.c: 0 error(s)
+   Rule LU.c1: 0 error(s)
+   2026-12-23 01:38:50 +0000: Memory Usage (1832064K) : KLayout DRC run for maximum ruleSet completed in 3239.07 seconds
+   PASS  drc          3 of 3 items passed, 3590 s
+   SIGNOFF PARTIAL dmu16_extra_drc (not signed off): 1 passed; not run: lock, design, ...
+
+The whole command took 60 minutes. The 862 rules found no marker on release
+1.4's 16-lane layout, the latch-up rules among them, so the change's five
+cells added no fault. The deck was not run on release 1.4's 12-lane layout.

@@ -469,3 +469,84 @@ netlist's cell area before placement.
      - none
      - 0 (extra rules apart)
      - 3.8807 mm2
+   * - regfix_change.rst, first version of the register port change (``reg_ack`` gated by the port reset)
+     - work tree before 9fa8a64, ``CHANGE=regfix``
+     - change stage, shift and capture setup FAIL
+     - -8.109 (shift, capture)
+     -
+     - +0.088 (fast)
+     - none
+     -
+     - 3.7725 mm2
+   * - regfix_change.rst, release 1.4 at 16 lanes on release 1.3
+     - d2f001b, ``LANES=16 CHANGE=regfix``, fresh clone
+     - sign-off with --record, SIGNOFF PASS (30); DEFs of 1.1 to 1.3 as signed off; own checks PASS after the move to 8311a27
+     - +0.434
+     - 0
+     - +0.064 (fast)
+     - none
+     - 0 (extra rules apart)
+     - 3.8807 mm2; 5 cells added, 13 nets rerouted
+   * - regfix_change.rst, release 1.4 at 12 lanes on release 1.0
+     - 8311a27, ``CHANGE=regfix``, fresh clone
+     - sign-off with --record, SIGNOFF PASS (30); DEF of 1.0 as signed off; own checks PASS
+     - +0.557
+     - 0
+     - +0.083 (fast)
+     - none
+     - 0 (extra rules apart)
+     - 3.7725 mm2; 6 cells added, 16 nets rerouted
+   * - regfix_change.rst, release 1.4 views of both grades
+     - working copy with the files of 8311a27 and this guide's tables
+     - views, 54 checks PASS at 12 lanes and 56 at 16; abstracts identical to releases 1.0 and 1.1
+     -
+     -
+     -
+     -
+     -
+     -
+   * - density.rst, the kit's density rules on the release 1.4 layout at 16 lanes
+     - working copy with the files of d2f001b, ``LANES=16 CHANGE=regfix``
+     - DRC with the density rules, FAIL (no fill)
+     -
+     -
+     -
+     -
+     - 0 main-rule markers; 13 minimum density rules fail
+     - 3.8807 mm2
+   * - extra_drc.rst, release 1.4 at 16 lanes, maximal deck
+     - working copy with the files of d2f001b, ``LANES=16 CHANGE=regfix``, copy of the layout
+     - DRC, maximal deck with the latch-up rules, PASS (SIGNOFF PARTIAL, drc alone)
+     -
+     -
+     -
+     -
+     - 0 markers in 862 rules
+     - 3.8807 mm2
+   * - release.rst, CI at f2bbe8d
+     - f2bbe8d, fresh clone, empty HOME
+     - ``.ci/run``, 35 of 35 steps PASS in 835 s
+     -
+     -
+     -
+     -
+     -
+     -
+   * - regfix_change.rst, release 1.4 at 16 lanes released
+     - f2bbe8d (the 16-lane clone moved on, no stage rebuilt), ``LANES=16 CHANGE=regfix``
+     - sign-off with --release, SIGNOFF PASS (31), record 17 of 17 compared; own checks PASS
+     - +0.434
+     - 0
+     - +0.064 (fast)
+     - none
+     - 0 (extra rules apart)
+     - 3.8807 mm2
+   * - regfix_change.rst, release 1.4 at 12 lanes released
+     - 69766e6 (the 12-lane clone moved on, no stage rebuilt), ``CHANGE=regfix``
+     - sign-off with --release, SIGNOFF PASS (31), record 17 of 17 compared; own checks PASS
+     - +0.557
+     - 0
+     - +0.083 (fast)
+     - none
+     - 0 (extra rules apart)
+     - 3.7725 mm2

@@ -18,18 +18,18 @@ The floorplan script is the one of the 12-lane grade and finds every macro and p
    pdn: 32 TopMetal1 pairs, 56 Metal5 pairs
    scan: 6860 flops swapped to scan flops
 
-=============================  ==========================  ==========================
+=============================  ===========================  ==============================
 Figure                         12-lane grade (release 1.0)  16-lane grade
-=============================  ==========================  ==========================
-Cells and macros at 52%        1.897 mm2                   1.956 mm2
-Core                           2,178 x 1,678 um            2,211.36 x 1,701.00 um
-Die                            2,208.00 x 1,708.56 um      2,241.60 x 1,731.24 um
-Die area, aspect               3.7725 mm2, 1.292           3.8807 mm2, 1.295
-Keep-out side from die corner  351.025 um                  355.56 um
-North taps (x)                 552, 1,104, 1,656 um        560.40, 1,120.80, 1,681.20 um
-South taps (x)                 736, 1,472 um               747.20, 1,494.40 um
-Scan chains                    8 x 802                     4 x 858 and 4 x 857
-=============================  ==========================  ==========================
+=============================  ===========================  ==============================
+Cells and macros at 52%        1.897 mm2                    1.956 mm2
+Core                           2,178 x 1,678 um             2,211.36 x 1,701.00 um
+Die                            2,208.00 x 1,708.56 um       2,241.60 x 1,731.24 um
+Die area, aspect               3.7725 mm2, 1.292            3.8807 mm2, 1.295
+Keep-out side from die corner  351.025 um                   355.56 um
+North taps (x)                 552, 1,104, 1,656 um         560.40, 1,120.80, 1,681.20 um
+South taps (x)                 736, 1,472 um                747.20, 1,494.40 um
+Scan chains                    8 x 802                      4 x 858 and 4 x 857
+=============================  ===========================  ==============================
 
 The hot band of the grid runs from the west edge of the core to the accumulators and between the banks, as at 12 lanes, and its Metal5 straps lie every six rows.
 The lanes and the window sit in that band in both grades, so the band follows the lanes without a change to the grid script.
