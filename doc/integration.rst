@@ -363,10 +363,11 @@ Metal5 at 26.5% (each 35% to 60%), TopMetal1 at 26.9% and TopMetal2 at 0%
 (each 25% to 70%), and the 800 um windows over the keep-out and along the
 east edge fall below 25% on Metal1 to Metal5 (Density rules on the release
 layouts, under runs/). No layer is above its maximum. The 12-lane grade
-reads within 0.5% of these figures on every layer. Release 1.3, the layout
-that the chip takes, reads Activ at 27.5%, GatPoly at 15.9%, Metal1 at
+reads within 0.5% of these figures on every layer. Release 1.3 reads Activ at 27.5%, GatPoly at 15.9%, Metal1 at
 26.0%, Metal2 at 16.3%, Metal3 at 19.6%, Metal4 at 19.3%, Metal5 at 26.5%,
 TopMetal1 at 26.9% and TopMetal2 at 0%, and the same 13 minimum rules fail.
+Release 1.4 at 16 lanes, the layout that the chip takes, reads the same
+figures as release 1.3.
 
 The chip's fill step must therefore fill Activ, GatPoly and Metal1 to
 TopMetal2 over the block as over the rest of the die, with the kit's spacing
@@ -760,9 +761,13 @@ into ``build/views/``, and ``make LANES=16 views`` writes those of the 16-lane
 grade into ``build/dmu16/views/``. ``make LANES=16 CHANGE=score_min views``
 and ``make LANES=16 CHANGE=spares views`` write the views of releases 1.2 and
 1.3 into ``build/dmu16_score_min/views/`` and ``build/dmu16_spares/views/``,
-under the cell name ``dmu16``. Each then checks its views against its own
-layout, and the views of releases 1.2 and 1.3 also check that their abstract
-is release 1.1's line for line. Release 1.3's views add the spare list
+under the cell name ``dmu16``, and ``make CHANGE=regfix views`` and ``make
+LANES=16 CHANGE=regfix views`` those of release 1.4 into
+``build/dmu_regfix/views/`` and ``build/dmu16_regfix/views/``, under the cell
+name of their grade. Each then checks its views against its own layout, and
+the views of a change also check that their abstract is that of release 1.0
+or 1.1 line for line. The views of release 1.3 and of release 1.4 at 16
+lanes add the spare list
 ``dmu16_spares.csv``, one row a spare or tie cell with its name, master, place
 (lower-left corner in um, and orientation), cluster and kind. It is generated
 from the routed DEF by ``flow/views_spares.py``, says so in its first line,
@@ -838,7 +843,7 @@ name.
      - One nominal extraction of the routed layout.
      - Design named after the grade, ports as in the LEF, and every net with
        a load annotated.
-   * - Spare list (release 1.3)
+   * - Spare list (release 1.3, release 1.4 at 16 lanes)
      - ``flow/views_spares.py`` from the spare cells of the routed DEF,
        after comparing them with the field's own list of what it placed.
      - Marked as generated, with its header row, and the same cells,
@@ -859,9 +864,9 @@ with the layout and checks that this guide carries the three tables
 unchanged. ``make views-faults`` (with ``LANES=16`` for the 16-lane grade)
 shows the check failing on an abstract with a pin moved 5 um off the west
 edge, on one with a Metal3 obstruction in the keep-out, on one that carries
-the other grade's cell name and on a missing drop map. For releases 1.2 and
-1.3 it also shows the abstract comparison failing on the copy with the moved
-pin, and for release 1.3 the spare list check failing on a list without
+the other grade's cell name and on a missing drop map. For a change it also
+shows the abstract comparison failing on the copy with the moved pin, and
+with a spare field the spare list check failing on a list without
 ``spare_c080_flop0``.
 
 To time the block from its views, set ``::clock_tree_built`` to 1 before you

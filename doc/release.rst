@@ -2,6 +2,107 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 mends the register port's reset in both grades, so that a
+``cfg_rst_n`` that asserts at the ``cfg_clk`` edge that launches a write can
+no longer apply the write in part (Design review, S5). It is an engineering
+change on the routed layout of release 1.0 at 12 lanes, under the level
+``dmu_regfix``, and of release 1.3 at 16 lanes, under ``dmu16_regfix``, and it
+is the layout that the chip takes in either grade. The RTL, testbench and
+layout scripts of the earlier releases are not edited. ``make CHANGE=regfix``
+and ``make LANES=16 CHANGE=regfix`` build the start release with its own
+stages, apply ``eco/regfix/rtl.patch`` to a copy of the frozen RTL or of
+release 1.2's patched copy, synthesize it and run ``flow/regfix.tcl`` on the
+start release's routed database, in ``build/dmu_regfix`` or
+``build/dmu16_regfix``.
+
+Changes since releases 1.0 and 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``req_pin`` and ``for_host`` take the port reset only at a ``cfg_clk``
+  edge, and the load enable of the crossing registers reads a held
+  acknowledge, ``ack_held``, in place of ``reg_ack`` (Specification, section
+  Resets). ``reg_ack`` and ``reg_rdata`` still read 0 at once in either
+  reset, and a request held through ``cfg_rst_n`` is still taken again.
+* A request held through a ``cfg_rst_n`` that holds no ``cfg_clk`` edge is
+  now acknowledged up to the tenth edge after the release, because a request
+  captured just before the pulse is carried out first, unacknowledged
+  (Interface, section Register handshake). In the scan modes such a pulse
+  does not reach the handshake (Design review, P1).
+* The register port reset test (``make CHANGE=regfix check-reg-reset``)
+  passes on the mended port and fails on the port of releases 1.0 to 1.3
+  (Verification plan, section Status).
+* The layouts keep the start release's pins, pin order, outline, placed
+  cells, clock tree, scan chains and supply wiring, and the 16-lane layout
+  keeps release 1.3's spare field, none of it used. The change adds one
+  register, one clock buffer and three or four gates in free sites
+  (runs/regfix_change.rst).
+* The views keep the cell names ``dmu`` and ``dmu16`` and the abstracts of
+  releases 1.0 and 1.1, so the chip takes the new GDS, netlist, Liberty views
+  and SPEF without a floorplan change. They replace the start release's views
+  as a set.
+
+Releases 1.0 to 1.3 keep the fault. Where one of them is used, hold
+``cfg_rst_n`` released while a write may be launched, or write again after
+the reset any register that a write in flight could have reached.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+The runs were made in fresh clones beside the lock, with empty build folders.
+
+=======  ==========================================================  =========================
+Commit   Run and result                                              Record
+=======  ==========================================================  =========================
+d2f001b  ``make LANES=16 CHANGE=regfix signoff                       runs/regfix_change.rst
+         SIGNOFF_FLAGS=--record``: releases 1.1, 1.2 and 1.3
+         rebuilt to their signed-off routed DEFs, then the
+         change; SIGNOFF PASS, 30 checks passed with ``lock``,
+         ``frozen``, ``equiv`` and the goals judged. The own
+         checks stopped at the spare-field check, which looked
+         for the field's lists in the wrong folder
+8311a27  ``make LANES=16 CHANGE=regfix own-checks`` in that clone,   runs/regfix_change.rst
+         moved on to the commit that mends the lists' folder:
+         every own check passed
+8311a27  ``make CHANGE=regfix signoff SIGNOFF_FLAGS=--record``:      runs/regfix_change.rst
+         release 1.0 rebuilt to its signed-off routed DEF, then
+         the change; SIGNOFF PASS, 30 checks passed, own checks
+         pass, the register port test among them
+f2bbe8d  ``make LANES=16 CHANGE=regfix signoff                       runs/regfix_change.rst
+         SIGNOFF_FLAGS=--release`` in the 16-lane clone, moved on
+         (no stage rebuilt): SIGNOFF PASS, 31 checks passed with
+         ``record`` comparing 17 of 17 figures, own checks pass
+69766e6  ``make CHANGE=regfix signoff SIGNOFF_FLAGS=--release`` in   runs/regfix_change.rst
+         the 12-lane clone, moved on (no stage rebuilt): SIGNOFF
+         PASS, 31 checks passed with ``record`` comparing 17 of
+         17 figures, own checks pass
+=======  ==========================================================  =========================
+
+The views of both grades were built in the working copy from the same routed
+DEFs, with this guide's tables of release 1.4: 54 checks passed at 12 lanes
+and 56 at 16, the abstracts are those of releases 1.0 and 1.1 line for line,
+and ``views-faults`` at 16 lanes showed its checks failing on the bad copies.
+The density rules on the 16-lane GDS fail on the same 13 minimums as on
+release 1.3, for want of fill (runs/density.rst), and the maximal deck with
+the latch-up rules found no marker on it in 862 rules (runs/extra_drc.rst).
+Neither ran on the 12-lane GDS of release 1.4.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` passed 35 of 35 steps in 835 s (14 minutes) from a fresh clone of
+f2bbe8d with an empty HOME, beside the maximal DRC deck on two threads. It
+adds to the steps of release 1.3 the register port test on both ports (1 s),
+release 1.0 routed on to release 1.4 with its frozen table and supply wiring
+(200 s), and release 1.4 on the release 1.3 layout that it builds with its
+frozen table (122 s). The testbench step runs on release 1.4's 16-lane patched
+copy in place of release 1.2's (822 s, the longest step). A first run at
+8311a27 failed its 16-lane change steps, because the change took release
+1.1's folder from the ``BUILD`` that CI passes down in the environment and
+read the 12-lane layout; the folder is now named outright.
+
 Release 1.3
 -----------
 
@@ -507,3 +608,92 @@ Continuous integration
 ``.ci/run`` took 912 s (15 minutes) from a fresh clone with an empty HOME,
 with 11 of 11 steps passing. The three testbench builds of the functional
 checks take most of it.
+
+Results of releases 1.0 to 1.3
+------------------------------
+
+This table stood in the README until release 1.4. Each column comes from a
+whole sign-off run with ``--record`` in a fresh clone of the commit named, and
+from the own checks that the same ``make`` ran on that layout. The 16-lane run at 8979d39 gave every figure of its column, and the
+release run at c074e5a compared them with ``runs/signoff.csv``. Timing is at
+the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
+uncertainty, hold also at the fast corner, on wires extracted from the routed
+layout. The 16-lane limits are in ``signoff/dmu16.limits.toml``, and releases
+1.2 and 1.3 are held to the same limits under their own names. The spare
+rows hold release 1.3 to the plan's field.
+
+===================  ==============================  ================================  ================================  ================================  ================================
+Target               Limit                           1.0, d4cd918                      1.1, c074e5a                      1.2, 2513f12                      1.3, 7312047
+                                                     runs/signoff_release.rst          runs/signoff16_release.rst        runs/score_min_change.rst         runs/spares_field.rst
+===================  ==============================  ================================  ================================  ================================  ================================
+Setup, slow corner   slack >= 0 at 8.333 ns (40 ns   +0.573 ns (func, bist), +3.263    +0.433 ns (func, bist), +1.458    +0.433 ns (func, bist), +1.458    +0.434 ns (func, bist), +1.455
+                     in shift, capture)              ns (shift, capture), the smaller  ns (shift, capture), the          ns (shift, capture), as in        ns (shift, capture)
+                                                     of setup and recovery, which at   recovery check of ``rst_n`` at a  release 1.1
+                                                     later commits is the recovery     register's reset pin, with data
+                                                     check of ``rst_n``                setup at +3.539 ns
+Hold, fast corner    slack >= 0                      +0.052 ns (shift, capture),       +0.071 ns (func, bist), +0.064    +0.071 ns (func, bist), +0.064    +0.071 ns (func, bist), +0.064
+                                                     +0.086 ns (func, bist)            ns (shift, capture)               ns (shift, capture)               ns (shift, capture)
+Port budgets         stack 3.7 ns, depth 3.3 ns,     met, port registers within 0.147  met, port registers within 0.153  met, port registers within 0.149  met, port registers within 0.149
+                     register port 15 ns, scan 16    ns of the mean                    ns of the mean                    ns of the mean                    ns of the mean
+                     ns from the mean clock arrival
+Skew within ``clk``  0.6 ns                          0.242 ns (sign-off), 0.233 ns     0.276 ns (sign-off), 0.284 ns     0.272 ns (sign-off), 0.281 ns     0.273 ns (sign-off), 0.281 ns
+                                                     slow and 0.098 ns fast (own)      slow and 0.175 ns fast (own)      slow and 0.174 ns fast (own)      slow and 0.174 ns fast (own)
+Static drop          1.6% per rail at the virus      0.61% (7.27 mV) at 85.3 mW        0.63% (7.62 mV) at 91.1 mW        0.64% (7.62 mV) at 91.2 mW        0.64% (7.62 mV) at 91.2 mW
+                     power                           (sign-off), ``VDD`` 0.90% (10.80  (sign-off), ``VDD`` 0.98% (11.80  (sign-off), ``VDD`` 0.98% (11.80  (sign-off), ``VDD`` 0.98% (11.80
+                                                     mV) and ``VSS`` 0.87% (10.40 mV)  mV) and ``VSS`` 0.95% (11.40 mV)  mV) and ``VSS`` 0.95% (11.40 mV)  mV) and ``VSS`` 0.95% (11.40 mV)
+                                                     at 89.6 mW (router)               at 99.1 mW (router)               at 99.2 mW (router)               at 99.2 mW (router)
+Virus power          standard cells at least 1.1     1.192 (virus 49.9 mW, workload    1.222 (virus 58.0 mW, workload    1.222 (virus 58.1 mW, workload    1.222 (virus 58.2 mW, workload
+                     times the workload              41.9 mW)                          47.5 mW)                          47.6 mW)                          47.6 mW)
+Memory BIST          passes                          passes clean and with a stuck     passes clean and with a stuck     passes clean and with a stuck     passes clean and with a stuck
+                                                     bit in each of the 13 macros,     bit, from three random starts     bit, from three random starts     bit, from three random starts
+                                                     from three random starts and all  and all ones                      and all ones                      and all ones
+                                                     ones
+Throughput           1.01 x 11 = 11.11 cycles per    11.018                            8.0176                            8.0176                            8.0176
+                     pixel at 12 lanes, 1.01 x 8 =
+                     8.08 at 16
+Outline              die at most 3,775,000 um2 (12   2,208.00 x 1,708.56 um,           2,241.60 x 1,731.24 um,           that of release 1.1, kept by the  that of release 1.1, kept by the
+                     lanes) or 3,885,000 um2 (16),   3,772,500 um2, 1.292              3,880,748 um2, 1.295              frozen check                      frozen check
+                     width over height 1.28 to 1.32
+Cells                ceiling 62,000 (about 31,000    33,072 (buffers and ties aside),  36,888 (buffers and ties aside),  37,474 (buffers and ties aside),  37,474 (buffers and ties aside),
+                     planned)                        43,229 placed                     47,320 placed                     47,517 placed                     51,009 placed, 3,492 of them
+                                                                                                                                                           spares and their ties
+Floorplan            52% start, keep-out a fifth of  56.6% placed, nothing in the      56.6% placed, nothing in the      56.7% placed, nothing in the      57.8% placed, nothing in the
+                     the die height (346.25 um at    351.025 um square, 8 chains of    355.56 um square in the DEF and   355.56 um square in the DEF and   355.56 um square in the DEF and
+                     16 lanes), pins on their        802 flops                         in the GDS, 4 chains of 858 and   in the GDS, 6 chains of 862 and   in the GDS, 6 chains of 862 and
+                     edges, 8 balanced chains, no                                      4 of 857 flops                    2 of 861 flops, supply wiring     2 of 861 flops, supply wiring
+                     TopMetal2                                                                                           that of release 1.1               that of release 1.1
+Scan, reset          every chain shifts, no control  8 chains of 802 flops, 0 wrong    8 chains, 28 of 28 checks, 10 of  8 chains, 28 of 28 checks, 10 of  8 chains, 28 of 28 checks, 10 of
+                     output unknown after reset      bits, 10 of 10 reset cases known  10 reset cases known              10 reset cases known              10 reset cases known, spare
+                                                                                                                                                           flops left out
+Routing, DRC, LVS    no marker                       0 router, 0 DRC markers (main     0 router, 0 DRC markers (main     0 router, 0 DRC markers (main     0 router, 0 DRC markers (main
+                                                     rules, extra rules apart), LVS    rules), LVS clean, maximal deck   rules), LVS clean, maximal deck   rules), LVS clean, maximal deck
+                                                     clean                             clean apart (runs/extra_drc.rst)  not run                           clean apart (runs/extra_drc.rst)
+RTL coverage         90% of lines and branches       99.8% lines, 99.0% branches       100% lines, 99.5% branches        100% lines, 99.5% branches of     100% lines, 99.5% branches of
+                                                                                                                         the patched RTL                   the patched RTL
+Mutants caught       85% of 30, 70% of 20 (control)  90% and 95%                       90% and 95%                       90% and 95%                       90% and 95%
+Change on 1.1        pins, pin order, outline,       none                              none                              kept, 255 cells added, 58         that of release 1.2, whose
+                     placement and clock tree of                                                                         removed, 0 moved, 608 nets        layout it keeps
+                     release 1.1 kept; at most 300                                                                       rerouted
+                     cells added, 70 removed, 0
+                     moved, 750 nets rerouted
+Change on 1.2        pins, pin order, outline,       none                              none                              none                              kept, 3,321 cells added (diodes
+                     placement, clock tree and                                                                                                             aside), 0 removed, 0 moved,
+                     logic of release 1.2 kept; at                                                                                                         1,289 nets rerouted
+                     most 3,321 cells added, 0
+                     removed, 0 moved, 1,666 nets
+                     rerouted
+Spare cells          the plan's kinds in every       none                              none                              none                              3,492 in 160 clusters (149 of 21
+                     cluster, inputs tied within                                                                                                           cells, 11 of 33 with four
+                     the fanout of 8, outputs open,                                                                                                        flops), 7 of 7 field checks
+                     all dont_touch
+Spare reach          about 150 um to a spare gate    none                              none                              none                              at most 139.3 um and 161.2 um,
+                     and 300 um to a spare flop                                                                                                            95% within 114.5 um and 129.4 um
+                     from any cell                                                                                                                         in every unit, channels 111.7 um
+                                                                                                                                                           and 134.5 um
+===================  ==============================  ================================  ================================  ================================  ================================
+
+The own checks give the skew marked own (``scripts/check_skew.sh``), the
+router's drop (``make power-ir``), the power ratio (``make power-ratio``), the
+floorplan (``scripts/check_floorplan.tcl`` on the routed DEF, at 16 lanes with
+the views' GDS checks on the routed GDS), and scan and reset (``make sim-scan``
+and ``make sim-reset-x-netlist``). The sign-off's checks give the rest.
