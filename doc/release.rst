@@ -80,10 +80,10 @@ f2bbe8d  ``make LANES=16 CHANGE=regfix signoff                       runs/regfix
          17 figures, own checks pass
 =======  ==========================================================  =========================
 
-The views of both grades were built in the working copy from the same routed
-DEFs, with this guide's tables of release 1.4: 54 checks passed at 12 lanes
-and 56 at 16, the abstracts are those of releases 1.0 and 1.1 line for line,
-and ``views-faults`` at 16 lanes showed its checks failing on the bad copies.
+``make views`` in both clones, moved on to 480fab2, which carries this
+guide's tables of release 1.4, passed 54 checks at 12 lanes and 56 at 16, with
+the abstracts of releases 1.0 and 1.1 line for line, and ``views-faults``
+showed five checks at 12 lanes and six at 16 failing on their bad copies.
 The density rules on the 16-lane GDS fail on the same 13 minimums as on
 release 1.3, for want of fill (runs/density.rst), and the maximal deck with
 the latch-up rules found no marker on it in 862 rules (runs/extra_drc.rst).

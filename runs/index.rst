@@ -497,8 +497,8 @@ netlist's cell area before placement.
      - 0 (extra rules apart)
      - 3.7725 mm2; 6 cells added, 16 nets rerouted
    * - regfix_change.rst, release 1.4 views of both grades
-     - working copy with the files of 8311a27 and this guide's tables
-     - views, 54 checks PASS at 12 lanes and 56 at 16; abstracts identical to releases 1.0 and 1.1
+     - 480fab2, both clones moved on
+     - views, 54 checks PASS at 12 lanes and 56 at 16; abstracts identical to releases 1.0 and 1.1; 5 and 6 fault cases fail as they should
      -
      -
      -

@@ -164,10 +164,10 @@ no stage and ended ``--release`` in SIGNOFF PASS with 31 checks, the
 ``record`` check comparing 17 of 17 figures with ``runs/signoff.csv``, and
 passed the own checks again.
 
-``make views`` built the views of both grades in the working copy from the
-same routed DEFs: 54 checks passed at 12 lanes and 56 at 16, the abstracts
-are those of releases 1.0 and 1.1 line for line, and ``views-faults`` at 16
-lanes showed its checks failing on the bad copies.
+``make views`` in both clones, moved on to 480fab2, passed 54 checks at 12
+lanes and 56 at 16, with the abstracts of releases 1.0 and 1.1 line for
+line, and ``views-faults`` showed five checks at 12 lanes and six at 16
+failing on their bad copies.
 
 What was not checked
 --------------------
