@@ -105,8 +105,8 @@ Bits      Field            Value
 10:7      Fraction         V & 15, in sixteenths, unsigned
 18:11     Score            ZNCC score q of the selected disparity
 19        Valid            1 when the pixel has at least one valid disparity
-                           and, in release 1.2, its score is at least the
-                           ``SCORE_MIN`` of its row
+                           and, in the 16-lane grade from release 1.2 on, its
+                           score is at least the ``SCORE_MIN`` of its row
 20        Mark             The pixel may have used a wrongly tagged beat
 31:21     0
 ========  ===============  =====================================================
@@ -148,7 +148,7 @@ Address  Name              Access  Reset         Fields
                                                  and [16:8] read 0 while [1] is 0
 0x24     ``ID``            RO      0x444D55nn    [7:0] ``LANES``, [31:8] 0x444D55
 0x28     ``SCORE_MIN``     RW      0             [7:0] minimum score of a valid result,
-                                                 release 1.2 of the 16-lane grade only
+                                                 the 16-lane grade from release 1.2 on
 =======  ================  ======  ============  ============================================
 
 RO registers ignore writes. The ``ERROR`` flags are sticky, and writing 1 to a
@@ -158,11 +158,12 @@ lanes.
 
 ``MARGIN``, ``FORCE_FOUR`` and ``SCORE_MIN`` are sampled when the refinement
 of a row begins, at the period boundary, and a row in refinement keeps the
-values it started with. A result of release 1.2 whose score is below the
-``SCORE_MIN`` of its row leaves with its valid bit cleared and all other bits
-unchanged (Specification, section Score threshold). Releases 1.0 and 1.1 read
-0 at 0x28 and ignore a write there, so you can find ``SCORE_MIN`` by writing a
-nonzero value and reading it back while ``STATUS.BUSY`` reads 0.
+values it started with. A result of the 16-lane grade from release 1.2 on
+whose score is below the ``SCORE_MIN`` of its row leaves with its valid bit
+cleared and all other bits unchanged (Specification, section Score
+threshold). The 12-lane grade and release 1.1 read 0 at 0x28 and ignore a
+write there, so you can find ``SCORE_MIN`` by writing a nonzero value and
+reading it back while ``STATUS.BUSY`` reads 0.
 ``FRAME_ROWS`` is copied when a start becomes pending (Specification, section
 Start acceptance). ``STATUS.BUSY`` is 1 from the acceptance of a start
 until the last result of the last accepted frame has been transferred.
@@ -198,10 +199,11 @@ A read samples all 32 bits of the register in one ``clk`` cycle. At the rated
 clocks ``reg_ack`` rises at the fifth ``cfg_clk`` edge after ``reg_req``
 rises, or the sixth where a synchronizer resolves a cycle late, and falls at
 the second edge after ``reg_req`` falls. A request held high through either
-reset is acknowledged at the seventh ``cfg_clk`` edge after the release, up
-to two edges later where an access still crosses at the release, and up to
-three edges later where ``cfg_rst_n`` holds no ``cfg_clk`` edge (release
-1.4).
+reset, or raised in the first cycles after the release, is acknowledged at
+the seventh ``cfg_clk`` edge after the release or at the edge given above,
+whichever is later. The acknowledge comes up to two edges later where an
+access still crosses at the release, and up to three edges later where
+``cfg_rst_n`` holds no ``cfg_clk`` edge (release 1.4).
 
 Resets
 ------

@@ -109,12 +109,11 @@ Release 1.3
 Release 1.3 is release 1.2 with a field of spare cells, so that a fault found
 after the masks are made can be mended in the metal and via layers alone
 (Integration notes, section Spare cells). It keeps release 1.2's function,
-cells, places, clock tree, pins, outline and supply wiring, and it is the
-layout that the chip takes. It is signed off at commit 7312047 under the level
-``dmu16_spares``. ``make LANES=16 CHANGE=spares`` builds release 1.1 in
-``build/dmu16`` and release 1.2 in ``build/dmu16_score_min`` with their own
-stages, and runs ``flow/spares.tcl`` on release 1.2's routed database in
-``build/dmu16_spares``.
+cells, places, clock tree, pins, outline and supply wiring. It is signed off at
+commit 7312047 under the level ``dmu16_spares``. ``make LANES=16
+CHANGE=spares`` builds release 1.1 in ``build/dmu16`` and release 1.2 in
+``build/dmu16_score_min`` with their own stages, and runs ``flow/spares.tcl``
+on release 1.2's routed database in ``build/dmu16_spares``.
 
 Changes since release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -152,8 +152,8 @@ of a stream. With ``stk_valid`` held at 1, such a period takes two beats every
 three cycles while it fills a row, and the re-read beats of the stream's last
 period come as fast as the refinement takes them, which depends on the data.
 The next period takes its first beat 7 cycles after the last beat of a period
-that fills a row, and 10 cycles after the last beat of the stream's last
-period when a start waits.
+that fills a row, and 6 to 10 cycles after the last beat of the stream's last
+period when a start waits, depending on when the refinement takes that beat.
 
 The refinement of a row begins in the first cycle of its period, where it
 samples its row parameters (Interface, section Registers) and starts to fetch
@@ -309,15 +309,15 @@ so 1 <= d1 <= 126. It is kept so that the rule is complete in itself.
 Score threshold
 ~~~~~~~~~~~~~~~
 
-Release 1.2 of the 16-lane grade judges each result against a minimum score.
-A result is valid when nv >= 1 and its score q is at least the ``SCORE_MIN`` of
-its row. Otherwise its valid flag is cleared, and its disparity, fraction,
-score and mark stay as above, so the point-cloud unit can still see what was
-dropped. The ``SCORE_MIN`` of a row is the value sampled when the refinement of
-that row begins, with ``MARGIN`` and ``FORCE_FOUR``. Every pixel of the row is
-judged against it, also the last pixels, which can be judged after the next
-row has begun (section Rows in refinement). With ``SCORE_MIN`` at 0 every
-result is that of release 1.1, bit for bit.
+The 16-lane grade from release 1.2 on judges each result against a minimum
+score. A result is valid when nv >= 1 and its score q is at least the
+``SCORE_MIN`` of its row. Otherwise its valid flag is cleared, and its
+disparity, fraction, score and mark stay as above, so the point-cloud unit can
+still see what was dropped. The ``SCORE_MIN`` of a row is the value sampled
+when the refinement of that row begins, with ``MARGIN`` and ``FORCE_FOUR``.
+Every pixel of the row is judged against it, also the last pixels, which can be
+judged after the next row has begun (section Rows in refinement). With
+``SCORE_MIN`` at 0 every result is that of release 1.1, bit for bit.
 
 Tag errors
 ~~~~~~~~~~
